@@ -1,0 +1,21 @@
+// ODUXC shared constants
+package oduxc_pkg;
+
+  // channel count of every port partition
+  localparam int CHANNELS = 32;
+
+  localparam int CHAN_BITS = $clog2(CHANNELS);
+
+  // calendar
+  localparam int SLOTS = 256;
+  localparam int CELL_SLOTS = 240;
+
+  // ring node numbers
+  localparam int TOP_NODE = 8;
+
+  // scan chains of one partition and of the top's own logic
+  localparam int PORT_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS = 4;
+  localparam int SCAN_CHAINS = 8 * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS;
+
+endpackage

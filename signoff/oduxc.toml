@@ -1,0 +1,32 @@
+include = "signoff/oduxc.limits.toml"
+design = "design.json"
+patience = 8
+
+[files]
+synth = "build/oduxc/synth.v"
+odb = "build/oduxc/final.odb"
+gds = "build/oduxc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oduxc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oduxc.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro/fakeram_256x128.sv"]
+
+[[macro]]
+name = "oduxc_port"
+lef = "build/oduxc_port/oduxc_port.lef"
+gds = "build/oduxc_port/final.gds"
+lib = { slow = "build/oduxc_port/oduxc_port_ss.lib", typical = "build/oduxc_port/oduxc_port_tt.lib", fast = "build/oduxc_port/oduxc_port_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
