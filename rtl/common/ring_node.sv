@@ -1,0 +1,218 @@
+// Register ring node
+
+module ring_node (
+  input  logic [3:0]  node_id,
+  input  logic        ring_clk,
+  input  logic        rst_ring_n,
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        ring_in_valid,
+  input  logic [63:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic [63:0] ring_out_data,
+  output logic        ring_pending,
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic        reg_refused,
+  input  logic [31:0] reg_rdata
+);
+
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_DONE = 2'd2;
+  localparam logic [1:0] KIND_REFUSED = 2'd3;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    RESPOND
+  } state_t;
+
+  // Ring side
+  logic        ring_active;
+  logic        core_in_reset;
+  logic        ack_sync;
+  state_t      state;
+  logic        req_toggle;
+  logic        hold_write;
+  logic [9:0]  hold_tag;
+  logic [15:0] hold_addr;
+  logic [31:0] hold_data;
+  logic        resp_refused_ring;
+  logic [31:0] resp_data_ring;
+  logic        out_valid;
+  logic [63:0] out_data;
+
+  // Core side
+  logic        req_sync;
+  logic        core_ring_active;
+  logic        drop;
+  logic        in_progress;
+  logic        ack_toggle;
+  logic        resp_refused;
+  logic [31:0] resp_data;
+
+  // Decode incoming word
+  logic [1:0]  in_kind;
+  logic [3:0]  in_node;
+  logic        in_command;
+  logic        handshake_idle;
+  logic        take;
+  logic        refuse;
+  logic        send;
+  logic [1:0]  send_kind;
+  logic [31:0] send_data;
+
+  assign in_kind = ring_in_data[63:62];
+  assign in_node = ring_in_data[61:58];
+  assign in_command = ring_in_valid && !in_kind[1] && (in_node == node_id);
+
+  // Synchronize resets and the acknowledge into ring_clk
+  sync_2ff u_ring_reset_sync (
+    .clk   (ring_clk),
+    .rst_n (rst_ring_n),
+    .d     (1'b1),
+    .q     (ring_active)
+  );
+
+  sync_2ff u_core_reset_sync (
+    .clk   (ring_clk),
+    .rst_n (rst_ring_n),
+    .d     (core_rst),
+    .q     (core_in_reset)
+  );
+
+  sync_2ff u_ack_sync (
+    .clk   (ring_clk),
+    .rst_n (rst_ring_n),
+    .d     (ack_toggle),
+    .q     (ack_sync)
+  );
+
+  // Take only when both toggles agree, so a core side left stale by a gated clock is never read
+  assign handshake_idle = (state == IDLE) && (ack_sync == req_toggle);
+  assign take = in_command && handshake_idle && !core_in_reset;
+  assign refuse = in_command && !take;
+  assign send = (state == RESPOND) && !ring_in_valid;
+
+  assign send_kind = resp_refused_ring ? KIND_REFUSED : KIND_DONE;
+  assign send_data = (resp_refused_ring || hold_write) ? hold_data : resp_data_ring;
+
+  // Run the access state
+  always_ff @(posedge ring_clk) begin
+    if (!ring_active) begin
+      state <= IDLE;
+      req_toggle <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (take) begin
+            state <= WAIT;
+            req_toggle <= ~req_toggle;
+          end
+        end
+        WAIT: begin
+          if (ack_sync == req_toggle) begin
+            state <= RESPOND;
+          end
+        end
+        RESPOND: begin
+          if (send) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Hold the command for the core side
+  always_ff @(posedge ring_clk) begin
+    if (take) begin
+      hold_write <= (in_kind == KIND_WRITE);
+      hold_tag <= ring_in_data[57:48];
+      hold_addr <= ring_in_data[47:32];
+      hold_data <= ring_in_data[31:0];
+    end
+  end
+
+  // Capture the response once the acknowledge is seen
+  always_ff @(posedge ring_clk) begin
+    if (state == WAIT && ack_sync == req_toggle) begin
+      resp_refused_ring <= resp_refused;
+      resp_data_ring <= resp_data;
+    end
+  end
+
+  // Register the outgoing word
+  always_ff @(posedge ring_clk) begin
+    if (!ring_active) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+    end else if (take) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+    end else if (refuse) begin
+      out_valid <= 1'b1;
+      out_data <= {KIND_REFUSED, ring_in_data[61:0]};
+    end else if (send) begin
+      out_valid <= 1'b1;
+      out_data <= {send_kind, node_id, hold_tag, hold_addr, send_data};
+    end else begin
+      out_valid <= ring_in_valid;
+      out_data <= ring_in_data;
+    end
+  end
+
+  // Bypass the register while the ring reset is asserted
+  assign ring_out_valid = ring_active ? out_valid : ring_in_valid;
+  assign ring_out_data = ring_active ? out_data : ring_in_data;
+
+  assign ring_pending = !ring_active || (state != IDLE) || (ack_sync != req_toggle);
+
+  // Synchronize the request and the ring reset into core_clk
+  sync_2ff u_req_sync (
+    .clk   (core_clk),
+    .rst_n (rst_ring_n),
+    .d     (req_toggle),
+    .q     (req_sync)
+  );
+
+  sync_2ff u_ring_active_sync (
+    .clk   (core_clk),
+    .rst_n (rst_ring_n),
+    .d     (ring_active),
+    .q     (core_ring_active)
+  );
+
+  // Either reset drops the access and aligns the acknowledge with the request, so a
+  // reset toggle never looks like a new request; the response reads as refused
+  assign drop = core_rst || !core_ring_active;
+  assign reg_req = !drop && !in_progress && (req_sync != ack_toggle);
+
+  always_ff @(posedge core_clk) begin
+    if (drop) begin
+      in_progress <= 1'b0;
+      ack_toggle <= req_sync;
+      resp_refused <= 1'b1;
+      resp_data <= '0;
+    end else if ((reg_req || in_progress) && reg_ack) begin
+      in_progress <= 1'b0;
+      ack_toggle <= req_sync;
+      resp_refused <= reg_refused;
+      resp_data <= reg_rdata;
+    end else if (reg_req) begin
+      in_progress <= 1'b1;
+    end
+  end
+
+  // Pass the held command across; it is stable from the request until the acknowledge
+  assign reg_write = hold_write;
+  assign reg_addr = hold_addr;
+  assign reg_wdata = hold_data;
+
+endmodule
