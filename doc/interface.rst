@@ -123,9 +123,17 @@ The cell's payload count follows the channel's sigma-delta schedule. For a
 period in which the channel has ``S`` slots and a byte count ``Cm``, its k-th
 slot (k = 1 to S) is given ``floor(k*Cm/S) - floor((k-1)*Cm/S)`` bytes, which
 is the floor or the ceiling of ``Cm/S``. A cell carries fewer bytes only when
-the channel has fewer waiting. ``Cm`` for the next period is set during the
-last 64 slots of a period from the bytes that the channel accepted in the
-256 cycles before, plus the bytes waiting at that point, limited to ``14*S``.
+the channel has fewer waiting. ``Cm`` for the next period is set once in the
+last 64 slots of a period, limited to ``14*S``:
+
+========================================================= ======================================
+Case                                                      Cm for the next period
+========================================================= ======================================
+first period after the port comes on, or after a reset    ``14*S``
+a word of the channel waited for room since the last set  ``14*S``
+otherwise                                                 bytes accepted into the channel since
+                                                          the last set, plus bytes waiting
+========================================================= ======================================
 
 Port p writes the cell of slot s into bank ``wr_page`` of bank pair p at
 address s, where ``wr_page`` is the parity of the period. The crossbar reads in
@@ -318,7 +326,21 @@ rst_rx<p>_n    The ingress side of port p: its input registers, the FIFO's write
 ``core_clk`` register through the same number of register stages, so every
 register leaves reset in the same cycle. ``rst_ring_n`` and ``rst_rx<p>_n``
 are synchronized inside each partition, and ``rst_ring_n`` also at the top node.
-An access in the first ring cycle after any reset ends is carried out.
+A reset ends for the logic behind it when its synchronized copy is released:
+
+============== ======================================================================
+Reset          Logic leaves reset, and takes a transfer again
+============== ======================================================================
+rst_core_n     at the fourth ``core_clk`` edge after the input rises (two synchronizer
+               stages and two distribution stages); ring nodes carry out commands
+               from the third ``ring_clk`` edge after that
+rst_ring_n     at the second ``ring_clk`` edge after the input rises
+rst_rx<p>_n    at the second ``rx<p>_clk`` edge after the input rises
+============== ======================================================================
+
+A word or a ring command offered in the first cycle after its reset ends, as
+the table gives it, is taken. One offered earlier is dropped or refused as
+described above, or passes the node unanswered while the ring reset lasts.
 
 Port partition
 --------------

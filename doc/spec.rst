@@ -73,7 +73,12 @@ Sigma-delta schedule
 Each channel has a byte count ``Cm`` for every period and ``S`` slots in the
 active ingress calendar. During the last 64 slots of a period the partition
 sets ``Cm`` for the next period to the bytes accepted into the residue in the
-256 cycles before, plus the bytes then waiting, limited to ``14*S``. A shared
+256 cycles before, plus the bytes then waiting, limited to ``14*S``. A channel
+with no history, after a clear or a reset, and a channel whose head word had to
+wait for room in its residue, get the full ``14*S`` instead. Without that, a
+channel that starts from idle is held to the bytes that its two-word residue
+let in, and grows by at most a word or two a period while its words block the
+ingress buffer for every other channel. A shared
 divider then gives ``q = floor(Cm/S)`` and ``r = Cm mod S`` for every channel,
 so that the per-slot loop is one addition and one comparison::
 
