@@ -236,8 +236,8 @@ is refused. A read of an unmapped address returns 0. Every access that does not
 collide with another takes at most 16 ring cycles from ``ring_in`` to the
 response at ``ring_out``, with the ring otherwise idle.
 
-While a node's own ring reset is asserted, the node passes ``ring_in`` to
-``ring_out`` without a register and takes no command. The ring side of a node
+While a node's own ring reset is asserted, the node passes every word through
+its register unchanged and takes no command. The ring side of a node
 with its core side in reset keeps running.
 
 Top node registers
@@ -340,7 +340,7 @@ rst_rx<p>_n    at the second ``rx<p>_clk`` edge after the input rises
 
 A word or a ring command offered in the first cycle after its reset ends, as
 the table gives it, is taken. One offered earlier is dropped or refused as
-described above, or passes the node unanswered while the ring reset lasts.
+described above, or passes the node unanswered while its ring reset lasts.
 
 Port partition
 --------------

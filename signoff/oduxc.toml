@@ -15,6 +15,29 @@ sdc = ["constraints/oduxc.func.sdc"]
 name = "shift"
 sdc = ["constraints/oduxc.shift.sdc"]
 
+# scan shift keeps the functional budgets, and gives the scan ports 300 ps
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "tx*"
+modes = ["shift"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "ring*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macro/fakeram_256x128.sv"]

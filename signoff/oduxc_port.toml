@@ -32,6 +32,51 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# band interface: the top keeps 600 ps of the cycle for about 470 um of
+# repeated M7 between a partition and the band
+[[timing.port]]
+name = "rd_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "cal_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.6]
+
+# scan shift keeps the functional budgets, and gives the scan ports 300 ps
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"

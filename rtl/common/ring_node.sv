@@ -151,8 +151,8 @@ module ring_node (
   // Register the outgoing word
   always_ff @(posedge ring_clk) begin
     if (!ring_active) begin
-      out_valid <= 1'b0;
-      out_data <= '0;
+      out_valid <= ring_in_valid;
+      out_data <= ring_in_data;
     end else if (take) begin
       out_valid <= 1'b0;
       out_data <= '0;
@@ -168,9 +168,10 @@ module ring_node (
     end
   end
 
-  // Bypass the register while the ring reset is asserted
-  assign ring_out_valid = ring_active ? out_valid : ring_in_valid;
-  assign ring_out_data = ring_active ? out_data : ring_in_data;
+  // Pass words through the register while the ring reset is asserted, so the
+  // ring never has a path from port to port without a register
+  assign ring_out_valid = out_valid;
+  assign ring_out_data = out_data;
 
   assign ring_pending = !ring_active || (state != IDLE) || (ack_sync != req_toggle);
 

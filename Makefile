@@ -1,0 +1,136 @@
+# ODUXC implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+BUILD := build
+PORT := oduxc_port
+TOP := oduxc
+
+# Tools and threads
+# Big stages take 8 threads and small ones 4, so two small runs or one big
+# run keep the 15 cores busy without oversubscription.
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+THREADS_BIG := 8
+THREADS_SMALL := 4
+
+# Sources by level
+RTL_COMMON := rtl/oduxc_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_PORT := $(RTL_COMMON) $(sort $(wildcard rtl/port/*.sv))
+RTL_TOP := $(RTL_PORT) $(sort $(wildcard rtl/top/*.sv))
+
+# Settings by stage
+# Synthesis maps RVT only; placement repair may also use LVT.
+SYNTH_VTS := R
+PLACE_VTS := R L
+SYNTH_DELAY_PS := 750
+PORT_UTILIZATION := 0.58
+TOP_ASPECT := 3.5
+PLACE_DENSITY_PORT := 0.66
+PLACE_DENSITY_TOP := 0.62
+
+# Hash of file names and contents, chained with a settings string
+hash = $(firstword $(shell (sha256sum $(sort $(wildcard $(1))) /dev/null; echo '$(2)') | sha256sum))
+
+# Stage input hashes, each chained to the stage before it
+port_synth := $(call hash,$(RTL_PORT) flow/synth.tcl flow/platform.tcl,$(SYNTH_VTS) $(SYNTH_DELAY_PS))
+port_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(port_synth))
+port_floorplan := $(call hash,flow/floorplan.tcl flow/$(PORT)/floorplan.tcl,$(port_scan) $(PORT_UTILIZATION) $(TOP_ASPECT))
+port_pdn := $(call hash,flow/pdn.tcl flow/$(PORT)/pdn.tcl,$(port_floorplan))
+port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/netlist.tcl flow/checks.tcl constraints/$(PORT).func.sdc,$(port_pdn) $(PLACE_VTS) $(PLACE_DENSITY_PORT))
+port_abstract := $(call hash,flow/abstract.tcl,$(port_place))
+
+top_synth := $(call hash,$(RTL_TOP) flow/synth.tcl flow/platform.tcl,$(SYNTH_VTS) $(SYNTH_DELAY_PS))
+top_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(top_synth) $(port_abstract))
+top_floorplan := $(call hash,flow/floorplan.tcl flow/$(TOP)/floorplan.tcl,$(top_scan) $(TOP_ASPECT))
+top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl,$(top_floorplan))
+top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
+
+# Environment of every stage
+stage_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VTS='$(2)' FLOW_THREADS=$(3)
+
+# Run a stage, log it and record its wall time and threads
+# $(1) level, $(2) stage, $(3) threads, $(4) command
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/stamps
+	@rm -f $(BUILD)/$(1)/stamps/$(2).*
+	@echo "== $(1) $(2) ($(3) threads)"
+	@start=$$(date +%s); \
+	$(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	minutes=$$(echo "scale=1; ($$(date +%s) - $$start) / 60" | bc); \
+	sed -i '/^$(2) /d' $(BUILD)/$(1)/reports/runtime.txt 2>/dev/null || true; \
+	echo "$(2) $$minutes min $(3) threads" >> $(BUILD)/$(1)/reports/runtime.txt; \
+	echo "== $(1) $(2) done in $$minutes min"
+	@touch $@
+endef
+
+openroad_stage = $(call stage_env,$(1),$(PLACE_VTS),$(3)) $(4) $(OPENROAD) -threads $(3) flow/$(2).tcl
+
+.PHONY: place synth-port scan-port floorplan-port pdn-port place-port abstract-port \
+	synth-top scan-top floorplan-top pdn-top place-top ci-flow clean-port clean-top
+
+place: place-port place-top
+
+# Port partition
+synth-port: $(BUILD)/$(PORT)/stamps/synth.$(port_synth)
+scan-port: $(BUILD)/$(PORT)/stamps/scan.$(port_scan)
+floorplan-port: $(BUILD)/$(PORT)/stamps/floorplan.$(port_floorplan)
+pdn-port: $(BUILD)/$(PORT)/stamps/pdn.$(port_pdn)
+place-port: $(BUILD)/$(PORT)/stamps/place.$(port_place)
+abstract-port: $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
+
+$(BUILD)/$(PORT)/stamps/synth.$(port_synth):
+	$(call run_stage,$(PORT),synth,1,$(call stage_env,$(PORT),$(SYNTH_VTS),1) FLOW_DELAY_PS=$(SYNTH_DELAY_PS) $(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/$(PORT)/stamps/scan.$(port_scan): | $(BUILD)/$(PORT)/stamps/synth.$(port_synth)
+	$(call run_stage,$(PORT),scan,$(THREADS_SMALL),$(call openroad_stage,$(PORT),scan,$(THREADS_SMALL)))
+
+$(BUILD)/$(PORT)/stamps/floorplan.$(port_floorplan): | $(BUILD)/$(PORT)/stamps/scan.$(port_scan)
+	$(call run_stage,$(PORT),floorplan,$(THREADS_SMALL),$(call openroad_stage,$(PORT),floorplan,$(THREADS_SMALL),FLOW_UTILIZATION=$(PORT_UTILIZATION) FLOW_ASPECT=$(TOP_ASPECT)))
+
+$(BUILD)/$(PORT)/stamps/pdn.$(port_pdn): | $(BUILD)/$(PORT)/stamps/floorplan.$(port_floorplan)
+	$(call run_stage,$(PORT),pdn,$(THREADS_SMALL),$(call openroad_stage,$(PORT),pdn,$(THREADS_SMALL)))
+
+$(BUILD)/$(PORT)/stamps/place.$(port_place): | $(BUILD)/$(PORT)/stamps/pdn.$(port_pdn)
+	$(call run_stage,$(PORT),place,$(THREADS_BIG),$(call openroad_stage,$(PORT),place,$(THREADS_BIG),FLOW_DENSITY=$(PLACE_DENSITY_PORT)))
+
+# Timing views are written one corner a session, so that no view takes
+# another corner's clock-to-output.
+$(BUILD)/$(PORT)/stamps/abstract.$(port_abstract): | $(BUILD)/$(PORT)/stamps/place.$(port_place)
+	$(call run_stage,$(PORT),abstract,$(THREADS_SMALL),for corner in ss tt ff; do $(call openroad_stage,$(PORT),abstract,$(THREADS_SMALL),FLOW_CORNER=$$corner) || exit 1; done)
+
+# Top level
+synth-top: $(BUILD)/$(TOP)/stamps/synth.$(top_synth)
+scan-top: $(BUILD)/$(TOP)/stamps/scan.$(top_scan)
+floorplan-top: $(BUILD)/$(TOP)/stamps/floorplan.$(top_floorplan)
+pdn-top: $(BUILD)/$(TOP)/stamps/pdn.$(top_pdn)
+place-top: $(BUILD)/$(TOP)/stamps/place.$(top_place)
+
+$(BUILD)/$(TOP)/stamps/synth.$(top_synth):
+	$(call run_stage,$(TOP),synth,1,$(call stage_env,$(TOP),$(SYNTH_VTS),1) FLOW_DELAY_PS=$(SYNTH_DELAY_PS) $(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/$(TOP)/stamps/scan.$(top_scan): | $(BUILD)/$(TOP)/stamps/synth.$(top_synth) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
+	$(call run_stage,$(TOP),scan,$(THREADS_SMALL),$(call openroad_stage,$(TOP),scan,$(THREADS_SMALL)))
+
+$(BUILD)/$(TOP)/stamps/floorplan.$(top_floorplan): | $(BUILD)/$(TOP)/stamps/scan.$(top_scan)
+	$(call run_stage,$(TOP),floorplan,$(THREADS_SMALL),$(call openroad_stage,$(TOP),floorplan,$(THREADS_SMALL),FLOW_ASPECT=$(TOP_ASPECT)))
+
+$(BUILD)/$(TOP)/stamps/pdn.$(top_pdn): | $(BUILD)/$(TOP)/stamps/floorplan.$(top_floorplan)
+	$(call run_stage,$(TOP),pdn,$(THREADS_SMALL),$(call openroad_stage,$(TOP),pdn,$(THREADS_SMALL)))
+
+$(BUILD)/$(TOP)/stamps/place.$(top_place): | $(BUILD)/$(TOP)/stamps/pdn.$(top_pdn)
+	$(call run_stage,$(TOP),place,$(THREADS_BIG),$(call openroad_stage,$(TOP),place,$(THREADS_BIG),FLOW_DENSITY=$(PLACE_DENSITY_TOP)))
+
+# Partition through global placement, held to its constraints and supplies
+ci-flow: $(BUILD)/$(PORT)/stamps/ci.$(port_place)
+
+$(BUILD)/$(PORT)/stamps/ci.$(port_place): | $(BUILD)/$(PORT)/stamps/pdn.$(port_pdn)
+	$(call run_stage,$(PORT),ci,$(THREADS_BIG),$(call openroad_stage,$(PORT),place,$(THREADS_BIG),FLOW_DENSITY=$(PLACE_DENSITY_PORT) FLOW_STOP=global))
+
+clean-port:
+	rm -rf $(BUILD)/$(PORT)
+
+clean-top:
+	rm -rf $(BUILD)/$(TOP)

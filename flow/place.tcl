@@ -1,0 +1,95 @@
+# Placement
+
+read_db $::env(FLOW_OUT)/pdn.odb
+source flow/platform.tcl
+apply_flow_settings
+source flow/netlist.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sdc constraints/$level.func.sdc
+read_sdc $sdc
+
+# Buffer every port
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# Place globally, driven by timing
+# Cells are padded by one site to leave room for repair buffers. The
+# resizer inside the placer stalls on the scan enable, which reaches every
+# flop and is static in function, so that net is left alone until the
+# chains are stitched.
+set density $::env(FLOW_DENSITY)
+set scan_enable [get_nets scan_en]
+set_dont_touch $scan_enable
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+unset_dont_touch $scan_enable
+
+# Stitch scan chains, then read the constraints again for the scan ports
+source flow/stitch.tcl
+read_sdc $sdc
+
+# Buffer the inputs that buffer_ports left alone
+# It skips inputs without loads, which the scan inputs were until now, and
+# inputs under case analysis, such as scan_en.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {![llength $loads] || [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+    -buffer_name input_$name -net_name input_${name}_net
+}
+global_connect
+
+# Stop here for the CI check of the partition
+if {[info exists ::env(FLOW_STOP)]} {
+  source flow/checks.tcl
+  write_db $out/global.odb
+  exit
+}
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# Legalize
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at the slow corner, with LVT where it helps
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Check and report
+source flow/checks.tcl
+report_cells $block $out/reports/place_cells.rpt
+report_domains $block $out/reports/place_domains.rpt
+utl::teeFileBegin $out/reports/place_timing.rpt
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach {scene delay count} {slow max 10 fast max 3 slow min 3 fast min 5} {
+  puts "== $scene corner, $delay paths"
+  report_checks -path_delay $delay -scenes $scene -group_path_count $count \
+    -fields {slew capacitance fanout} -digits 1
+}
+utl::teeFileEnd
+
+write_db $out/place.odb
+write_verilog $out/place.v

@@ -1,0 +1,133 @@
+# Scan chains by clock domain and location
+
+set chain_limit 2000
+
+# Find the chains of this level: scan outputs that are still tied low,
+# with the scan inputs of the same index
+# At the top, the partitions' chains pass through and are left alone.
+proc tied_output {bterm} {
+  set driver [[$bterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+set scan_inputs {}
+set scan_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] && [tied_output $bterm]} {
+    dict set scan_outputs $index $bterm
+    dict set scan_inputs $index [$block findBTerm "scan_in\[$index\]"]
+  }
+}
+set scan_outputs [lsort -integer -stride 2 -index 0 $scan_outputs]
+set scan_inputs [lsort -integer -stride 2 -index 0 $scan_inputs]
+set chain_count [dict size $scan_outputs]
+
+# Share the chains among the clock domains
+# Each domain gets enough chains to stay within the limit, and each chain
+# left over goes to the domain whose chains are longest.
+set domains {}
+dict for {source entry} [flop_domains $block] {
+  if {[dict exists $entry scan]} {
+    set flops [dict get $entry scan]
+    dict set domains $source flops $flops
+    dict set domains $source chains [expr {max(1, int(ceil(double([llength $flops]) / $chain_limit)))}]
+  }
+}
+set assigned [tcl::mathop::+ {*}[lmap {source entry} $domains {dict get $entry chains}]]
+if {$assigned > $chain_count} {
+  error "scan needs $assigned chains of at most $chain_limit flops, and the design has $chain_count"
+}
+for {} {$assigned < $chain_count} {incr assigned} {
+  set longest ""
+  set longest_length 0
+  dict for {source entry} $domains {
+    set length [expr {double([llength [dict get $entry flops]]) / [dict get $entry chains]}]
+    if {$length > $longest_length} {
+      set longest $source
+      set longest_length $length
+    }
+  }
+  dict set domains $longest chains [expr {[dict get $domains $longest chains] + 1}]
+}
+
+# Follow scan_in through the buffer that buffer_ports put on it
+proc buffered_input_net {net} {
+  set loads [$net getITerms]
+  while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set loads [$net getITerms]
+  }
+  return $net
+}
+
+# Order each domain's flops in a serpentine over its rows and cut it into
+# chains of equal length
+# SDFHx1 has only QN, so every stage inverts the shifted data.
+set report [open $out/reports/chains.rpt w]
+puts $report [format "%-6s %-10s %7s  %s" chain domain flops "first / last"]
+set indexes [dict keys $scan_outputs]
+set next_chain 0
+dict for {source entry} $domains {
+  set placed {}
+  foreach inst [dict get $entry flops] {
+    lassign [$inst getLocation] x y
+    lappend placed [list $inst $x $y]
+  }
+  set ordered {}
+  set row {}
+  set row_y ""
+  set reverse 0
+  foreach item [lsort -integer -index 2 [lsort -integer -index 1 $placed]] {
+    if {$row_y ne "" && [lindex $item 2] != $row_y} {
+      lappend ordered {*}[expr {$reverse ? [lreverse $row] : $row}]
+      set reverse [expr {!$reverse}]
+      set row {}
+    }
+    set row_y [lindex $item 2]
+    lappend row [lindex $item 0]
+  }
+  lappend ordered {*}[expr {$reverse ? [lreverse $row] : $row}]
+
+  set chains [dict get $entry chains]
+  set total [llength $ordered]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set index [lindex $indexes $next_chain]
+    incr next_chain
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set members [lrange $ordered $first $last]
+
+    # Join scan_in to the first flop and each flop to the next
+    set previous [buffered_input_net [[dict get $scan_inputs $index] getNet]]
+    foreach inst $members {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # Move scan_out, or the input of its port buffer, from the tie to the
+    # last flop
+    set target [dict get $scan_outputs $index]
+    set net [$target getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set target [[$driver getInst] findITerm A]
+      set net [$target getNet]
+      set driver [$net getFirstOutput]
+    }
+    $target disconnect
+    $target connect $previous
+    puts $report [format "%-6d %-10s %7d  %s / %s" $index $source [llength $members] \
+      [[lindex $members 0] getName] [[lindex $members end] getName]]
+  }
+}
+puts $report "Chains invert at every stage: SDFHx1 shifts SI to QN."
+close $report
+remove_idle_ties $block
