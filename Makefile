@@ -39,14 +39,14 @@ port_synth := $(call hash,$(RTL_PORT) flow/synth.tcl flow/platform.tcl,$(SYNTH_V
 port_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(port_synth))
 port_floorplan := $(call hash,flow/floorplan.tcl flow/$(PORT)/floorplan.tcl,$(port_scan) $(PORT_UTILIZATION) $(TOP_ASPECT))
 port_pdn := $(call hash,flow/pdn.tcl flow/$(PORT)/pdn.tcl,$(port_floorplan))
-port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/netlist.tcl flow/checks.tcl constraints/$(PORT).func.sdc,$(port_pdn) $(PLACE_VTS) $(PLACE_DENSITY_PORT))
+port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(PORT).func.sdc,$(port_pdn) $(PLACE_VTS) $(PLACE_DENSITY_PORT))
 port_abstract := $(call hash,flow/abstract.tcl,$(port_place))
 
 top_synth := $(call hash,$(RTL_TOP) flow/synth.tcl flow/platform.tcl,$(SYNTH_VTS) $(SYNTH_DELAY_PS))
 top_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(top_synth) $(port_abstract))
 top_floorplan := $(call hash,flow/floorplan.tcl flow/$(TOP)/floorplan.tcl,$(top_scan) $(TOP_ASPECT))
 top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl,$(top_floorplan))
-top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
+top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
 
 # Environment of every stage
 stage_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VTS='$(2)' FLOW_THREADS=$(3)
@@ -134,3 +134,32 @@ clean-port:
 
 clean-top:
 	rm -rf $(BUILD)/$(TOP)
+
+# Sign-off and the project's own checks
+SIGNOFF := signoff
+CI_CHECKS := lock,design,bench
+
+.PHONY: ci reset-x check-floorplan-port check-floorplan-top
+
+reset-x:
+	scripts/reset_x.sh $(BUILD)/reset_x
+	scripts/reset_x_selftest.sh $(BUILD)/reset_x_selftest
+
+check-floorplan-port: ci-flow
+	CHECK_LEVEL=$(PORT) CHECK_DB=$(BUILD)/$(PORT)/global.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "== planting a mirrored pin to see the floorplan check fail"
+	! CHECK_LEVEL=$(PORT) CHECK_DB=$(BUILD)/$(PORT)/global.odb CHECK_PLANT=pins $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/$(PORT)/logs/check_floorplan_planted.log 2>&1
+	grep -q "FAIL clock_centre" $(BUILD)/$(PORT)/logs/check_floorplan_planted.log
+
+check-floorplan-top: place-top
+	CHECK_LEVEL=$(TOP) CHECK_DB=$(BUILD)/$(TOP)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+ci:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_$(TOP)
+	$(SIGNOFF) run signoff/$(PORT).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_$(PORT)
+	$(MAKE) reset-x
+	$(MAKE) check-floorplan-port
+	$(SIGNOFF) run signoff/$(PORT).toml --early $(BUILD)/$(PORT)/global.odb --out $(BUILD)/signoff/ci_early_$(PORT)
+	$(MAKE) synth-top
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/signoff/ci_early_$(TOP)

@@ -55,64 +55,15 @@ set_output_delay {*}[at_mean_arrival ring_clk] -max 4000 $ring_outputs
 set_output_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_outputs
 
 # Scan ports, on the clock of their chain
-# Chains are built per clock domain. The register that a scan port meets is
-# found through its buffers, and its clock pin is walked back through the
-# tree to the clock port, whose name the clock shares.
-proc scan_port_clock {port} {
-  set input [expr {[get_property $port direction] eq "input"}]
-  set net [get_nets -quiet [get_full_name $port]]
-  while 1 {
-    set next [get_pins -quiet -of_objects $net -filter [expr {$input ? "direction == input" : "direction == output"}]]
-    if {[llength $next] != 1} {
-      return ""
-    }
-    set pin [lindex $next 0]
-    set arcs [expr {$input ? [get_timing_edges -from $pin] : [get_timing_edges -to $pin]}]
-    set roles [lmap arc $arcs {$arc role}]
-    set through [lsearch -exact $roles combinational]
-    if {$through < 0} {
-      break
-    }
-    set pin [expr {$input ? [[lindex $arcs $through] to_pin] : [[lindex $arcs $through] from_pin]}]
-    set net [get_nets -quiet -of_objects $pin]
-  }
-  if {$input} {
-    set arcs [get_timing_edges -to $pin]
-    set roles [lmap arc $arcs {$arc role}]
-  }
-  set launch [lsearch -regexp $roles {^(setup|Reg Clk to Q)$}]
-  if {$launch < 0} {
-    return ""
-  }
-  set pin [[lindex $arcs $launch] from_pin]
-  while 1 {
-    set net [get_nets -quiet -of_objects $pin]
-    set sources [get_ports -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $sources]} {
-      return [get_name [lindex $sources 0]]
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      return ""
-    }
-    set arcs [get_timing_edges -to $driver]
-    if {![llength $arcs]} {
-      return ""
-    }
-    set pin [[lindex $arcs 0] from_pin]
-  }
-}
-foreach port [get_ports {scan_in* scan_out*}] {
-  set clock [scan_port_clock $port]
-  if {$clock eq ""} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set_input_delay {*}[at_mean_arrival $clock] -max 4000 $port
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
-  } else {
-    set_output_delay {*}[at_mean_arrival $clock] -max 4000 $port
-    set_output_delay {*}[at_mean_arrival $clock] -min 0 $port
+# The flow numbers the chains by clock domain in the order of its share.
+source flow/scan_chains.tcl
+set chain 0
+dict for {clock count} [dict get $scan_chain_share oduxc_port] {
+  for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
+    set_input_delay {*}[at_mean_arrival $clock] -max 4000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}[at_mean_arrival $clock] -max 4000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
 

@@ -24,32 +24,27 @@ set scan_outputs [lsort -integer -stride 2 -index 0 $scan_outputs]
 set scan_inputs [lsort -integer -stride 2 -index 0 $scan_inputs]
 set chain_count [dict size $scan_outputs]
 
-# Share the chains among the clock domains
-# Each domain gets enough chains to stay within the limit, and each chain
-# left over goes to the domain whose chains are longest.
+# Share the chains among the clock domains as the flow settings fix them
+source flow/scan_chains.tcl
+set share [dict get $scan_chain_share $level]
+set found [flop_domains $block]
 set domains {}
-dict for {source entry} [flop_domains $block] {
-  if {[dict exists $entry scan]} {
-    set flops [dict get $entry scan]
-    dict set domains $source flops $flops
-    dict set domains $source chains [expr {max(1, int(ceil(double([llength $flops]) / $chain_limit)))}]
+dict for {source chains} $share {
+  set flops [expr {[dict exists $found $source scan] ? [dict get $found $source scan] : {}}]
+  if {[llength $flops] > $chains * $chain_limit} {
+    error "$source has [llength $flops] scan flops, more than $chains chains of $chain_limit"
+  }
+  dict set domains $source flops $flops
+  dict set domains $source chains $chains
+}
+dict for {source entry} $found {
+  if {[dict exists $entry scan] && ![dict exists $share $source]} {
+    error "scan flops of $source have no chains in flow/scan_chains.tcl"
   }
 }
-set assigned [tcl::mathop::+ {*}[lmap {source entry} $domains {dict get $entry chains}]]
-if {$assigned > $chain_count} {
-  error "scan needs $assigned chains of at most $chain_limit flops, and the design has $chain_count"
-}
-for {} {$assigned < $chain_count} {incr assigned} {
-  set longest ""
-  set longest_length 0
-  dict for {source entry} $domains {
-    set length [expr {double([llength [dict get $entry flops]]) / [dict get $entry chains]}]
-    if {$length > $longest_length} {
-      set longest $source
-      set longest_length $length
-    }
-  }
-  dict set domains $longest chains [expr {[dict get $domains $longest chains] + 1}]
+set assigned [tcl::mathop::+ {*}[dict values $share]]
+if {$assigned != $chain_count} {
+  error "flow/scan_chains.tcl shares $assigned chains, and the design has $chain_count scan outputs"
 }
 
 # Follow scan_in through the buffer that buffer_ports put on it
