@@ -55,15 +55,8 @@ switch -- $plant {
     puts "check_floorplan: planted a wrong orientation or an unplaced pin"
   }
   pins {
-    set bterm [$block findBTerm core_clk]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    foreach pin [$bterm getBPins] {
-      set shape [lindex [$pin getBoxes] 0]
-      $pin setPlacementStatus PLACED
-      odb::dbBox_destroy $shape
-      odb::dbBox_create $pin [[$shape getTechLayer] getName] [$die xMin] [$box yMin] [expr {[$die xMin] + [$box dx]}] [$box yMax]
-    }
-    puts "check_floorplan: planted core_clk off its edge"
+    place_pin -pin_name core_clk -layer M5 -location [list 5.0 0] -pin_size {0.048 0.384} -force_to_die_boundary
+    puts "check_floorplan: planted core_clk away from the centre"
   }
   default {
     error "unknown fault $plant"
