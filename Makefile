@@ -31,6 +31,11 @@ TOP_ASPECT := 3.5
 PLACE_DENSITY_PORT := 0.66
 PLACE_DENSITY_TOP := 0.62
 
+# The partition's abstract comes from its placed database. A top run may
+# start early from the power grid stage, with timing views that hold no wires
+# (make place-top PORT_ABSTRACT_FROM=pdn).
+PORT_ABSTRACT_FROM := place
+
 # Hash of file names and contents, chained with a settings string
 hash = $(firstword $(shell (sha256sum $(sort $(wildcard $(1))) /dev/null; echo '$(2)') | sha256sum))
 
@@ -40,7 +45,7 @@ port_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(port
 port_floorplan := $(call hash,flow/floorplan.tcl flow/$(PORT)/floorplan.tcl,$(port_scan) $(PORT_UTILIZATION) $(TOP_ASPECT))
 port_pdn := $(call hash,flow/pdn.tcl flow/$(PORT)/pdn.tcl,$(port_floorplan))
 port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(PORT).func.sdc,$(port_pdn) $(PLACE_VTS) $(PLACE_DENSITY_PORT))
-port_abstract := $(call hash,flow/abstract.tcl,$(port_place))
+port_abstract := $(call hash,flow/abstract.tcl,$(port_$(PORT_ABSTRACT_FROM)) $(PORT_ABSTRACT_FROM))
 
 top_synth := $(call hash,$(RTL_TOP) flow/synth.tcl flow/platform.tcl,$(SYNTH_VTS) $(SYNTH_DELAY_PS))
 top_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(top_synth) $(port_abstract))
@@ -98,8 +103,8 @@ $(BUILD)/$(PORT)/stamps/place.$(port_place): | $(BUILD)/$(PORT)/stamps/pdn.$(por
 
 # Timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output.
-$(BUILD)/$(PORT)/stamps/abstract.$(port_abstract): | $(BUILD)/$(PORT)/stamps/place.$(port_place)
-	$(call run_stage,$(PORT),abstract,$(THREADS_SMALL),for corner in ss tt ff; do $(call openroad_stage,$(PORT),abstract,$(THREADS_SMALL),FLOW_CORNER=$$corner) || exit 1; done)
+$(BUILD)/$(PORT)/stamps/abstract.$(port_abstract): | $(BUILD)/$(PORT)/stamps/$(PORT_ABSTRACT_FROM).$(port_$(PORT_ABSTRACT_FROM))
+	$(call run_stage,$(PORT),abstract,$(THREADS_SMALL),for corner in ss tt ff; do $(call openroad_stage,$(PORT),abstract,$(THREADS_SMALL),FLOW_CORNER=$$corner FLOW_ABSTRACT_FROM=$(PORT_ABSTRACT_FROM)) || exit 1; done)
 
 # Top level
 synth-top: $(BUILD)/$(TOP)/stamps/synth.$(top_synth)

@@ -52,7 +52,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dr1_gates",
+      "+test=dr2_port_off",
+      "+test=dr3_pair_parity",
+      "+test=dr4_map_swap",
+      "+test=dr8_resize",
+      "+test=dr9_ceiling",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=rx_reset",
+      "+test=contention",
+      "+test=changes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,6 +1,6 @@
 # Partition abstract and timing view
 
-read_db $::env(FLOW_OUT)/place.odb
+read_db $::env(FLOW_OUT)/$::env(FLOW_ABSTRACT_FROM).odb
 source flow/platform.tcl
 apply_flow_settings
 

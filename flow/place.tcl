@@ -77,8 +77,10 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-# Check and report
-source flow/checks.tcl
+# Join new buffers to the supplies, save, report, then check
+global_connect
+write_db $out/place.odb
+write_verilog $out/place.v
 report_cells $block $out/reports/place_cells.rpt
 report_domains $block $out/reports/place_domains.rpt
 utl::teeFileBegin $out/reports/place_timing.rpt
@@ -93,6 +95,4 @@ foreach {scene delay count} {slow max 10 fast max 3 slow min 3 fast min 5} {
     -fields {slew capacitance fanout} -digits 1
 }
 utl::teeFileEnd
-
-write_db $out/place.odb
-write_verilog $out/place.v
+source flow/checks.tcl
