@@ -130,10 +130,16 @@ last 64 slots of a period, limited to ``14*S``:
 Case                                                      Cm for the next period
 ========================================================= ======================================
 first period after the port comes on, or after a reset    ``14*S``
+no word accepted in one of the last two intervals         ``14*S``
 a word of the channel waited for room since the last set  ``14*S``
 otherwise                                                 bytes accepted into the channel since
-                                                          the last set, plus bytes waiting
+                                                          the last set, plus bytes waiting,
+                                                          plus 32
 ========================================================= ======================================
+
+An interval runs from one set of the channel's ``Cm`` to the next. The first
+interval starts when the port comes on or leaves reset, and an interval before
+it counts as one without words.
 
 Port p writes the cell of slot s into bank ``wr_page`` of bank pair p at
 address s, where ``wr_page`` is the parity of the period. The crossbar reads in

@@ -57,15 +57,22 @@ follows it. The two hold 16 words, which covers the 6.5 words that arrive at
 the client ceiling during the 16 empty slots, the two or three entries that
 pointer synchronization hides, and a channel that is briefly full.
 
-Every channel has a residue of two word slots (64 bytes) used as a ring, with
-a head index, a word count and a byte offset into the head word. The ingress
-buffer's head word moves into its channel's residue whenever that residue holds
-at most one word, so a word never waits behind a channel that has room. Words
-are written whole and never shifted. A cell of n bytes takes bytes ``o`` to
-``o+n-1`` of the 64-byte window that starts at the head word, and the byte
-shifter that does this sits outside the per-channel state loop. Two words per
-channel make the loop a small update of offset, head and count, which meets the
-clock where a 46-byte byte-aligned residue would not.
+Every channel has a residue of three word slots (96 bytes) used as a ring, with
+a head index (0 to 2), a word count (0 to 3) and a byte offset into the head
+word. The ingress buffer's head word moves into its channel's residue whenever
+that residue holds at most two words, so a word never waits behind a channel
+that has room. Words are written whole and never shifted. A cell of n bytes
+takes bytes ``o`` to ``o+n-1`` of the 64-byte window that starts at the head
+word, and the byte shifter that does this sits outside the per-channel state
+loop. Whole words keep the loop a small update of offset, head and count, which
+meets the clock where a 46-byte byte-aligned residue would not.
+
+Two word slots are too few at full load. A busy channel receives a word about
+every 2.3 of its own slots, and a slot drains at most 14 bytes, so its next word
+often finds a partial head word and one whole word in the residue. With two
+slots that word held the ingress buffer for up to three of the channel's slots,
+about 50 cycles, while some 20 words of other channels arrived against the 16
+words of FIFO and ingress buffer. The third slot takes that word at once.
 
 Sigma-delta schedule
 ~~~~~~~~~~~~~~~~~~~~
@@ -73,14 +80,18 @@ Sigma-delta schedule
 Each channel has a byte count ``Cm`` for every period and ``S`` slots in the
 active ingress calendar. During the last 64 slots of a period the partition
 sets ``Cm`` for the next period to the bytes accepted into the residue in the
-256 cycles before, plus the bytes then waiting, limited to ``14*S``. A channel
-with no history, after a clear or a reset, and a channel whose head word had to
-wait for room in its residue, get the full ``14*S`` instead. Without that, a
-channel that starts from idle is held to the bytes that its two-word residue
-let in, and grows by at most a word or two a period while its words block the
-ingress buffer for every other channel. A shared
-divider then gives ``q = floor(Cm/S)`` and ``r = Cm mod S`` for every channel,
-so that the per-slot loop is one addition and one comparison::
+256 cycles before, plus the bytes then waiting, plus a margin of one word (32
+bytes), limited to ``14*S``. The margin makes a channel drain slightly faster
+than it fills, so a burst from the framer finds room in its residue. A channel
+whose head word had to wait for room in its residue gets the full ``14*S``
+instead, and so does a channel with no history: after a clear or a reset, and
+until it has accepted words in each of the two intervals between its last three
+sets. Without that, a channel that starts from idle is held to the bytes of its
+partial first interval, fills its residue and blocks the ingress buffer for
+every other channel. Their lost words then hold their own ``Cm`` low, and the
+port takes several periods to settle. A shared divider then gives
+``q = floor(Cm/S)`` and ``r = Cm mod S`` for every channel, so that the
+per-slot loop is one addition and one comparison::
 
     acc = acc + r
     if acc >= S: acc = acc - S; count = q + 1
@@ -89,9 +100,10 @@ so that the per-slot loop is one addition and one comparison::
 The accumulator starts each period at zero. Over the period the channel is
 offered exactly ``Cm`` bytes, each cell the floor or the ceiling of ``Cm/S``.
 A cell carries fewer only when fewer bytes wait, and the next period's ``Cm``
-then rises by the shortfall. Because ``Cm`` follows the bytes accepted, the
-residue stays within one word of empty in steady traffic. While the ingress
-calendar is about to swap, ``S`` is taken from the standby page.
+then rises by the shortfall. Because ``Cm`` follows the bytes accepted plus the
+margin, the residue stays within about one word of empty in steady traffic.
+While the ingress calendar is about to swap, ``S`` is taken from the standby
+page.
 
 Band
 ~~~~
@@ -186,7 +198,7 @@ Store                           Size                       Bits at 32 ch.
 =============================== ========================== ===============
 CDC FIFO                        8 x 264                    2,112
 Ingress buffer                  8 x 263                    2,104
-Ingress residues                2 x 256 + 10 a channel     16,700
+Ingress residues                3 x 256 + 14 a channel     25,000
 Egress rings                    2 x 256 + 10 a channel     16,700
 Calendars                       2 x 2 x 240 x 6            5,760
 Per-channel counts and Cm       about 90 a channel         2,900
@@ -203,6 +215,130 @@ asynchronous reset, because the ASAP7 scan flops have none. Every other
 register takes its reset synchronously, and data registers take none.
 
 The CDC FIFO's two sides each synchronize the other's reset and hold their own
-pointer at zero until both are out of reset. A ring node's core side
+pointer at zero until both are out of reset. The FIFO reads empty while its
+read pointer is held. After a core reset the read side also waits until it has
+seen the write side hold its pointer, so that it never compares its cleared
+pointer with a write pointer from before the reset. A ring node's core side
 synchronizes the ring reset and drops a handshake in progress, so a toggle
 register that resets does not look like a new request.
+
+Floorplan
+---------
+
+The outline is tall: the eight partitions span its width in two stacks of
+four, around a central band of three SRAM rows. Every channel between blocks,
+and between a block and the die edge, is at most 10 um wide (9.9 um as drawn).
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition's core is its scan netlist's cell area at the starting
+utilization of 58%. The first synthesis at 16 channels gives 17,742 um2 of
+cells after the scan swap, so the core is 30,611 um2. The top stacks eight
+partitions, three band rows of 84 um macros and twelve channels, 372 um in
+all, and puts a channel on each side for its port buffers. For a partition of
+core area A and width W, an outline of 1 wide to 3.5 high needs::
+
+    8 A / W + 372 = 3.5 (W + 20)
+
+which gives W = 311.47 um and a core height of 98.28 um, 364 rows (a whole
+number of row pairs, so that the mirrored copies keep their rails). With its
+margins the partition is 313.20 x 99.36 um.
+
+=================== ============================== ===================================
+Edge of the R0 copy Pins                           Layer
+=================== ============================== ===================================
+west                ``rx_*``, ``rst_rx_n``         M4
+east                ``tx_*``                       M4
+south, west half    ``wr_*``                       M5
+south, centre       ``core_clk`` at the centre,    M5
+                    ``cal_*``, ``ring_*``,
+                    ``scan_*``, ``rst_core_n``,
+                    ``rst_ring_n`` within 20 um
+south, east half    ``rd_*``                       M5
+=================== ============================== ===================================
+
+The partition routes M1 to M5, and its supply pins are its M5 straps.
+
+Top level
+~~~~~~~~~
+
+The die is 332.64 x 1,162.62 um (aspect 3.50), from the floorplan of the
+partition's first full-size synthesis. From the south edge up:
+
+========================= =============== ============ ==============================================
+Item                      y (um)          Orientation  Faces
+========================= =============== ============ ==============================================
+P7                        9.72 - 109.08   MX           pin channel P6/P7 (band pins north)
+P6                        118.80 - 218.16 R0           pin channel P6/P7
+trunk channel             218.16 - 227.88              south trunk node
+P5                        227.88 - 327.24 MX           pin channel P4/P5
+P4                        336.96 - 436.32 R0           pin channel P4/P5
+band row S, pairs 4 to 7  446.06 - 530.06 MY, R0       each pair's 9.6 um pin channel
+band row M, map A and B   539.47 - 623.47 MY, R0       the map pages' pin channel at the centre
+band row N, pairs 0 to 3  632.88 - 716.88 MY, R0       each pair's 9.6 um pin channel
+P3                        726.31 - 825.67 MX           pin channel P2/P3
+P2                        835.39 - 934.75 R0           pin channel P2/P3
+trunk channel             934.75 - 944.47              north trunk node
+P1                        944.47 - 1043.83 MX          pin channel P0/P1
+P0                        1053.55 - 1152.91 R0         pin channel P0/P1
+========================= =============== ============ ==============================================
+
+The partitions span x = 9.50 to 322.70 um. In each band row the eight banks of
+four pairs stand 9.6 um apart, 203 um in all, centred, with the west bank of a
+pair mirrored so that both banks' pins (on one long edge, on M4) face the pair's
+channel. The pair's write register, read register, bank select, hold buffers
+and tap stand in that channel. The map pages face their own channel at the
+centre of row M, and the crossbar, ``xbar_q`` and the band control logic take
+the 64 um on either side of the pairs and pages. The top routes M1 to M7, with
+M6 and M7 over the partitions and macros for the sixteen 128-bit buses, and
+M8 and M9 carry power only.
+
+Clock plan
+----------
+
+``core_clk`` is a planned H-tree trunk with one gated tap per partition, per
+bank pair, per map page and one for the band control logic, 19 in all, and a
+tree below each tap. There is no mesh. It follows the mesh-less form of
+multisource distribution, in which the H-tree's end points are the tap points
+of local trees ("What's the Difference Between CTS, Multisource CTS, and
+Clock Mesh?", section "Mesh-Less Multisource CTS"), and keeps most of the
+insertion on the shared trunk, where on-chip variation does not add to skew
+(same article, section "Amount Of Shared Path"). Every path to a partition
+tap has the same wire length and load, which removes the first cause of skew
+listed in "Automated Tool to Generate Global Clock Distribution for Spine
+Structure", section 2.1.3.
+
+================================= ============================ ==============
+Segment                           From, to                     Length (um)
+================================= ============================ ==============
+trunk                             south pin (166.3, 0) to the  581
+                                  root in row M (166.3, 581.5)
+root to stack nodes               root to the trunk channels   358 each way
+                                  at y = 223.0 and 939.6
+stack node to partition taps      to the pin channels at       109 each way
+                                  y = 113.9, 332.1, 830.5,
+                                  1,048.7
+root to band taps                 along rows S, M and N to     up to 140
+                                  the pair and page channels
+================================= ============================ ==============
+
+The path to a partition tap is 1,049 um, which every partition tap shares
+exactly, so the partition taps balance by construction. The band branch is
+shorter and is padded so that all 19 tap arrivals agree within 20 ps at SS and
+FF. Trunk buffers stand only in channels, which lie about 109 um apart along
+the trunk, and its wires use M6 and M7 at double width and double spacing.
+
+The insertion budget at SS is 330 ps from the south pin to every tap, 40 ps
+for the tap's gate and 190 ps for the tree below it, 560 ps against the limit
+of 595 ps. Each gate's enable register and ring-pending synchronizer hang on
+an ungated branch at the tap, padded to the latency of the gated subtrees and
+placed beside the gate, so they do not add 230 ps of skew against the other
+``core_clk`` registers. The enable path then has one cycle less the
+subtree's latency difference, on-chip variation and the gate's setup, about
+680 ps. Every subtree below a gate is built to the partition tree's latency
+within 30 ps, and the SRAM clock pins hang on their tap's register tree.
+
+Each ``rx<p>_clk`` enters at the west edge beside partition p and meets one
+buffer at the top. ``ring_clk`` enters at the south edge and is balanced to
+the partitions' ring pins.

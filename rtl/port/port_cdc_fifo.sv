@@ -25,7 +25,9 @@ module port_cdc_fifo #(
   logic [3:0] rd_bin_next;
   logic [3:0] rd_gray_wr;
   logic [3:0] wr_gray_rd;
-  logic       wr_alive_rd;
+  logic       wr_running;
+  logic       wr_running_rd;
+  logic       rd_restart;
   logic       rd_hold;
 
   // Write side
@@ -69,17 +71,35 @@ module port_cdc_fifo #(
     );
   end
 
-  sync_2ff u_wr_reset_sync (
+  // Tell the read side that the write side runs with its pointer released
+  always_ff @(posedge wr_clk) begin
+    wr_running <= !wr_hold;
+  end
+
+  sync_2ff u_wr_running_sync (
     .clk   (rd_clk),
     .rst_n (rst_wr_n),
-    .d     (1'b1),
-    .q     (wr_alive_rd)
+    .d     (wr_running),
+    .q     (wr_running_rd)
   );
 
+  // Hold the read pointer after a read-side reset until the write side has
+  // held its own pointer at zero and released it again, so that a write
+  // pointer from before the reset is never compared with the cleared one.
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      rd_restart <= 1'b1;
+    end else if (!wr_running_rd) begin
+      rd_restart <= 1'b0;
+    end
+  end
+
   // Read side
-  assign rd_hold = rd_rst || !wr_alive_rd;
+  // Show empty throughout the hold, because a write reset clears the
+  // synchronized write pointer before the read pointer reaches zero.
+  assign rd_hold = rd_rst || rd_restart || !wr_running_rd;
   assign rd_bin_next = rd_bin + 4'd1;
-  assign empty = (rd_gray == wr_gray_rd);
+  assign empty = rd_hold || (rd_gray == wr_gray_rd);
   assign pop_word = entry[rd_bin[2:0]];
 
   always_ff @(posedge rd_clk) begin

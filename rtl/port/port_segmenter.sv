@@ -28,35 +28,43 @@ module port_segmenter #(
   output logic [127:0]         wr_data
 );
 
-  // Residue of every channel: two word slots used as a ring
-  logic [2*CHANNELS-1:0] word_write;
-  logic [2*CHANNELS-1:0] word_sof;
-  logic [CHANNELS-1:0][1:0] appended;
-  logic [CHANNELS-1:0][1:0] released;
+  // Residue of every channel: three word slots used as a ring
+  logic [CHANNELS-1:0] word_write [3];
+  logic [CHANNELS-1:0] word_sof [3];
+  logic [CHANNELS-1:0][1:0] tail;
+  logic [CHANNELS-1:0][1:0] head;
+  logic [CHANNELS-1:0][1:0] count;
   logic [CHANNELS-1:0][4:0] offset;
   logic [CHANNELS-1:0][6:0] accepted;
   logic [CHANNELS-1:0] room;
   logic [CHANNELS-1:0] append_chan;
+  logic [CHANNELS-1:0] release_chan;
 
-  // Append the head word when its residue holds at most one word
+  function automatic logic [1:0] ring_next(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  // Append the head word when its residue holds at most two words
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      room[c] = !(appended[c] - released[c] >= 2'd2);
+      room[c] = (count[c] != 2'd3);
       append_chan[c] = head_valid && !clear && room[c] && (head_chan == CHAN_BITS'(c));
     end
   end
 
   assign head_take = |append_chan;
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_word_write
-    assign word_write[2*c] = append_chan[c] && !appended[c][0];
-    assign word_write[2*c+1] = append_chan[c] && appended[c][0];
-  end
+  // Write the head word into the tail slot
+  for (genvar w = 0; w < 3; w++) begin : g_word
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
+      assign word_write[w][c] = append_chan[c] && (tail[c] == 2'(w));
+    end
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 2*CHANNELS; w++) begin
-      if (word_write[w]) begin
-        word_sof[w] <= head_sof;
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (word_write[w][c]) begin
+          word_sof[w][c] <= head_sof;
+        end
       end
     end
   end
@@ -64,9 +72,22 @@ module port_segmenter #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (clear) begin
-        appended[c] <= '0;
+        tail[c] <= '0;
       end else if (append_chan[c]) begin
-        appended[c] <= appended[c] + 2'd1;
+        tail[c] <= ring_next(tail[c]);
+      end
+    end
+  end
+
+  // Count the words held, appended at the tail and released at the head
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (clear) begin
+        count[c] <= '0;
+      end else if (append_chan[c] && !release_chan[c]) begin
+        count[c] <= count[c] + 2'd1;
+      end else if (release_chan[c] && !append_chan[c]) begin
+        count[c] <= count[c] - 2'd1;
       end
     end
   end
@@ -98,23 +119,45 @@ module port_segmenter #(
     end
   end
 
+  // Note whether the channel accepted words in its last interval
+  logic [CHANNELS-1:0] history;
+
   always_ff @(posedge clk) begin
-    if (sample_valid && blocked[sample_chan]) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (clear) begin
+        history[c] <= 1'b0;
+      end else if (sample_valid && sample_chan == CHAN_BITS'(c)) begin
+        history[c] <= (accepted[c] != 7'd0);
+      end
+    end
+  end
+
+  // Schedule a channel that starts from idle at 14 bytes a slot until two
+  // whole intervals of accepted words exist, because a partial first interval
+  // would hold it below its rate and its full residue would block the others.
+  // Otherwise add one word of margin to the accepted and waiting words, so that
+  // the channel drains slightly faster than it fills.
+  logic sample_full;
+
+  assign sample_full = blocked[sample_chan] || !history[sample_chan] || (accepted[sample_chan] == 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (sample_valid && sample_full) begin
       sample_words <= 8'hff;
       sample_offset <= 5'd0;
     end else if (sample_valid) begin
-      sample_words <= {1'b0, accepted[sample_chan]} + {6'd0, appended[sample_chan] - released[sample_chan]};
+      sample_words <= {1'b0, accepted[sample_chan]} + {6'd0, count[sample_chan]} + 8'd1;
       sample_offset <= offset[sample_chan];
     end
   end
 
   // Read the slot's residue state one stage ahead
-  logic [1:0] early_released;
+  logic [1:0] early_head;
   logic [4:0] early_offset;
 
   always_ff @(posedge clk) begin
     if (s2_valid) begin
-      early_released <= released[s2_chan];
+      early_head <= head[s2_chan];
       early_offset <= offset[s2_chan];
     end
   end
@@ -126,18 +169,19 @@ module port_segmenter #(
   logic                 s4_page;
   logic [3:0]           s4_take;
   logic [4:0]           s4_offset;
-  logic                 s4_head;
-  logic [1:0]           s4_released_out;
+  logic [1:0]           s4_head;
+  logic [1:0]           s4_next;
+  logic [1:0]           s4_head_out;
   logic [4:0]           s4_offset_out;
   logic                 forward;
-  logic [1:0]           released_in;
+  logic [1:0]           head_in;
   logic [4:0]           offset_in;
   logic [1:0]           words;
   logic [5:0]           offset_sum;
   logic                 short_word;
   logic [3:0]           take;
   logic [5:0]           offset_end;
-  logic [1:0]           released_out;
+  logic [1:0]           head_out;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -147,9 +191,9 @@ module port_segmenter #(
     end
   end
 
-  assign released_in = forward ? s4_released_out : early_released;
+  assign head_in = forward ? s4_head_out : early_head;
   assign offset_in = forward ? s4_offset_out : early_offset;
-  assign words = appended[s3_chan] - released_in;
+  assign words = count[s3_chan];
   assign offset_sum = {1'b0, offset_in} + {2'b00, s3_count};
   assign short_word = (words == 2'd1) && (offset_sum > 6'd32);
 
@@ -166,15 +210,21 @@ module port_segmenter #(
     end
   end
 
-  assign released_out = released_in + {1'b0, offset_end[5]};
+  assign head_out = offset_end[5] ? ring_next(head_in) : head_in;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      release_chan[c] = s3_valid && (s3_chan == CHAN_BITS'(c)) && offset_end[5];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (clear) begin
-        released[c] <= '0;
+        head[c] <= '0;
         offset[c] <= '0;
       end else if (s3_valid && s3_chan == CHAN_BITS'(c)) begin
-        released[c] <= released_out;
+        head[c] <= head_out;
         offset[c] <= offset_end[4:0];
       end
     end
@@ -195,8 +245,9 @@ module port_segmenter #(
       s4_page <= s3_page;
       s4_take <= take;
       s4_offset <= offset_in;
-      s4_head <= released_in[0];
-      s4_released_out <= released_out;
+      s4_head <= head_in;
+      s4_next <= ring_next(head_in);
+      s4_head_out <= head_out;
       s4_offset_out <= offset_end[4:0];
     end
   end
@@ -218,17 +269,32 @@ module port_segmenter #(
 
   // Store word data by byte lane, indexed by channel and word slot
   for (genvar l = 0; l < 32; l++) begin : g_lane
-    logic [2*CHANNELS-1:0][7:0] store;
+    logic [2:0][7:0] lane_words;
+    logic [1:0]      lane_word;
 
-    always_ff @(posedge clk) begin
-      for (int w = 0; w < 2*CHANNELS; w++) begin
-        if (word_write[w]) begin
-          store[w] <= head_data[8*l +: 8];
+    for (genvar w = 0; w < 3; w++) begin : g_word
+      logic [CHANNELS-1:0][7:0] store;
+
+      always_ff @(posedge clk) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (word_write[w][c]) begin
+            store[c] <= head_data[8*l +: 8];
+          end
         end
       end
+
+      assign lane_words[w] = store[s4_chan];
     end
 
-    assign lanes[8*l +: 8] = store[{s4_chan, s4_head ^ below_offset[l]}];
+    assign lane_word = below_offset[l] ? s4_next : s4_head;
+    assign lanes[8*l +: 8] = lane_words[lane_word];
+  end
+
+  // Read the frame-start flags of the window
+  logic [2:0] sof_words;
+
+  for (genvar w = 0; w < 3; w++) begin : g_sof
+    assign sof_words[w] = word_sof[w][s4_chan];
   end
 
   always_ff @(posedge clk) begin
@@ -246,8 +312,8 @@ module port_segmenter #(
       s5_take <= s4_take;
       s5_offset <= s4_offset;
       s5_lanes <= lanes;
-      s5_sof_head <= word_sof[{s4_chan, s4_head}];
-      s5_sof_next <= word_sof[{s4_chan, !s4_head}];
+      s5_sof_head <= sof_words[s4_head];
+      s5_sof_next <= sof_words[s4_next];
     end
   end
 

@@ -1,0 +1,1665 @@
+// Testbench runs
+
+package oduxc_runs_pkg;
+
+  import oduxc_pkg::*;
+  import oduxc_model::*;
+  import oduxc_config_pkg::*;
+  import oduxc_ring_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  class bench_tests;
+    virtual oduxc_bench_if bus;
+    ring_master ring;
+    longint phase_origin;
+    ring_command boundary_early[$];
+    ring_command boundary_first[$];
+
+    function new(virtual oduxc_bench_if handle, ring_master master);
+      bus = handle;
+      ring = master;
+      phase_origin = 0;
+    endfunction
+
+    // waiting
+    task core_cycles(int count);
+      repeat (count) @(posedge bus.core_clk);
+    endtask
+
+    task ring_cycles(int count);
+      repeat (count) @(posedge bus.ring_clk);
+    endtask
+
+    task periods(real count);
+      #(count * board.period_ns());
+    endtask
+
+    function real cycles_ns(int count);
+      return count * bus.core_period_ns;
+    endfunction
+
+    // ring accesses
+    function ring_command make(logic [1:0] kind, int node, logic [15:0] address, logic [31:0] data);
+      ring_command command;
+      command = new(kind, node, address, data);
+      return command;
+    endfunction
+
+    task access(ring_command command);
+      ring.push(command);
+      ring.wait_done(command);
+    endtask
+
+    task write(int node, logic [15:0] address, logic [31:0] data);
+      ring_command command;
+      command = make(KIND_WRITE, node, address, data);
+      access(command);
+    endtask
+
+    // a read checked against the model
+    task check(int node, logic [15:0] address);
+      ring_command command;
+      command = make(KIND_READ, node, address, '0);
+      access(command);
+    endtask
+
+    task read(int node, logic [15:0] address, output logic [31:0] data);
+      ring_command command;
+      command = make(KIND_READ, node, address, '0);
+      access(command);
+      data = command.response_data;
+    endtask
+
+    task read_counter(int node, logic [15:0] address, output int value);
+      logic [31:0] data;
+      read(node, address, data);
+      value = int'(data[15:0]);
+      if (data[31:16] != 0) begin
+        fail($sformatf("node %0d register 0x%04h reads 0x%08h, above 16 bits", node, address, data));
+      end
+    endtask
+
+    task expect_counter(int node, logic [15:0] address, int expected, string what);
+      int value;
+      read_counter(node, address, value);
+      if (value != (expected & 16'hffff)) begin
+        fail($sformatf("%s of node %0d reads %0d, expected %0d", what, node, value, expected & 16'hffff));
+      end else begin
+        note($sformatf("%s of node %0d reads %0d", what, node, value));
+      end
+    endtask
+
+    task expect_counter_range(int node, logic [15:0] address, int low, int high, string what);
+      int value;
+      read_counter(node, address, value);
+      if (value < low || value > high) begin
+        fail($sformatf("%s of node %0d reads %0d, expected %0d to %0d", what, node, value, low, high));
+      end else begin
+        note($sformatf("%s of node %0d reads %0d, within %0d to %0d", what, node, value, low, high));
+      end
+    endtask
+
+    // Write every standby entry that differs from the configuration, all nodes in parallel
+    task load_standby(slice_config cfg);
+      logic [31:0] staging[3];
+      bit staging_known[3];
+      int standby;
+      int writes;
+      writes = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < CELL_SLOTS; s++) begin
+          if (calendar_differs(registers.rx_standby[p][s], cfg.rx_cal[p][s])) begin
+            ring.push(make(KIND_WRITE, p, ADDR_RX_CAL_STANDBY + 16'(s), 32'(cfg.rx_cal[p][s])));
+            writes++;
+          end
+          if (calendar_differs(registers.tx_standby[p][s], cfg.tx_cal[p][s])) begin
+            ring.push(make(KIND_WRITE, p, ADDR_TX_CAL_STANDBY + 16'(s), 32'(cfg.tx_cal[p][s])));
+            writes++;
+          end
+        end
+      end
+
+      // map entries go through the staging words; an unchanged staging word is not sent again
+      standby = registers.standby_map();
+      staging = registers.staging;
+      staging_known = registers.staging_known;
+      for (int s = 0; s < CELL_SLOTS; s++) begin
+        logic [127:0] row;
+        bit same;
+        row = cfg.map_row(s);
+        same = 1;
+        for (int w = 0; w < 4; w++) begin
+          if (!registers.map_known[standby][s][w] || registers.map_page[standby][s][32*w +: 32] !== row[32*w +: 32]) begin
+            same = 0;
+          end
+        end
+        if (same) begin
+          continue;
+        end
+        for (int w = 0; w < 3; w++) begin
+          if (!staging_known[w] || staging[w] !== row[32*w +: 32]) begin
+            ring.push(make(KIND_WRITE, TOP_NODE, ADDR_MAP_STANDBY + 16'(4 * s + w), row[32*w +: 32]));
+            staging[w] = row[32*w +: 32];
+            staging_known[w] = 1;
+            writes++;
+          end
+        end
+        ring.push(make(KIND_WRITE, TOP_NODE, ADDR_MAP_STANDBY + 16'(4 * s + 3), row[127:96]));
+        writes++;
+      end
+      note($sformatf("programming %0d standby entries", writes));
+      ring.wait_idle();
+      note("standby pages written");
+    endtask
+
+    // read back some standby entries against the model
+    task spot_check_standby(int first_slot, int count);
+      for (int k = 0; k < count; k++) begin
+        int s;
+        s = (first_slot + 37 * k) % CELL_SLOTS;
+        for (int p = 0; p < PORTS; p++) begin
+          ring.push(make(KIND_READ, p, ADDR_RX_CAL_STANDBY + 16'(s), '0));
+          ring.push(make(KIND_READ, p, ADDR_TX_CAL_STANDBY + 16'(s), '0));
+        end
+        for (int w = 0; w < 4; w++) begin
+          ring.push(make(KIND_READ, TOP_NODE, ADDR_MAP_STANDBY + 16'(4 * s + w), '0));
+        end
+      end
+      ring.wait_idle();
+    endtask
+
+    function void update_routes(bit keep_limits);
+      board.set_routes(route_table::derive(registers.active_config(), 8'hff), keep_limits);
+    endfunction
+
+    // wait for the swap that an ARM started, then swap the model
+    task wait_swap(bit check_armed);
+      logic [31:0] status;
+      int old_page;
+      int polls;
+      old_page = registers.active_map;
+      if (check_armed) begin
+        core_cycles(ARM_DELAY_CYCLES + 32);
+      end
+      read(TOP_NODE, ADDR_STATUS, status);
+      if (check_armed && !status[0]) begin
+        fail($sformatf("STATUS reads 0x%0h after ARM, ARMED is not set", status));
+      end else if (status[0]) begin
+        registers.armed = 2;
+      end
+      polls = 0;
+      while (status[0] && polls < 400) begin
+        read(TOP_NODE, ADDR_STATUS, status);
+        polls++;
+      end
+      if (status[0]) begin
+        fail("ARMED never cleared");
+      end
+      if (int'(status[1]) != 1 - old_page) begin
+        fail($sformatf("active map page is %0d after the swap, expected %0d", status[1], 1 - old_page));
+      end
+      registers.swap();
+      update_routes(1);
+      note($sformatf("swap done, map page %s active", registers.active_map ? "B" : "A"));
+    endtask
+
+    task arm_and_swap();
+      write(TOP_NODE, ADDR_ARM, 32'h1);
+      wait_swap(1);
+    endtask
+
+    // Switch ports on and off and tell the scoreboard what each change allows
+    task set_ports(logic [7:0] mask);
+      logic [7:0] old_mask;
+      real issue_ns;
+      real answer_ns;
+      old_mask = registers.port_enable;
+      issue_ns = $realtime;
+      board.set_routes(route_table::derive(registers.active_config(), 8'hff), 1);
+      for (int p = 0; p < PORTS; p++) begin
+        if (old_mask[p] && !mask[p]) begin
+          board.source_disturbed(p);
+        end
+        if (!old_mask[p] && mask[p]) begin
+          board.egress_on(p, issue_ns);
+          board.source_resumed(p, issue_ns);
+        end
+      end
+      write(TOP_NODE, ADDR_PORT_ENABLE, 32'(mask));
+      answer_ns = $realtime;
+      for (int p = 0; p < PORTS; p++) begin
+        if (old_mask[p] && !mask[p]) begin
+          board.egress_off(p, answer_ns + cycles_ns(SLOTS + 32));
+        end
+        if (!old_mask[p] && mask[p]) begin
+          board.egress_on_confirmed(p, answer_ns + cycles_ns(SLOTS + 32));
+          board.source_resume_confirmed(p, answer_ns + cycles_ns(SLOTS + 32));
+        end
+      end
+      note($sformatf("ports 0x%02h on", mask));
+    endtask
+
+    // frame length from the rate: a few frames a period, at least two words
+    function int frame_length_for(real gbps);
+      int words;
+      words = int'(bytes_per_period(gbps) / WORD_BYTES / 3.0);
+      return words < 2 ? 2 : (words > 24 ? 24 : words);
+    endfunction
+
+    task start_traffic(slice_plan plan, logic [7:0] ports);
+      foreach (plan.channels[i]) begin
+        channel_plan channel;
+        channel = plan.channels[i];
+        if (!ports[channel.in_port]) begin
+          continue;
+        end
+        board.set_frame_length(channel.in_port, channel.in_chan, channel.frame_length);
+        framers[channel.in_port].set_channel(channel.in_chan, channel.gbps * bus.rx_period_ns[channel.in_port] / 256.0);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) begin
+          framers[p].set_duty(0.87);
+          framers[p].running = 1;
+          board.open_loss(p, $realtime, 1);
+        end
+      end
+    endtask
+
+    // The first periods of traffic may overflow the FIFO while each channel's Cm catches up with
+    // its backlog; such words must be counted in RX_OVERFLOW.
+    task settle(logic [7:0] ports);
+      periods(4);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) begin
+          board.close_loss(p, $realtime);
+        end
+      end
+    endtask
+
+    task stop_traffic();
+      for (int p = 0; p < PORTS; p++) begin
+        framers[p].running = 0;
+      end
+    endtask
+
+    // offer words that no stream checks, on a port that drops them or on an out-of-range channel
+    task offer_extra(int port, int chan, int count);
+      bit was_running;
+      longint was_duty;
+      was_running = framers[port].running;
+      was_duty = framers[port].duty;
+      framers[port].bad_channel = chan;
+      framers[port].bad_words = count;
+      if (!was_running) begin
+        framers[port].set_duty(0.5);
+        framers[port].running = 1;
+      end
+      while (framers[port].bad_words > 0) begin
+        @(posedge bus.rx_clk[port]);
+      end
+      @(posedge bus.rx_clk[port]);
+      if (!was_running) begin
+        framers[port].running = 0;
+        framers[port].duty = was_duty;
+      end
+    endtask
+
+    task drain(int count);
+      stop_traffic();
+      periods(count);
+      for (int p = 0; p < PORTS; p++) begin
+        board.check_drained(p);
+      end
+      note("drain checked");
+    endtask
+
+    // RX_OVERFLOW counts exactly the words that went missing inside counted loss windows
+    task check_overflow(int port);
+      bit complete;
+      int lost;
+      lost = int'(board.counted_losses(port, complete));
+      if (complete) begin
+        expect_counter(port, ADDR_RX_OVERFLOW, lost, "RX_OVERFLOW against the words lost at egress");
+      end else begin
+        expect_counter_range(port, ADDR_RX_OVERFLOW, lost, 65535, "RX_OVERFLOW against the words lost at egress");
+      end
+    endtask
+
+    task check_port_counters(logic [7:0] ports);
+      for (int p = 0; p < PORTS; p++) begin
+        int low;
+        int high;
+        if (!ports[p]) begin
+          continue;
+        end
+        check_overflow(p);
+        board.alignment_bounds(p, low, high);
+        expect_counter_range(p, ADDR_TX_ALIGN_ERRORS, low, high, "TX_ALIGN_ERRORS");
+      end
+    endtask
+
+    task reset_slice();
+      bus.rst_core_n = 1'b0;
+      bus.rst_ring_n = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        bus.rst_rx_n[p] = 1'b0;
+      end
+      #(bus.ring_period_ns * 4 + 10.0);
+      bus.rst_core_n = 1'b1;
+      bus.rst_ring_n = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        bus.rst_rx_n[p] = 1'b1;
+      end
+      core_cycles(32);
+      ring_cycles(4);
+      phase_origin = bus.core_cycle;
+      bus.monitor_enable = 1'b1;
+      ring.listening = 1;
+      note("reset done");
+    endtask
+    // channel plans
+    // egress channel numbers differ from the ingress ones: a step coprime with CHANNELS
+    function int next_out(ref int count[PORTS], input int port);
+      int step;
+      int id;
+      step = (CHANNELS % 7 != 0) ? 7 : 11;
+      id = (step * count[port] + 3) % CHANNELS;
+      count[port]++;
+      return id;
+    endfunction
+
+    // Every port full: 229 slots of bulk channels, an ODU0 and an ODU1 sent elsewhere
+    function slice_plan workload_plan();
+      slice_plan plan;
+      int out_count[PORTS];
+      odu_kind kind[$];
+      int units[$];
+      int extra[$];
+      plan = new();
+      for (int e = 0; e < PORTS; e++) begin
+        out_count[e] = 0;
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        int id;
+        kind.delete();
+        units.delete();
+        extra.delete();
+        case (q)
+          0: begin
+            kind = '{ODU4};
+            units = '{0};
+            extra = '{2};
+          end
+          1: begin
+            kind = '{ODU3, ODU3, ODU2, ODU2, ODUFLEX};
+            units = '{0, 0, 0, 0, 2};
+            extra = '{0, 0, 0, 0, 0};
+          end
+          2: begin
+            kind = '{ODU2, ODU2, ODU2, ODU2, ODU2, ODU2, ODU2, ODU2, ODUFLEX, ODU1, ODU0, ODU0};
+            units = '{0, 0, 0, 0, 0, 0, 0, 0, 10, 0, 0, 0};
+            extra = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 2, 0};
+          end
+          3: begin
+            kind = '{ODU3, ODU2, ODU2, ODU2, ODU2, ODU2, ODUFLEX, ODU1, ODU0, ODU0};
+            units = '{0, 0, 0, 0, 0, 0, 3, 0, 0, 0};
+            extra = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 0};
+          end
+          4: begin
+            kind = '{ODU3, ODU2, ODU2, ODUFLEX, ODU1, ODU1, ODU1, ODU1, ODU1, ODU0, ODU0, ODU0, ODU0, ODU0};
+            units = '{0, 0, 0, 8, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+            extra = '{0, 0, 0, 17, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+          end
+          5: begin
+            kind = '{ODU3, ODU3, ODUFLEX, ODUFLEX, ODU1, ODU0};
+            units = '{0, 0, 10, 4, 0, 0};
+            extra = '{0, 0, 0, 0, 0, 2};
+          end
+          6: begin
+            kind = '{ODU3, ODU3, ODU2, ODU2, ODU1};
+            units = '{0, 0, 0, 0, 0};
+            extra = '{0, 0, 0, 0, 0};
+          end
+          default: begin
+            kind = '{ODU2, ODU2, ODU2, ODU2, ODU3, ODUFLEX, ODU1, ODU1, ODU1, ODU0, ODU0, ODU0, ODU0};
+            units = '{0, 0, 0, 0, 0, 4, 0, 0, 0, 0, 0, 0, 0};
+            extra = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+          end
+        endcase
+        id = 0;
+        foreach (kind[k]) begin
+          real gbps;
+          int e;
+          gbps = odu_gbps(kind[k], units[k]);
+          e = (q + 3) % PORTS;
+          void'(plan.add_odu(q, id, kind[k], units[k], extra[k], frame_length_for(gbps), e, next_out(out_count, e)));
+          id++;
+        end
+        void'(plan.add_odu(q, id, ODU0, 0, 0, frame_length_for(odu_gbps(ODU0, 0)), (q + 5) % PORTS,
+                           next_out(out_count, (q + 5) % PORTS)));
+        id++;
+        void'(plan.add_odu(q, id, ODU1, 0, 0, frame_length_for(odu_gbps(ODU1, 0)), (q + 6) % PORTS,
+                           next_out(out_count, (q + 6) % PORTS)));
+      end
+      return plan;
+    endfunction
+
+    // Runs other than the workload give each channel a few slots beyond the provisioning rule,
+    // so that a backlog from the start of traffic drains within the settling time.
+
+    // two ports that feed each other, for the reset runs
+    function slice_plan crossed_plan();
+      slice_plan plan;
+      plan = new();
+      void'(plan.add_odu(6, 0, ODU2, 0, 3, 4, 7, 4));
+      void'(plan.add_odu(6, 1, ODU1, 0, 2, 2, 7, 9));
+      void'(plan.add_odu(6, 3, ODUFLEX, 5, 2, 4, 7, 12));
+      void'(plan.add_odu(7, 2, ODU3, 0, 10, 12, 6, 3));
+      void'(plan.add_odu(7, 3, ODU0, 0, 1, 2, 6, 10));
+      return plan;
+    endfunction
+
+    // sustained workload: every slot of every port
+    task test_workload();
+      slice_plan plan;
+      route_table routes;
+      int invalid_start;
+      int invalid_end;
+      int conflicts_start;
+      int conflicts_end;
+      real start_ns;
+      real end_ns;
+      longint words_start[PORTS];
+      longint bytes_start[PORTS];
+      longint bytes_end[PORTS];
+      real window_periods;
+      int overflow_start[PORTS];
+      real lowest;
+      real client_sum;
+      int expected_invalid;
+
+      bus.ring_period_ns = 8.0;
+      reset_slice();
+      plan = workload_plan();
+      if (!plan.build() || !plan.check_routes(8'hff)) begin
+        return;
+      end
+      routes = route_table::derive(plan.cfg, 8'hff);
+      expected_invalid = 0;
+      for (int e = 0; e < PORTS; e++) begin
+        expected_invalid += routes.reads_per_period[e];
+        if (routes.reads_per_period[e] != CELL_SLOTS) begin
+          fail($sformatf("bench: egress %0d reads %0d slots a period", e, routes.reads_per_period[e]));
+        end
+      end
+      note($sformatf("workload: %0d channels on 8 ports", plan.channels.size()));
+
+      load_standby(plan.cfg);
+      spot_check_standby(3, 4);
+      arm_and_swap();
+      set_ports(8'hff);
+      periods(1.5);
+      start_traffic(plan, 8'hff);
+      $display("FIGURE traffic_start_ns %0.1f", $realtime);
+      settle(8'hff);
+      periods(2);
+
+      // measurement window
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_RX_OVERFLOW, overflow_start[p]);
+      end
+      read_counter(TOP_NODE, ADDR_XBAR_INVALID, invalid_start);
+      read_counter(TOP_NODE, ADDR_MAP_CONFLICTS, conflicts_start);
+      start_ns = $realtime;
+      for (int p = 0; p < PORTS; p++) begin
+        words_start[p] = board.port_words[p];
+        bytes_start[p] = board.port_bytes[p];
+      end
+      periods(8);
+      read_counter(TOP_NODE, ADDR_XBAR_INVALID, invalid_end);
+      read_counter(TOP_NODE, ADDR_MAP_CONFLICTS, conflicts_end);
+      end_ns = $realtime;
+      for (int p = 0; p < PORTS; p++) begin
+        bytes_end[p] = board.port_bytes[p];
+      end
+      $display("FIGURE traffic_end_ns %0.1f", $realtime);
+      for (int p = 0; p < PORTS; p++) begin
+        expect_counter(p, ADDR_RX_OVERFLOW, overflow_start[p], "RX_OVERFLOW in steady state");
+      end
+      window_periods = (end_ns - start_ns) / board.period_ns();
+
+      // The egress input registers are not visible. Every valid map entry of an on egress port in
+      // slots 0 to 239 gives one valid word there, unless it is delivered invalid, and each such
+      // word is counted in XBAR_INVALID or MAP_CONFLICTS. So the valid words a period are the
+      // entries that the model derives, less the counted words spread over the window.
+      lowest = 1.0e9;
+      client_sum = 0.0;
+      for (int e = 0; e < PORTS; e++) begin
+        real words_per_period;
+        real gbps;
+        real client;
+        words_per_period = routes.reads_per_period[e]
+                         - real'(((invalid_end - invalid_start) & 16'hffff) + ((conflicts_end - conflicts_start) & 16'hffff)) / window_periods;
+        gbps = words_per_period / real'(SLOTS) * 128.0 * 1.0625;
+        client = real'(bytes_end[e] - bytes_start[e]) * 8.0 / (end_ns - start_ns);
+        client_sum += client;
+        note($sformatf("egress %0d: %0.2f valid words a period, %0.2f Gb/s of cells, %0.2f Gb/s of client data delivered",
+                       e, words_per_period, gbps, client));
+        if (gbps < lowest) begin
+          lowest = gbps;
+        end
+      end
+      $display("FIGURE port_gbps %0.3f", lowest);
+      $display("FIGURE client_gbps %0.3f", client_sum / PORTS);
+      if (lowest < 127.5) begin
+        fail($sformatf("port rate %0.3f Gb/s is below 127.5", lowest));
+      end
+
+      drain(6);
+      for (int p = 0; p < PORTS; p++) begin
+        expect_counter(p, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+        expect_counter(p, ADDR_RX_BADCHAN, 0, "RX_BADCHAN");
+      end
+      check_port_counters(8'hff);
+      expect_counter(TOP_NODE, ADDR_MAP_CONFLICTS, 0, "MAP_CONFLICTS");
+      expect_counter(TOP_NODE, ADDR_XBAR_INVALID, expected_invalid, "XBAR_INVALID");
+    endtask
+
+    // DR-1: every ring access reaches a closed region and answers within 16 ring cycles
+    task test_dr1_gates();
+      logic [31:0] data;
+      bus.ring_period_ns = 8.0;
+      reset_slice();
+      ring.alone = 1;
+      ring.bound = 16;
+
+      // reset values, ring otherwise idle
+      check(TOP_NODE, ADDR_PORT_ENABLE);
+      read(TOP_NODE, ADDR_STATUS, data);
+      if (data != 0) begin
+        fail($sformatf("STATUS reads 0x%0h after reset", data));
+      end
+      check(5, ADDR_CHANNELS);
+      for (int s = 0; s < CELL_SLOTS; s += 29) begin
+        check(5, ADDR_RX_CAL_ACTIVE + 16'(s));
+        check(5, ADDR_TX_CAL_STANDBY + 16'(s));
+      end
+      expect_counter(5, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+
+      // program partition 5 and read it back
+      for (int k = 0; k < 24; k++) begin
+        int s;
+        s = (11 * k + 3) % CELL_SLOTS;
+        write(5, ADDR_RX_CAL_STANDBY + 16'(s), {25'd0, 1'b1, 6'((5 * k) % CHANNELS)});
+        write(5, ADDR_TX_CAL_STANDBY + 16'(s), {25'd0, 1'b1, 6'((7 * k + 1) % CHANNELS)});
+      end
+      for (int k = 0; k < 24; k++) begin
+        int s;
+        s = (11 * k + 3) % CELL_SLOTS;
+        check(5, ADDR_RX_CAL_STANDBY + 16'(s));
+        check(5, ADDR_TX_CAL_STANDBY + 16'(s));
+      end
+      write(5, ADDR_RX_CAL_STANDBY + 16'd7, {25'd0, 1'b1, 6'd40});
+      write(5, ADDR_RX_CAL_STANDBY + 16'd240, 32'h41);
+      write(5, ADDR_RX_DROPPED, 32'h1);
+      check(5, ADDR_RX_CAL_STANDBY + 16'd245);
+      check(5, 16'h0500);
+
+      // port 0 off, on, off: words are dropped or taken
+      offer_extra(0, 3, 10);
+      core_cycles(64);
+      expect_counter(0, ADDR_RX_DROPPED, 10, "RX_DROPPED");
+      set_ports(8'h01);
+      check(TOP_NODE, ADDR_PORT_ENABLE);
+      periods(2);
+      offer_extra(0, 45, 6);
+      core_cycles(64);
+      expect_counter(0, ADDR_RX_BADCHAN, 6, "RX_BADCHAN");
+      expect_counter(0, ADDR_RX_DROPPED, 10, "RX_DROPPED");
+      set_ports(8'h00);
+      check(TOP_NODE, ADDR_PORT_ENABLE);
+      periods(2);
+      offer_extra(0, 3, 4);
+      core_cycles(64);
+      expect_counter(0, ADDR_RX_DROPPED, 14, "RX_DROPPED");
+
+      // port 3 on after every port was off
+      set_ports(8'h08);
+      check(TOP_NODE, ADDR_PORT_ENABLE);
+      periods(2);
+      offer_extra(3, 50, 5);
+      core_cycles(64);
+      expect_counter(3, ADDR_RX_BADCHAN, 5, "RX_BADCHAN");
+      expect_counter(3, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+
+      // partition 5 kept its entries
+      for (int k = 0; k < 24; k += 5) begin
+        int s;
+        s = (11 * k + 3) % CELL_SLOTS;
+        check(5, ADDR_RX_CAL_STANDBY + 16'(s));
+        check(5, ADDR_TX_CAL_STANDBY + 16'(s));
+      end
+      note($sformatf("worst ring access %0d cycles over %0d accesses", ring.worst_latency, ring.accesses));
+    endtask
+    // DR-2: port 4 off while it delivers and its framer runs flat out, then on again
+    task test_dr2_port_off();
+      slice_plan plan;
+      real off_ns;
+      real answer_ns;
+      longint offered_issue;
+      longint offered_settled;
+      longint offered_on_issue;
+      longint offered_on_settled;
+      int waited;
+      int overflow_off;
+      int overflow_on;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+      plan = new();
+      void'(plan.add_odu(4, 0, ODU2, 0, 3, 4, 4, 9));
+      void'(plan.add_odu(4, 1, ODU1, 0, 2, 2, 5, 4));
+      void'(plan.add_odu(4, 2, ODUFLEX, 3, 2, 3, 4, 14));
+      void'(plan.add_odu(5, 0, ODU2, 0, 3, 5, 5, 2));
+      void'(plan.add_odu(5, 5, ODU1, 0, 2, 2, 4, 15));
+      if (!plan.build() || !plan.check_routes(8'h30)) begin
+        return;
+      end
+      load_standby(plan.cfg);
+      arm_and_swap();
+      set_ports(8'h30);
+      periods(1.5);
+      start_traffic(plan, 8'h30);
+      settle(8'h30);
+      periods(2);
+
+      // switch off in a cycle in which tx4_valid is high
+      waited = 0;
+      @(posedge bus.core_clk);
+      while (bus.tx_valid[4] !== 1'b1 && waited < 2 * SLOTS) begin
+        @(posedge bus.core_clk);
+        waited++;
+      end
+      if (bus.tx_valid[4] !== 1'b1) begin
+        fail("tx4_valid never high before port 4 was switched off");
+      end
+      offered_issue = framers[4].offered;
+      read_counter(4, ADDR_RX_OVERFLOW, overflow_off);
+      set_ports(8'h20);
+      answer_ns = $realtime;
+      framers[4].set_duty(1.0);
+      for (int c = 0; c < 3; c++) begin
+        framers[4].set_channel(c, 0.5);
+      end
+      #(answer_ns + cycles_ns(SLOTS + 64) - $realtime);
+      offered_settled = framers[4].offered;
+
+      // off for 10 us
+      off_ns = 10000.0;
+      #(off_ns - ($realtime - answer_ns));
+      offered_on_issue = framers[4].offered;
+      read_counter(4, ADDR_RX_OVERFLOW, overflow_on);
+      if (overflow_on != overflow_off) begin
+        fail($sformatf("RX_OVERFLOW of port 4 rose from %0d to %0d while the port was off", overflow_off, overflow_on));
+      end
+      start_traffic(plan, 8'h10);
+      set_ports(8'h30);
+      periods(1.2);
+      offered_on_settled = framers[4].offered;
+      settle(8'h10);
+      note($sformatf("port 4 was off for %0.0f ns; %0d words offered meanwhile", $realtime - answer_ns, offered_on_issue - offered_issue));
+      periods(10);
+      drain(6);
+      expect_counter_range(4, ADDR_RX_DROPPED, int'(offered_on_issue - offered_settled), int'(offered_on_settled - offered_issue),
+                           "RX_DROPPED");
+      check_port_counters(8'h30);
+    endtask
+
+    // DR-3: egress 6 reads port 3 slots 10 and 200; port 3 off for 1,124 cycles
+    task test_dr3_pair_parity();
+      slice_plan plan;
+      channel_plan channel;
+      route_table routes;
+      int invalid_start;
+      int invalid_end;
+      int startup;
+      real off_issue_ns;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+      plan = new();
+
+      // small channel on slots 10 and 200, read at slots 120 and 180
+      channel = plan.add(3, 7, 0.4, 2, 1, 6, 11);
+      channel.fixed_slots = '{10, 200};
+      plan.fixed_read(6, 120, 3, 10, 11, 5);
+      plan.fixed_read(6, 180, 3, 200, 11, 6);
+
+      // 40 slots whose reads cross slot 100 in both directions
+      channel = plan.add(3, 2, odu_gbps(ODU2, 0), 40, 4, 6, 5);
+      for (int k = 0; k < 40; k++) begin
+        channel.fixed_slots.push_back(22 + 5 * k);
+        plan.fixed_read(6, 83 + 3 * k, 3, 22 + 5 * k, 5, k & 15);
+      end
+      void'(plan.add_odu(3, 12, ODU1, 0, 2, 2, 6, 14));
+      void'(plan.add_odu(6, 3, ODU2, 0, 3, 4, 3, 8));
+      void'(plan.add_odu(6, 0, ODU0, 0, 1, 2, 3, 1));
+      if (!plan.build() || !plan.check_routes(8'h48)) begin
+        return;
+      end
+      routes = route_table::derive(plan.cfg, 8'h48);
+      startup = routes.reads_per_period[3] + routes.reads_per_period[6];
+
+      load_standby(plan.cfg);
+      arm_and_swap();
+      set_ports(8'h48);
+      periods(1.5);
+      start_traffic(plan, 8'h48);
+      settle(8'h48);
+      periods(2);
+      expect_counter(TOP_NODE, ADDR_XBAR_INVALID, startup, "XBAR_INVALID");
+      read_counter(TOP_NODE, ADDR_XBAR_INVALID, invalid_start);
+
+      // off for 1,124 core cycles from write to write
+      off_issue_ns = $realtime;
+      set_ports(8'h40);
+      #(off_issue_ns + cycles_ns(1124) - $realtime);
+      board.open_loss(3, $realtime, 1);
+      set_ports(8'h48);
+      settle(8'h08);
+      periods(6);
+      read_counter(TOP_NODE, ADDR_XBAR_INVALID, invalid_end);
+
+      // Reads of pair 3 are invalid from the period after the off until the first period that follows
+      // a whole period on, so 5 or 6 periods of egress 6's reads from port 3
+      begin
+        int delta;
+        int per_period;
+        delta = (invalid_end - invalid_start) & 16'hffff;
+        per_period = routes.reads_from[6][3];
+        if (delta != 5 * per_period && delta != 6 * per_period) begin
+          fail($sformatf("XBAR_INVALID rose by %0d over the off time, expected 5 or 6 periods of %0d", delta, per_period));
+        end else begin
+          note($sformatf("XBAR_INVALID rose by %0d, %0d periods of %0d reads", delta, delta / per_period, per_period));
+        end
+      end
+      drain(6);
+      check_port_counters(8'h48);
+    endtask
+
+    // two maps that differ in slots 0 and 1 only
+    function slice_plan swap_plan(bit second);
+      slice_plan plan;
+      channel_plan channel;
+      int low;
+      plan = new();
+      for (int s = 0; s < 6; s++) begin
+        plan.reserved_rx[2][s] = 1;
+        plan.reserved_rx[5][s] = 1;
+      end
+      low = second ? 4 : 0;
+      channel = plan.add(2, 4, odu_gbps(ODUFLEX, 4), 13, 4, 6, 13);
+      channel.fixed_slots = '{low, low + 1};
+      for (int k = 1; k <= 11; k++) begin
+        channel.fixed_slots.push_back(20 * k);
+      end
+      plan.fixed_read(6, 0, 2, low, 13, second ? 9 : 2);
+      plan.fixed_read(6, 1, 2, low + 1, 13, second ? 10 : 3);
+      low = second ? 2 : 0;
+      channel = plan.add(5, 1, odu_gbps(ODU1, 0), 9, 2, 7, 12);
+      channel.fixed_slots = '{low, low + 1};
+      for (int k = 1; k <= 7; k++) begin
+        channel.fixed_slots.push_back(30 * k);
+      end
+      plan.fixed_read(7, 0, 5, low, 12, second ? 11 : 4);
+      plan.fixed_read(7, 1, 5, low + 1, 12, second ? 12 : 5);
+      void'(plan.add_odu(2, 9, ODU2, 0, 3, 4, 7, 3));
+      void'(plan.add_odu(5, 0, ODU2, 0, 3, 4, 6, 6));
+      if (!plan.build() || !plan.check_routes(8'he4)) begin
+        fail("bench: swap plan does not build");
+      end
+      return plan;
+    endfunction
+
+    // DR-4: swap back and forth between maps that differ in slots 0 and 1
+    task test_dr4_map_swap();
+      slice_plan first;
+      slice_plan second;
+      int differ;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+      first = swap_plan(0);
+      second = swap_plan(1);
+      differ = 0;
+      for (int s = 0; s < CELL_SLOTS; s++) begin
+        if (first.cfg.map_row(s) !== second.cfg.map_row(s)) begin
+          differ++;
+          if (s > 1) begin
+            fail($sformatf("bench: swap maps differ in slot %0d", s));
+          end
+        end
+      end
+      note($sformatf("the two maps differ in %0d slots", differ));
+
+      load_standby(first.cfg);
+      arm_and_swap();
+      load_standby(second.cfg);
+      set_ports(8'he4);
+      periods(1.5);
+      start_traffic(first, 8'h24);
+      settle(8'h24);
+      for (int k = 0; k < 4; k++) begin
+        arm_and_swap();
+        for (int w = 0; w < 8; w++) begin
+          ring.push(make(KIND_READ, TOP_NODE, ADDR_MAP_STANDBY + 16'(w), '0));
+        end
+        spot_check_standby(10 + k, 2);
+        periods(2);
+      end
+      drain(6);
+      check_port_counters(8'he4);
+      expect_counter(TOP_NODE, ADDR_MAP_CONFLICTS, 0, "MAP_CONFLICTS");
+    endtask
+
+    // DR-8: an ODUflex channel grows from 10 to 11 slots and shrinks back, armed at four phases
+    task test_dr8_resize();
+      slice_plan plan;
+      slice_config grown;
+      channel_plan flex;
+      int egress_slots[$];
+      int new_rx;
+      int new_tx;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+      plan = new();
+      flex = plan.add_odu(1, 6, ODUFLEX, 3, 0, 4, 6, 11);
+      void'(plan.add_odu(1, 0, ODU2, 0, 3, 4, 6, 2));
+      void'(plan.add_odu(1, 3, ODU3, 0, 10, 12, 6, 7));
+      void'(plan.add_odu(6, 1, ODU2, 0, 3, 4, 7, 5));
+      if (flex.slots != 10) begin
+        fail($sformatf("bench: ODUflex(3) takes %0d slots", flex.slots));
+      end
+      if (!plan.build() || !plan.check_routes(8'hc2)) begin
+        return;
+      end
+
+      // the new ingress and egress slots both go between the channel's fifth and sixth slots
+      for (int t = 0; t < CELL_SLOTS; t++) begin
+        if (plan.cfg.tx_cal[6][t] == {1'b1, 6'd11}) begin
+          egress_slots.push_back(t);
+        end
+      end
+      new_rx = -1;
+      for (int s = flex.given_slots[4] + 1; s < flex.given_slots[5]; s++) begin
+        if (!plan.cfg.rx_cal[1][s][6] && new_rx < 0) begin
+          new_rx = s;
+        end
+      end
+      new_tx = -1;
+      for (int t = egress_slots[4] + 1; t < egress_slots[5]; t++) begin
+        bit taken;
+        taken = plan.cfg.tx_cal[6][t][6];
+        for (int e = 0; e < PORTS; e++) begin
+          if (plan.cfg.map[t][e][15] && plan.cfg.map[t][e][14:12] == 3'd1) begin
+            taken = 1;
+          end
+        end
+        if (!taken && new_tx < 0) begin
+          new_tx = t;
+        end
+      end
+      if (new_rx < 0 || new_tx < 0) begin
+        fail("bench: no free slot for the resize");
+        return;
+      end
+      grown = plan.cfg.copy();
+      grown.rx_cal[1][new_rx] = {1'b1, 6'd6};
+      grown.tx_cal[6][new_tx] = {1'b1, 6'd11};
+      grown.map[new_tx][6] = map_entry(1, new_rx, 7);
+      begin
+        route_table routes;
+        routes = route_table::derive(grown, 8'hc2);
+        if (routes.source_port[6][11] != 1 || routes.source_chan[6][11] != 6 || routes.egress_slots[6][11] != 11) begin
+          fail("bench: the grown configuration does not carry the channel");
+        end
+      end
+      note($sformatf("resize adds ingress slot %0d and egress slot %0d", new_rx, new_tx));
+
+      load_standby(plan.cfg);
+      arm_and_swap();
+      load_standby(grown);
+      set_ports(8'hc2);
+      periods(1.5);
+      start_traffic(plan, 8'h42);
+      settle(8'h42);
+      for (int k = 0; k < 4; k++) begin
+        int phase;
+        phase = (64 * k + 17) % SLOTS;
+        while (int'((bus.core_cycle - phase_origin) % SLOTS) != phase) begin
+          @(posedge bus.core_clk);
+        end
+        note($sformatf("ARM at phase %0d of the bench's period count", phase));
+        arm_and_swap();
+        periods(3);
+        update_routes(0);
+        if (k % 2 == 0) begin
+          if (board.egress[6][11].slots != 11) begin
+            fail("bench: model does not see 11 slots after growing");
+          end
+        end
+      end
+      drain(6);
+      check_port_counters(8'hc2);
+    endtask
+
+    // DR-9: the framers at the 87% ceiling on one channel of 240 slots
+    task test_dr9_ceiling();
+      slice_plan plan;
+      real start_ns;
+      longint bytes_start[PORTS];
+      longint offered_start[PORTS];
+      longint cycles_start[PORTS];
+      longint bytes_end[PORTS];
+      longint offered_end[PORTS];
+      longint cycles_end[PORTS];
+      real end_ns;
+      int overflow_start[PORTS];
+      route_table routes;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+      plan = new();
+      void'(plan.add(6, 0, 111.4, CELL_SLOTS, 8, 7, 0));
+      void'(plan.add(7, 5, 111.4, CELL_SLOTS, 8, 6, 15));
+      if (!plan.build() || !plan.check_routes(8'hc0)) begin
+        return;
+      end
+      routes = route_table::derive(plan.cfg, 8'hc0);
+      load_standby(plan.cfg);
+      arm_and_swap();
+      set_ports(8'hc0);
+      periods(1.5);
+      for (int p = 6; p < 8; p++) begin
+        board.set_frame_length(p, p == 6 ? 0 : 5, 8);
+        framers[p].set_channel(p == 6 ? 0 : 5, 1.0);
+        framers[p].set_duty(0.87);
+        framers[p].running = 1;
+        board.open_loss(p, $realtime, 1);
+      end
+      settle(8'hc0);
+      periods(1);
+      for (int p = 6; p < 8; p++) begin
+        read_counter(p, ADDR_RX_OVERFLOW, overflow_start[p]);
+      end
+      start_ns = $realtime;
+      for (int p = 6; p < 8; p++) begin
+        bytes_start[p] = board.port_bytes[p];
+        offered_start[p] = framers[p].offered;
+        cycles_start[p] = framers[p].cycles;
+      end
+      periods(12);
+      end_ns = $realtime;
+      for (int p = 6; p < 8; p++) begin
+        bytes_end[p] = board.port_bytes[p];
+        offered_end[p] = framers[p].offered;
+        cycles_end[p] = framers[p].cycles;
+      end
+      for (int p = 6; p < 8; p++) begin
+        expect_counter(p, ADDR_RX_OVERFLOW, overflow_start[p], "RX_OVERFLOW at the ceiling in steady state");
+      end
+      for (int p = 6; p < 8; p++) begin
+        real duty;
+        real offered_gbps;
+        real client;
+        real cells;
+        duty = real'(offered_end[p] - offered_start[p]) / real'(cycles_end[p] - cycles_start[p]);
+        offered_gbps = real'(offered_end[p] - offered_start[p]) * 256.0 / (end_ns - start_ns);
+        client = real'(bytes_end[13 - p] - bytes_start[13 - p]) * 8.0 / (end_ns - start_ns);
+        cells = real'(routes.reads_per_period[13 - p]) / real'(SLOTS) * 128.0 * 1.0625;
+        note($sformatf("port %0d: rx_valid on %0.1f%% of cycles, %0.2f Gb/s offered", p, 100.0 * duty, offered_gbps));
+        note($sformatf("egress %0d: %0d words a period (%0.2f Gb/s of cells), %0.2f Gb/s of client data delivered",
+                       13 - p, routes.reads_per_period[13 - p], cells, client));
+      end
+      drain(6);
+      check_port_counters(8'hc0);
+    endtask
+    // start the crossed plan on ports 6 and 7
+    task start_crossed(slice_plan plan);
+      if (!plan.build() || !plan.check_routes(8'hc0)) begin
+        return;
+      end
+      load_standby(plan.cfg);
+      arm_and_swap();
+      set_ports(8'hc0);
+      periods(1.5);
+      start_traffic(plan, 8'hc0);
+      settle(8'hc0);
+      periods(1);
+    endtask
+
+    // A word put on ring_in in ring cycle c reaches the node at this position in cycle c + 1 + position
+    function int ring_position(int node);
+      if (node == TOP_NODE) begin
+        return 4;
+      end
+      return node >= 4 ? 7 - node : 8 - node;
+    endfunction
+
+    // put a command on ring_in so that its node samples it in the given ring cycle
+    function void schedule_at_node(ring_command command, longint node_cycle);
+      ring.schedule(command, node_cycle - 1 - longint'(ring_position(command.node)));
+    endfunction
+
+    // wait for the ring edge that starts the given ring cycle
+    task ring_edge_of(longint cycle, output real edge_ns);
+      do begin
+        @(negedge bus.ring_clk);
+      end while (ring.cycle < cycle - 1);
+      if (ring.cycle != cycle - 1) begin
+        fail($sformatf("bench: ring cycle %0d passed before the release was planned", cycle));
+      end
+      @(posedge bus.ring_clk);
+      edge_ns = $realtime;
+    endtask
+
+    // Nodes 7, 8 and 0 each get one command one edge before the first cycle after a reset ends,
+    // and one in that first cycle
+    function void plan_boundary(longint first_cycle, outcome_kind early_outcome);
+      int nodes[3];
+      nodes = '{7, TOP_NODE, 0};
+      boundary_early.delete();
+      boundary_first.delete();
+      foreach (nodes[i]) begin
+        ring_command early;
+        ring_command first;
+        if (nodes[i] == TOP_NODE) begin
+          early = make(KIND_READ, TOP_NODE, ADDR_STATUS, 32'h5a5a_0008);
+          first = make(KIND_READ, TOP_NODE, ADDR_PORT_ENABLE, '0);
+        end else begin
+          early = make(KIND_WRITE, nodes[i], ADDR_RX_CAL_STANDBY + 16'd6, 32'h42);
+          first = make(KIND_WRITE, nodes[i], ADDR_RX_CAL_STANDBY + 16'd7, 32'h41);
+        end
+        early.expect_outcome(early_outcome);
+        early.check_unchanged = 1;
+        schedule_at_node(early, first_cycle - 1);
+        schedule_at_node(first, first_cycle);
+        boundary_early.push_back(early);
+        boundary_first.push_back(first);
+      end
+    endfunction
+
+    // the early commands were refused or passed, the first ones carried out
+    task check_boundary(string reset_name);
+      foreach (boundary_first[i]) begin
+        ring.wait_done(boundary_early[i]);
+        ring.wait_done(boundary_first[i]);
+      end
+      foreach (boundary_first[i]) begin
+        note($sformatf("%s: %s one edge early answered %0d, %s in the first cycle answered %0d", reset_name,
+                       boundary_early[i].name(), boundary_early[i].response, boundary_first[i].name(),
+                       boundary_first[i].response));
+      end
+      check(7, ADDR_RX_CAL_STANDBY + 16'd6);
+      check(7, ADDR_RX_CAL_STANDBY + 16'd7);
+      check(0, ADDR_RX_CAL_STANDBY + 16'd6);
+      check(0, ADDR_RX_CAL_STANDBY + 16'd7);
+    endtask
+
+    // rst_core_n alone in mid-traffic, and ring commands at the end of the reset
+    task test_core_reset();
+      slice_plan plan;
+      ring_command during_partition;
+      ring_command during_top;
+      ring_command during_none;
+      longint offered_assert;
+      longint offered_settled;
+      longint offered_on_issue;
+      longint offered_on_settled;
+      longint base;
+      real edge_ns;
+      real end_ns;
+      logic [31:0] data;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+      plan = crossed_plan();
+      start_crossed(plan);
+      bus.ring_period_ns = 8.0;
+      ring_cycles(4);
+
+      // reset the core side only
+      @(negedge bus.ring_clk);
+      offered_assert = framers[6].offered;
+      bus.rst_core_n = 1'b0;
+      note("rst_core_n asserted");
+      registers.core_reset();
+      board.core_reset($realtime + cycles_ns(24));
+      board.source_disturbed(6);
+      board.source_disturbed(7);
+      ring_cycles(4);
+      offered_settled = framers[6].offered;
+
+      // commands are refused by every node while the reset lasts
+      during_partition = make(KIND_READ, 6, ADDR_CHANNELS, 32'h0bad_0006);
+      during_partition.expect_outcome(EXPECT_REFUSED);
+      during_partition.check_unchanged = 1;
+      during_top = make(KIND_WRITE, TOP_NODE, ADDR_PORT_ENABLE, 32'hc0);
+      during_top.expect_outcome(EXPECT_REFUSED);
+      during_top.check_unchanged = 1;
+      during_none = make(KIND_READ, 13, ADDR_STATUS, 32'h0bad_000d);
+      access(during_partition);
+      access(during_top);
+      access(during_none);
+      ring_cycles(2);
+
+      // Release mid-way through a core cycle early in ring cycle base, so that the fourth core edge
+      // falls well inside that ring cycle; commands are then taken from ring cycle base + 3
+      base = ring.cycle + 12;
+      plan_boundary(base + 3, EXPECT_REFUSED);
+      ring_edge_of(base, edge_ns);
+      #0.6;
+      @(negedge bus.core_clk);
+      bus.rst_core_n = 1'b1;
+      note("rst_core_n released");
+      repeat (4) @(posedge bus.core_clk);
+      end_ns = $realtime;
+      if (end_ns < edge_ns + 0.5 || end_ns > edge_ns + bus.ring_period_ns - 0.5) begin
+        fail($sformatf("bench: the fourth core edge at %0.3f ns is too close to a ring edge", end_ns));
+      end
+      note($sformatf("core side out of reset at %0.3f ns, %0.3f ns after the ring edge", end_ns, end_ns - edge_ns));
+      check_boundary("rst_core_n");
+
+      // everything the core reset clears
+      read(TOP_NODE, ADDR_STATUS, data);
+      if (data != 0) begin
+        fail($sformatf("STATUS reads 0x%0h after rst_core_n, expected page A and not armed", data));
+      end
+      check(TOP_NODE, ADDR_PORT_ENABLE);
+      expect_counter(TOP_NODE, ADDR_MAP_CONFLICTS, 0, "MAP_CONFLICTS");
+      expect_counter(TOP_NODE, ADDR_XBAR_INVALID, 0, "XBAR_INVALID");
+      expect_counter(6, ADDR_RX_BADCHAN, 0, "RX_BADCHAN");
+      expect_counter(7, ADDR_TX_ALIGN_ERRORS, 0, "TX_ALIGN_ERRORS");
+      for (int s = 0; s < CELL_SLOTS; s += 31) begin
+        check(6, ADDR_RX_CAL_ACTIVE + 16'(s));
+        check(7, ADDR_TX_CAL_ACTIVE + 16'(s));
+      end
+
+      // the map pages kept their contents, so only the calendars are written again
+      bus.ring_period_ns = 2.0;
+      load_standby(plan.cfg);
+      arm_and_swap();
+      offered_on_issue = framers[6].offered;
+      board.open_loss(6, $realtime, 1);
+      board.open_loss(7, $realtime, 1);
+      set_ports(8'hc0);
+      periods(1.2);
+      offered_on_settled = framers[6].offered;
+      settle(8'hc0);
+      periods(6);
+      drain(6);
+      check_port_counters(8'hc0);
+      expect_counter_range(6, ADDR_RX_DROPPED, int'(offered_on_issue - offered_settled), int'(offered_on_settled - offered_assert),
+                           "RX_DROPPED");
+    endtask
+
+    // rst_ring_n alone in mid-traffic, and ring commands at the end of the reset
+    task test_ring_reset();
+      slice_plan plan;
+      ring_command lost;
+      ring_command passing[$];
+      longint base;
+      real edge_ns;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+      plan = crossed_plan();
+      start_crossed(plan);
+      bus.ring_period_ns = 8.0;
+      ring_cycles(4);
+
+      // an access in progress at the top node is lost
+      lost = make(KIND_READ, TOP_NODE, ADDR_STATUS, '0);
+      lost.expect_outcome(EXPECT_LOST);
+      ring.push(lost);
+      while (lost.issued_cycle == 0) begin
+        @(posedge bus.ring_clk);
+      end
+      ring_cycles(6);
+      @(negedge bus.ring_clk);
+      bus.rst_ring_n = 1'b0;
+      note("rst_ring_n asserted with a read of STATUS in progress at the top node");
+      ring.paused = 1;
+      ring.ring_reset();
+
+      // in reset every node passes words through its register, so they come back after nine cycles
+      passing.push_back(make(KIND_READ, 3, ADDR_CHANNELS, 32'h5a5a_0003));
+      passing.push_back(make(KIND_WRITE, 5, ADDR_RX_CAL_STANDBY + 16'd8, 32'h44));
+      passing.push_back(make(KIND_READ, TOP_NODE, ADDR_PORT_ENABLE, 32'h5a5a_0008));
+      passing.push_back(make(KIND_WRITE, 0, ADDR_RX_CAL_STANDBY + 16'd8, 32'h45));
+      foreach (passing[i]) begin
+        passing[i].expect_outcome(EXPECT_PASS);
+        ring.schedule(passing[i], ring.cycle + 2 + i);
+      end
+      foreach (passing[i]) begin
+        ring.wait_done(passing[i]);
+      end
+      ring_cycles(2);
+
+      // Release a quarter into ring cycle base, so that the reset ends at the edge of base + 2
+      base = ring.cycle + 12;
+      plan_boundary(base + 3, EXPECT_PASS);
+      ring_edge_of(base, edge_ns);
+      #(bus.ring_period_ns / 4.0);
+      bus.rst_ring_n = 1'b1;
+      note("rst_ring_n released");
+      ring.paused = 0;
+      check_boundary("rst_ring_n");
+      check(5, ADDR_RX_CAL_STANDBY + 16'd8);
+      check(0, ADDR_RX_CAL_STANDBY + 16'd8);
+      check(TOP_NODE, ADDR_STATUS);
+      check(TOP_NODE, ADDR_PORT_ENABLE);
+      ring_cycles(24);
+
+      bus.ring_period_ns = 2.0;
+      periods(4);
+      drain(6);
+      check_port_counters(8'hc0);
+      expect_counter(6, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+    endtask
+
+    // rst_rx6_n alone in mid-traffic, and words of channel 0 at the end of the reset
+    task test_rx_reset();
+      slice_plan plan;
+      real assert_ns;
+      real release_ns;
+      real half;
+      int dropped_seq;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+      plan = crossed_plan();
+      if (!plan.build() || !plan.check_routes(8'hc0)) begin
+        return;
+      end
+      load_standby(plan.cfg);
+      arm_and_swap();
+
+      // words offered while off, then out-of-range words while on
+      offer_extra(6, 2, 9);
+      core_cycles(64);
+      expect_counter(6, ADDR_RX_DROPPED, 9, "RX_DROPPED");
+      set_ports(8'hc0);
+      periods(1.5);
+      start_traffic(plan, 8'hc0);
+      offer_extra(6, 44, 5);
+      settle(8'hc0);
+      periods(1);
+
+      // Reset the ingress side of port 6 only. Words that were already in its FIFO may be lost;
+      // every word sampled from the edge after the assertion must be dropped.
+      half = bus.rx_period_ns[6] / 2.0;
+      @(negedge bus.rx_clk[6]);
+      assert_ns = $realtime;
+      bus.rst_rx_n[6] = 1'b0;
+      note("rst_rx6_n asserted");
+      board.open_loss(6, assert_ns - 40.0, 0);
+      board.rx_counters_reset(6, assert_ns);
+      repeat (20) @(posedge bus.rx_clk[6]);
+
+      // Release mid-cycle: the reset ends at the second edge, so the word offered at the first edge
+      // is the last one dropped and the word offered at the second edge is taken
+      @(negedge bus.rx_clk[6]);
+      release_ns = $realtime;
+      dropped_seq = board.sources[6][0].offered();
+      framers[6].forced = '{0, 0};
+      bus.rst_rx_n[6] = 1'b1;
+      board.require_drop(6, assert_ns - half - 0.01, release_ns + 1.5 * half);
+      board.close_loss(6, release_ns + 1.5 * half);
+      note($sformatf("rst_rx6_n released; words %0d and %0d of channel 0 follow at the next two edges",
+                     dropped_seq, dropped_seq + 1));
+
+      periods(10);
+      drain(6);
+
+      // egress 7 channel 4 carries rx6 channel 0, and its stream checks every word after the reset
+      if (board.egress[7][4].state != STATE_SYNC || board.egress[7][4].last_seq <= dropped_seq + 1) begin
+        fail($sformatf("egress 7 channel 4 stopped at word %0d of rx6 channel 0", board.egress[7][4].last_seq));
+      end else begin
+        note($sformatf("word %0d, offered in the first cycle after rst_rx6_n, was delivered and word %0d was not",
+                       dropped_seq + 1, dropped_seq));
+      end
+      check_port_counters(8'hc0);
+      expect_counter(6, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+      expect_counter(6, ADDR_RX_BADCHAN, 5, "RX_BADCHAN");
+      expect_counter(7, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+    endtask
+    // a channel placed wholly by hand
+    function channel_plan fixed_channel(slice_plan plan, int port, int in_chan, real gbps, int frame_length,
+                                                  int source_slots[$], int egress_port, int out_chan, int egress_slots[$]);
+      channel_plan channel;
+      channel = plan.add(port, in_chan, gbps, source_slots.size(), frame_length, egress_port, out_chan);
+      channel.fixed_slots = source_slots;
+      foreach (source_slots[k]) begin
+        plan.fixed_read(egress_port, egress_slots[k], port, source_slots[k], out_chan, k);
+      end
+      return channel;
+    endfunction
+
+    // refused and unmapped accesses, and the contention cases of the slot map and the ports
+    task test_contention();
+      slice_plan plan;
+      channel_plan multicast;
+      route_table routes;
+      logic [31:0] data;
+      int conflicts_start;
+      int conflicts_end;
+      real start_ns;
+      real end_ns;
+      int overflow_last;
+      int overflow_now;
+      int polls;
+      int startup;
+      int shared_slots[$];
+      ring_command first;
+      ring_command refused;
+      ring_command retried;
+      ring_command passing;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+
+      // ARM while armed, and standby writes while armed
+      write(TOP_NODE, ADDR_ARM, 32'h1);
+      core_cycles(ARM_DELAY_CYCLES + 32);
+      read(TOP_NODE, ADDR_STATUS, data);
+      if (!data[0]) begin
+        fail("ARMED does not read 1 after ARM");
+      end
+      registers.armed = 2;
+      write(TOP_NODE, ADDR_ARM, 32'h1);
+      write(3, ADDR_RX_CAL_STANDBY, 32'h41);
+      write(4, ADDR_TX_CAL_STANDBY + 16'd1, 32'h42);
+      write(TOP_NODE, ADDR_MAP_STANDBY + 16'd11, 32'h8000_8000);
+      check(3, ADDR_RX_CAL_STANDBY);
+      wait_swap(0);
+
+      // read-only, unmapped and out-of-range accesses
+      write(TOP_NODE, ADDR_STATUS, 32'h0);
+      write(TOP_NODE, ADDR_XBAR_INVALID, 32'h0);
+      write(2, ADDR_RX_DROPPED, 32'h1);
+      write(2, ADDR_CHANNELS, 32'h10);
+      write(2, ADDR_RX_CAL_ACTIVE + 16'd3, 32'h41);
+      write(2, ADDR_RX_CAL_STANDBY + 16'd240, 32'h41);
+      write(2, ADDR_TX_CAL_STANDBY + 16'd5, {25'd0, 1'b1, 6'(CHANNELS)});
+      write(2, ADDR_TX_CAL_STANDBY + 16'd6, {25'd0, 1'b1, 6'd63});
+      check(2, 16'h0500);
+      check(2, ADDR_RX_CAL_STANDBY + 16'd250);
+      check(2, ADDR_CHANNELS);
+      check(TOP_NODE, 16'h0010);
+
+      // slot 50: egress 1 and 3 name port 0 with different slots, egress 2 and 4 share a read of port 5
+      plan = new();
+      shared_slots = '{10, 30, 50, 90, 130, 170, 210};
+      void'(fixed_channel(plan, 0, 1, odu_gbps(ODU1, 0), 2, '{8, 41, 74, 107, 140, 173, 206}, 1, 5, shared_slots));
+      void'(fixed_channel(plan, 0, 2, odu_gbps(ODU1, 0), 2, '{12, 45, 78, 111, 144, 177, 210},
+                          0, 6, '{15, 35, 55, 95, 135, 175, 215}));
+      plan.fixed_read(3, 50, 0, 78, 9, 1);
+      multicast = fixed_channel(plan, 5, 3, odu_gbps(ODU1, 0), 2, '{20, 53, 86, 119, 152, 185, 218}, 2, 7, shared_slots);
+      multicast.out_port.push_back(4);
+      multicast.out_chan.push_back(8);
+      foreach (shared_slots[k]) begin
+        plan.fixed_read(4, shared_slots[k], 5, multicast.fixed_slots[k], 8, k + 8);
+      end
+
+      // slot 60: egress 4, 5 and 6 name port 2 with three slots
+      void'(fixed_channel(plan, 2, 0, odu_gbps(ODU0, 0), 2, '{30, 90, 150, 210}, 4, 13, '{20, 60, 100, 200}));
+      void'(fixed_channel(plan, 2, 1, odu_gbps(ODU0, 0), 2, '{31, 91, 151, 211}, 0, 11, '{25, 65, 105, 205}));
+      void'(fixed_channel(plan, 2, 4, odu_gbps(ODU0, 0), 2, '{32, 92, 152, 212}, 1, 12, '{26, 66, 106, 206}));
+      plan.fixed_read(5, 60, 2, 91, 10, 2);
+      plan.fixed_read(6, 60, 2, 92, 14, 3);
+
+      // slot 70: a valid read for egress 6 whose egress calendar entry is invalid
+      plan.fixed_read(6, 70, 0, 8, 0, 4);
+      plan.cfg.tx_cal[6][70] = '0;
+
+      // a channel to overflow on port 3, and one beside out-of-range words on port 4
+      void'(plan.add(3, 0, 46.5, 120, 8, 3, 0));
+      void'(plan.add_odu(4, 2, ODU2, 0, 3, 4, 5, 1));
+      if (!plan.build() || !plan.check_routes(8'h7f)) begin
+        return;
+      end
+      routes = route_table::derive(plan.cfg, 8'h7f);
+      if (routes.losers_per_period != 3) begin
+        fail($sformatf("bench: the contention map has %0d losers a period", routes.losers_per_period));
+      end
+      startup = 0;
+      for (int e = 0; e < PORTS; e++) begin
+        startup += routes.reads_per_period[e];
+      end
+      load_standby(plan.cfg);
+      arm_and_swap();
+
+      // port 7 stays off: its words are dropped and counted
+      offer_extra(7, 3, 11);
+      set_ports(8'h7f);
+      periods(1.5);
+      start_traffic(plan, 8'h7f);
+      settle(8'h7f);
+      periods(1);
+      offer_extra(4, 40, 7);
+      offer_extra(4, 63, 5);
+
+      // one loser in slot 50 and two in slot 60 every period
+      read_counter(TOP_NODE, ADDR_MAP_CONFLICTS, conflicts_start);
+      start_ns = $realtime;
+      periods(4);
+      read_counter(TOP_NODE, ADDR_MAP_CONFLICTS, conflicts_end);
+      end_ns = $realtime;
+      begin
+        real slack_ns;
+        int low;
+        int high;
+        int delta;
+        slack_ns = 2.0 * 16.0 * bus.ring_period_ns;
+        low = 3 * int'($floor((end_ns - start_ns - slack_ns) / board.period_ns()));
+        high = 3 * int'($ceil((end_ns - start_ns + slack_ns) / board.period_ns()));
+        delta = (conflicts_end - conflicts_start) & 16'hffff;
+        if (delta < low || delta > high) begin
+          fail($sformatf("MAP_CONFLICTS rose by %0d in %0.1f periods, expected %0d to %0d", delta,
+                         (end_ns - start_ns) / board.period_ns(), low, high));
+        end else begin
+          note($sformatf("MAP_CONFLICTS rose by %0d in %0.1f periods", delta, (end_ns - start_ns) / board.period_ns()));
+        end
+      end
+
+      // a command to a busy node is refused with its data, one to no node comes back whole
+      first = make(KIND_READ, 5, ADDR_RX_CAL_ACTIVE + 16'd3, '0);
+      first.burst = 1;
+      refused = make(KIND_READ, 5, ADDR_CHANNELS, 32'h1234_5678);
+      refused.burst = 1;
+      refused.expect_outcome(EXPECT_REFUSED);
+      refused.check_unchanged = 1;
+      passing = make(KIND_READ, 12, 16'h0404, 32'hcafe_0012);
+      passing.burst = 1;
+      ring.push(first);
+      ring.push(refused);
+      ring.push(passing);
+      ring.wait_idle();
+
+      // the same pair again, with the second retried until it is carried out
+      first = make(KIND_READ, 5, ADDR_RX_CAL_ACTIVE + 16'd4, '0);
+      first.burst = 1;
+      retried = make(KIND_READ, 5, ADDR_CHANNELS, '0);
+      retried.burst = 1;
+      retried.retry = 1;
+      ring.push(first);
+      ring.push(retried);
+      ring.wait_idle();
+      if (retried.retries == 0) begin
+        fail("the second command to a busy node was not refused");
+      end
+
+      // overflow: port 3 flat out into a channel of 120 slots
+      board.open_loss(3, $realtime, 1);
+      framers[3].set_duty(1.0);
+      framers[3].set_channel(0, 1.0);
+      periods(4);
+      start_traffic(plan, 8'h08);
+      read_counter(3, ADDR_RX_OVERFLOW, overflow_last);
+      polls = 0;
+      overflow_now = -1;
+      while (overflow_now != overflow_last && polls < 20) begin
+        if (overflow_now >= 0) begin
+          overflow_last = overflow_now;
+        end
+        periods(1);
+        read_counter(3, ADDR_RX_OVERFLOW, overflow_now);
+        polls++;
+      end
+      board.close_loss(3, $realtime);
+      note($sformatf("RX_OVERFLOW of port 3 settled at %0d", overflow_now));
+      if (overflow_now == 0) begin
+        fail("no overflow was counted on port 3");
+      end
+      periods(4);
+      drain(6);
+
+      // counters
+      check_overflow(3);
+      expect_counter(4, ADDR_RX_BADCHAN, 12, "RX_BADCHAN");
+      expect_counter(7, ADDR_RX_DROPPED, 11, "RX_DROPPED");
+      for (int p = 0; p < 7; p++) begin
+        int low;
+        int high;
+        expect_counter(p, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+        board.alignment_bounds(p, low, high);
+        expect_counter_range(p, ADDR_TX_ALIGN_ERRORS, low, high, "TX_ALIGN_ERRORS");
+      end
+      expect_counter_range(TOP_NODE, ADDR_XBAR_INVALID, startup, startup + 3, "XBAR_INVALID");
+    endtask
+
+    // calendar swap while a port is off, an arm with every port off, a write just ahead of ARM
+    task test_changes();
+      slice_plan first_plan;
+      slice_plan second_plan;
+      route_table old_routes;
+      route_table new_routes;
+      ring_command late;
+      ring_command arm;
+
+      bus.ring_period_ns = 2.0;
+      reset_slice();
+      first_plan = new();
+      void'(first_plan.add_odu(6, 0, ODU2, 0, 3, 4, 7, 4));
+      void'(first_plan.add_odu(6, 1, ODU1, 0, 2, 2, 7, 9));
+      void'(first_plan.add_odu(7, 2, ODU3, 0, 10, 12, 6, 3));
+      void'(first_plan.add_odu(7, 3, ODU0, 0, 1, 2, 6, 10));
+      if (!first_plan.build() || !first_plan.check_routes(8'hc0)) begin
+        return;
+      end
+
+      // the second setting keeps port 7's channels and re-lays port 6 with new channels
+      second_plan = new();
+      second_plan.cfg = first_plan.cfg.copy();
+      for (int s = 0; s < CELL_SLOTS; s++) begin
+        second_plan.cfg.rx_cal[6][s] = '0;
+        second_plan.cfg.tx_cal[7][s] = '0;
+        second_plan.cfg.map[s][7] = '0;
+        second_plan.reserved_rx[7][s] = 1;
+        if (second_plan.cfg.map[s][6][15]) begin
+          second_plan.reserved_tx[6][s] = 1;
+          second_plan.read_taken[7][s] = 1;
+        end
+      end
+      void'(second_plan.add_odu(6, 5, ODU2, 0, 3, 4, 7, 14));
+      void'(second_plan.add_odu(6, 6, ODUFLEX, 2, 2, 2, 7, 13));
+      if (!second_plan.build() || !second_plan.check_routes(8'hc0)) begin
+        return;
+      end
+      old_routes = route_table::derive(first_plan.cfg, 8'hc0);
+      new_routes = route_table::derive(second_plan.cfg, 8'hc0);
+      for (int c = 0; c < CHANNEL_IDS; c++) begin
+        if (old_routes.source_port[6][c] != new_routes.source_port[6][c]) begin
+          fail("bench: egress 6 routes differ between the settings");
+        end
+      end
+
+      load_standby(first_plan.cfg);
+      arm_and_swap();
+      set_ports(8'hc0);
+      periods(1.5);
+      start_traffic(first_plan, 8'hc0);
+      settle(8'hc0);
+
+      // swap while port 6 is off; port 6 then runs the new calendars
+      set_ports(8'h80);
+      framers[6].running = 0;
+      framers[6].clear_channels();
+      load_standby(second_plan.cfg);
+      arm_and_swap();
+      for (int s = 0; s < CELL_SLOTS; s += 13) begin
+        ring.push(make(KIND_READ, 6, ADDR_RX_CAL_ACTIVE + 16'(s), '0));
+        ring.push(make(KIND_READ, 7, ADDR_TX_CAL_ACTIVE + 16'(s), '0));
+      end
+      ring.wait_idle();
+      set_ports(8'hc0);
+      periods(1.5);
+      start_traffic(second_plan, 8'h40);
+      settle(8'h40);
+      periods(4);
+      drain(6);
+      check_port_counters(8'hc0);
+
+      // an arm with every port off still swaps and clears ARMED
+      set_ports(8'h00);
+      periods(2);
+      arm_and_swap();
+      for (int s = 0; s < CELL_SLOTS; s += 13) begin
+        ring.push(make(KIND_READ, 6, ADDR_RX_CAL_ACTIVE + 16'(s), '0));
+        ring.push(make(KIND_READ, 7, ADDR_TX_CAL_ACTIVE + 16'(s), '0));
+      end
+      ring.wait_idle();
+
+      // a standby write to partition 0 one ring cycle ahead of ARM takes part in the swap
+      late = make(KIND_WRITE, 0, ADDR_RX_CAL_STANDBY + 16'd17, {25'd0, 1'b1, 6'd21});
+      late.burst = 1;
+      arm = make(KIND_WRITE, TOP_NODE, ADDR_ARM, 32'h1);
+      arm.burst = 1;
+      ring.push(late);
+      ring.push(arm);
+      ring.wait_done(late);
+      ring.wait_done(arm);
+      if (late.issued_cycle + 1 != arm.issued_cycle) begin
+        fail("bench: the write did not go one ring cycle ahead of ARM");
+      end
+      wait_swap(1);
+      check(0, ADDR_RX_CAL_ACTIVE + 16'd17);
+      check(0, ADDR_RX_CAL_STANDBY + 16'd17);
+    endtask
+
+    // one run by name
+    task run(string name);
+      case (name)
+        "workload": test_workload();
+        "dr1_gates": test_dr1_gates();
+        "dr2_port_off": test_dr2_port_off();
+        "dr3_pair_parity": test_dr3_pair_parity();
+        "dr4_map_swap": test_dr4_map_swap();
+        "dr8_resize": test_dr8_resize();
+        "dr9_ceiling": test_dr9_ceiling();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "rx_reset": test_rx_reset();
+        "contention": test_contention();
+        "changes": test_changes();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+      ring.wait_idle();
+    endtask
+  endclass
+
+endpackage
