@@ -130,7 +130,8 @@
   "spec": "doc/spec.rst",
   "model": "model/oduxc_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "oduxc_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -12,18 +12,18 @@ Plan review
 ======= ================================================== ======== ============================================================ ==========================================
 ID      Failing case                                       Severity Fix                                                          Covered by
 ======= ================================================== ======== ============================================================ ==========================================
-DR-1    After reset every port is off and every gate       high     A node's ring-pending signal is synchronized at its tap       ``test=bringup``; the four-state reset
+DR-1    After reset every port is off and every gate       high     A node's ring-pending signal is synchronized at its tap       ``dr1_gates``; the four-state reset
         closed, so a ring write to partition 5 or the               ahead of the gate and opens it. Every gate is open during     simulation, run with every port off
         port enables is never acknowledged, and gated               core reset, for the reset pipeline's depth after it, and in
         flops miss the synchronous reset.                           scan shift. Port enables reset to off.
-DR-2    Port 4 goes off with ``tx4_valid`` high. The       high     Switching off is a sequence: ``cal_on`` drops with the gate  ``test=port_off``
+DR-2    Port 4 goes off with ``tx4_valid`` high. The       high     Switching off is a sequence: ``cal_on`` drops with the gate  ``dr2_port_off``
         output repeats its last word, the FIFO                      open, ``tx_valid`` and cell writes stop, rx words are
         overflows, and stale words come back at port on.            dropped and counted, the port's state clears, and the gate
                                                                     closes one period later. Port on starts at a boundary.
-DR-3    A pair with its own slot count flips pages at      high     The pair keeps no count. Every access carries its period      ``test=pair_page``; the bank pair's
+DR-3    A pair with its own slot count flips pages at      high     The pair keeps no count. Every access carries its period      ``dr3_pair_parity``; the bank pair's
         slot 100 after port 3 is off for 1,124 cycles,              parity, and a valid-page flag marks words from a page not     assertion that a bank never takes a
         and a frozen ``bank_q`` reads as valid.                     written throughout with the port on.                          read and a write in one cycle
-DR-4    After a swap from A to B, page B's gate opens      high     Each map page has its own tap. A standby page opens from the ``test=map_swap``, on RTL and on the
+DR-4    After a swap from A to B, page B's gate opens      high     Each map page has its own tap. A standby page opens from the ``dr4_map_swap``, on RTL and on the
         one edge late, so slots 0 and 1 read a stopped              arm, two periods ahead of its first access, and for a         netlists (gate-level simulation)
         macro.                                                      pending ring access.
 DR-5    The plan's storage at 32 channels is about         high     The first synthesis at 32 and 16 channels sets ``CHANNELS``   first synthesis record in runs/; the CI
@@ -35,10 +35,10 @@ DR-6    Pair pin channels of 25 um and 388 horizontal      high     Pin channels
 DR-7    SRAM clock pins on a separate, early tree lead     medium   Every subtree below a gate is built to the partition tree's   the project's flat clock report at SS
         partition flops by about 150 ps.                            latency within 30 ps, with the SRAM clock pins on their       and FF, every core_clk sink with SRAM
                                                                     tap's register tree.                                          pins
-DR-8    ODUflex channel 4 grows from 10 to 11 slots and    medium   Two-page calendars. One arm swaps the ingress calendars at    ``test=resize``
+DR-8    ODUflex channel 4 grows from 10 to 11 slots and    medium   Two-page calendars. One arm swaps the ingress calendars at    ``dr8_resize``
         takes another channel's cell or loses about                 boundary j, and the map and egress calendars at j+1.
         13 bytes a period.
-DR-9    A stream valid on every rx cycle brings 128 Gb/s   low      The client ceiling (111.6 Gb/s) and an rx duty of at most     ``test=ceiling``; ``test=workload``
+DR-9    A stream valid on every rx cycle brings 128 Gb/s   low      The client ceiling (111.6 Gb/s) and an rx duty of at most     ``dr9_ceiling``; ``workload``
         into a port that carries at most 111.6.                     87% are stated, and ``port_gbps`` counts valid words.         prints ``FIGURE port_gbps``
 DR-10   The tx output seemed to miss its 470 ps budget     none     No fault: port budgets count from the mean clock arrival at   signoff's sdc and slack checks on the
         by the insertion delay.                                     the port registers.                                           ``tx`` ports at SS
@@ -50,14 +50,14 @@ Second review
 ======= ================================================== ======== ============================================================ ==========================================
 ID      Failing case                                       Severity Fix                                                          Covered by
 ======= ================================================== ======== ============================================================ ==========================================
-SR-1    Port 3 is off while a change is armed, so its      high     Every gate is held open from the arm until the egress         ``test=changes``
+SR-1    Port 3 is off while a change is armed, so its      high     Every gate is held open from the arm until the egress         ``changes``
         gate is closed at both swaps and it runs old                calendars have swapped. The band gate stays open while a
         calendars against the new map. With every port              change is armed, so the slot counter runs.
         off the swap never comes.
-SR-2    A 46-byte residue cannot carry an ODU4 across      high     Two-word residues, an 8-word ingress buffer behind the        ``test=ceiling``; ``test=workload``
+SR-2    A 46-byte residue cannot carry an ODU4 across      high     Three-word residues, an 8-word ingress buffer behind the      ``dr9_ceiling``; ``workload``
         the 16 empty slots, and Cm taken from its fill              FIFO, and ``Cm`` from the bytes accepted plus those waiting.
         cannot follow the rate.
-SR-3    The arm reaches the top node three ring cycles     high     An arm takes effect 64 core cycles after the top node         ``test=changes``
+SR-3    The arm reaches the top node three ring cycles     high     An arm takes effect 64 core cycles after the top node         ``changes``
         before an earlier write reaches partition 0, so             carries it out, which is longer than any earlier write
         that write is refused.                                      needs to reach its node and take effect.
 SR-4    Enable registers on the trunk ahead of the gates   high     The enable registers and ring-pending synchronizers hang on   the project's tap and skew reports after

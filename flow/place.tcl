@@ -62,8 +62,13 @@ if {[info exists ::env(FLOW_STOP)]} {
 }
 
 # Repair slew, capacitance and fanout
+# The functional case analysis holds scan_en at 0, and the resizer then leaves
+# the scan enable and the scan inputs unbuffered, though they switch in shift
+# mode. Repair runs without it, and the constraints are read again after.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+read_sdc $sdc
 
 # Legalize
 set_placement_padding -global -left 1 -right 1

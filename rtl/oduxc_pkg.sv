@@ -15,7 +15,7 @@ package oduxc_pkg;
   localparam int TOP_NODE = 8;
 
   // scan chains of one partition and of the top's own logic
-  localparam int PORT_SCAN_CHAINS = 18;
+  localparam int PORT_SCAN_CHAINS = 19;
   localparam int TOP_SCAN_CHAINS = 3;
   localparam int SCAN_CHAINS = 8 * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

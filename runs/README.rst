@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that decided something, newest last. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the setup uncertainty, on placement
+parasitics where the stage is placement. Hold, overflow and DRC counts come
+with clock tree and routing, which no run has reached yet.
+
+==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
+Run                                  Level        Stage reached   WNS (ps)  TNS (ns)  Hold   Overflow   DRC     Area (cells, um2)
+==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
+first-synthesis, 32 channels         oduxc_port   synthesis       n/a       n/a       n/a    n/a        n/a     165,871 cells, 25,597
+first-synthesis, 16 channels         oduxc_port   synthesis       n/a       n/a       n/a    n/a        n/a     99,467 cells, 15,535
+partition-placement-two-word         oduxc_port   placement       +5.2      0         n/a    n/a        n/a     142,102 cells, not saved 
+==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
+
+Records:
+
+- first-synthesis.rst: the channel count from the first synthesis.
+- partition-placement-two-word.rst: the first placement, and why it left no
+  database.
