@@ -217,9 +217,13 @@ module oduxc_band_ctrl (
   assign map_ring_slot = request_addr_q[9:2];
   assign map_ring_wdata = {request_data_q, staging};
 
+  // Write each staging word through a constant index. Yosys turns a variable part-select
+  // into a shift by a negative offset, which Verilator reads as zero.
   always_ff @(posedge clk) begin
-    if (accept_write && is_map && map_word != 2'd3) begin
-      staging[32*map_word +: 32] <= request_data_q;
+    for (int word = 0; word < 3; word++) begin
+      if (accept_write && is_map && map_word == 2'(word)) begin
+        staging[32*word +: 32] <= request_data_q;
+      end
     end
   end
 

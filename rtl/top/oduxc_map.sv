@@ -56,41 +56,33 @@ module oduxc_map (
 
   assign ring_rdata = ring_page_q ? page_data[1] : page_data[0];
 
-  // Register the entry without its spare bits
-  logic [7:0]      entry_valid_q;
-  logic [7:0][2:0] entry_port_q;
-  logic [7:0][7:0] entry_slot_q;
-
   assign map_word = read_page_q ? page_data[1] : page_data[0];
 
-  always_ff @(posedge clk) begin
-    map_valid_q <= read_valid_q;
-    for (int egress = 0; egress < 8; egress++) begin
-      entry_valid_q[egress] <= map_word[16*egress+15];
-      entry_port_q[egress] <= map_word[16*egress+12 +: 3];
-      entry_slot_q[egress] <= map_word[16*egress+4 +: 8];
-    end
-  end
-
-  logic [7:0]      want;
-  logic [7:0][2:0] want_port;
-  logic [7:0][7:0] want_slot;
-
-  assign want = {8{map_valid_q}} & entry_valid_q & egress_on;
-  assign want_port = entry_port_q;
-  assign want_slot = entry_slot_q;
-
-  // Find the lowest egress port that names each pair
-  logic [7:0] first;
-  logic [7:0] lose;
-  logic [7:0] source_valid;
+  // Split the entry of each egress port
+  logic [7:0]      entry_valid;
+  logic [7:0][2:0] entry_port;
+  logic [7:0][7:0] entry_slot;
 
   always_comb begin
     for (int egress = 0; egress < 8; egress++) begin
-      first[egress] = want[egress];
+      entry_valid[egress] = map_word[16*egress+15] && egress_on[egress];
+      entry_port[egress] = map_word[16*egress+12 +: 3];
+      entry_slot[egress] = map_word[16*egress+4 +: 8];
+    end
+  end
+
+  // Find the lowest egress port that names each pair
+  // This runs ahead of map_q, in the map read's own cycle, so that stage 2 is
+  // only the wire from map_q to the bank pins across the band rows.
+  logic [7:0] first;
+  logic [7:0] lose;
+
+  always_comb begin
+    for (int egress = 0; egress < 8; egress++) begin
+      first[egress] = entry_valid[egress];
       lose[egress] = 1'b0;
       for (int lower = 0; lower < 8; lower++) begin
-        if (lower < egress && want[lower] && want_port[lower] == want_port[egress]) begin
+        if (lower < egress && entry_valid[lower] && entry_port[lower] == entry_port[egress]) begin
           first[egress] = 1'b0;
         end
       end
@@ -99,44 +91,72 @@ module oduxc_map (
     // A later port with another source slot than the first one loses
     for (int egress = 1; egress < 8; egress++) begin
       for (int lower = 0; lower < 8; lower++) begin
-        if (lower < egress && first[lower] && want_port[lower] == want_port[egress] &&
-            want_slot[lower] != want_slot[egress]) begin
-          lose[egress] = want[egress];
+        if (lower < egress && first[lower] && entry_port[lower] == entry_port[egress] &&
+            entry_slot[lower] != entry_slot[egress]) begin
+          lose[egress] = entry_valid[egress];
         end
       end
-    end
-
-    for (int egress = 0; egress < 8; egress++) begin
-      source_valid[egress] = page_valid[want_port[egress]];
     end
   end
 
-  // Drive each pair's read from its first egress port
-  logic       named;
-  logic [7:0] slot;
+  // Select each pair's source slot from its first egress port
+  logic [7:0]      named;
+  logic [7:0][7:0] named_slot;
 
   always_comb begin
     for (int pair = 0; pair < 8; pair++) begin
-      named = 1'b0;
-      slot = 8'd0;
+      named[pair] = 1'b0;
+      named_slot[pair] = 8'd0;
       for (int egress = 0; egress < 8; egress++) begin
-        if (first[egress] && want_port[egress] == pair[2:0]) begin
-          named = 1'b1;
-          slot = slot | want_slot[egress];
+        if (first[egress] && entry_port[egress] == pair[2:0]) begin
+          named[pair] = 1'b1;
+          named_slot[pair] = named_slot[pair] | entry_slot[egress];
         end
       end
-      pair_read_enable[pair] = named && page_valid[pair];
-      pair_read_slot[pair] = slot;
+    end
+  end
+
+  // Register the map read: map_q
+  logic [7:0]      want_q;
+  logic [7:0]      lose_q;
+  logic [7:0][2:0] port_q;
+  logic [7:0]      named_q;
+  logic [7:0][7:0] named_slot_q;
+
+  always_ff @(posedge clk) begin
+    map_valid_q <= read_valid_q;
+    want_q <= entry_valid;
+    lose_q <= lose;
+    port_q <= entry_port;
+    named_q <= named;
+    named_slot_q <= named_slot;
+  end
+
+  // Drive each pair's read from map_q
+  always_comb begin
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_read_enable[pair] = map_valid_q && named_q[pair] && page_valid[pair];
+      pair_read_slot[pair] = named_slot_q[pair];
     end
   end
 
   // Register the outcome for the crossbar and the counters
+  logic [7:0] want;
+  logic [7:0] source_valid;
+
+  always_comb begin
+    for (int egress = 0; egress < 8; egress++) begin
+      want[egress] = map_valid_q && want_q[egress];
+      source_valid[egress] = page_valid[port_q[egress]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int egress = 0; egress < 8; egress++) begin
-      deliver[egress] <= want[egress] && !lose[egress] && source_valid[egress];
-      invalid[egress] <= want[egress] && !lose[egress] && !source_valid[egress];
-      loser[egress] <= lose[egress];
-      source[egress] <= want_port[egress];
+      deliver[egress] <= want[egress] && !lose_q[egress] && source_valid[egress];
+      invalid[egress] <= want[egress] && !lose_q[egress] && !source_valid[egress];
+      loser[egress] <= want[egress] && lose_q[egress];
+      source[egress] <= port_q[egress];
     end
   end
 
