@@ -142,7 +142,7 @@ clean-top:
 
 # Sign-off and the project's own checks
 SIGNOFF := signoff
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci reset-x check-floorplan-port check-floorplan-top
 
@@ -161,8 +161,8 @@ check-floorplan-top: place-top
 
 ci:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_$(TOP)
-	$(SIGNOFF) run signoff/$(PORT).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_$(PORT)
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci_$(TOP)
+	$(SIGNOFF) run signoff/$(PORT).toml --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci_$(PORT)
 	$(MAKE) reset-x
 	$(MAKE) check-floorplan-port
 	$(SIGNOFF) run signoff/$(PORT).toml --early $(BUILD)/$(PORT)/global.odb --out $(BUILD)/signoff/ci_early_$(PORT)

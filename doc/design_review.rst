@@ -65,3 +65,22 @@ SR-4    Enable registers on the trunk ahead of the gates   high     The enable r
                                                                     gated subtrees and placed beside the gate. The enable path    both modes
                                                                     then has about 683 ps less OCV and the gate's setup.
 ======= ================================================== ======== ============================================================ ==========================================
+
+Changes after the plan
+----------------------
+
+Changes to the plan found necessary by the first runs, reviewed in the same
+way before they went in.
+
+======= ================================================== ======== ============================================================ ==========================================
+ID      Failing case                                       Severity Fix                                                          Covered by
+======= ================================================== ======== ============================================================ ==========================================
+CH-1    With two-word residues and 16 channels a port,     high     Three-word residues, one word of margin in ``Cm``, and        ``workload``; ``dr9_ceiling``
+        a channel's third word blocked the ingress                  ``14*S`` for a channel with no recent word, so an idle
+        buffer for up to three of its slots while about             channel cannot stall the others at start-up.
+        20 words of other channels arrived; seven of
+        eight ports overflowed in steady state.
+CH-2    On the first top placement, stage 2 (``map_q``     high     The first-port, conflict and select logic moves into stage    top placement timing in runs/; every
+        through the first-port and conflict logic to the            1, on the map macro's output, so ``map_q`` holds each pair's  bench run
+        bank pins of rows N and S) was 406 ps short.                read address. The read side keeps its five stages.
+======= ================================================== ======== ============================================================ ==========================================

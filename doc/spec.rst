@@ -127,12 +127,18 @@ channel's latency is fixed.
 ====== =========== ============================= ================================ ==================
 Stage  Name        From                          To                               Place
 ====== =========== ============================= ================================ ==================
-1      map read    slot counter                  ``map_q``                        map pair channel
-2      address     ``map_q``, per-pair select    bank address pins                pair channels
+1      map read    slot counter, per-pair select ``map_q``                        map pair channel
+2      address     ``map_q``                     bank address pins                pair channels
 3      bank read   bank ``rd_out``, bank select  ``bank_q[p]``                    pair channel
 4      crossbar    ``bank_q[0..7]``              ``xbar_q[e]``                    middle band row
 5      transport   ``xbar_q[e]``                 partition input register         egress partition
 ====== =========== ============================= ================================ ==================
+
+The select of each pair's source slot, with the first-port and conflict
+logic, runs in stage 1 on the map macro's output, so ``map_q`` holds each
+pair's read address and stage 2 is only the wire across the band rows to the
+bank pins. The first placement of the top had found stage 2 406 ps short with
+that logic behind ``map_q``, and stage 1 had about 490 ps to spare.
 
 The ``cal_`` signals of each partition leave the band from registers loaded in
 the same cycle as ``xbar_q``, so a partition sees the slot number of each word
@@ -233,17 +239,18 @@ Partition size
 ~~~~~~~~~~~~~~
 
 The partition's core is its scan netlist's cell area at the starting
-utilization of 58%. The first synthesis at 16 channels gives 17,742 um2 of
-cells after the scan swap, so the core is 30,611 um2. The top stacks eight
-partitions, three band rows of 84 um macros and twelve channels, 372 um in
-all, and puts a channel on each side for its port buffers. For a partition of
-core area A and width W, an outline of 1 wide to 3.5 high needs::
+utilization of 58%. The synthesis at 16 channels with three-word residues
+gives 19,969 um2 of cells after the scan swap, so the core is 34,429 um2. The
+top stacks eight partitions, three band rows of 84 um macros and twelve
+channels, 372 um in all, and puts a channel on each side for its port
+buffers. For a partition of core area A and width W, an outline of 1 wide to
+3.5 high needs::
 
     8 A / W + 372 = 3.5 (W + 20)
 
-which gives W = 311.47 um and a core height of 98.28 um, 364 rows (a whole
+which gives W = 327.02 um and a core height of 105.30 um, 390 rows (a whole
 number of row pairs, so that the mirrored copies keep their rails). With its
-margins the partition is 313.20 x 99.36 um.
+margins the partition is 328.75 x 106.38 um.
 
 =================== ============================== ===================================
 Edge of the R0 copy Pins                           Layer
@@ -263,28 +270,29 @@ The partition routes M1 to M5, and its supply pins are its M5 straps.
 Top level
 ~~~~~~~~~
 
-The die is 332.64 x 1,162.62 um (aspect 3.50), from the floorplan of the
-partition's first full-size synthesis. From the south edge up:
+The die is 348.19 x 1,218.78 um (aspect 3.50), from the floorplan of the
+partition synthesized with three-word residues. From the south edge up:
 
-========================= =============== ============ ==============================================
-Item                      y (um)          Orientation  Faces
-========================= =============== ============ ==============================================
-P7                        9.72 - 109.08   MX           pin channel P6/P7 (band pins north)
-P6                        118.80 - 218.16 R0           pin channel P6/P7
-trunk channel             218.16 - 227.88              south trunk node
-P5                        227.88 - 327.24 MX           pin channel P4/P5
-P4                        336.96 - 436.32 R0           pin channel P4/P5
-band row S, pairs 4 to 7  446.06 - 530.06 MY, R0       each pair's 9.6 um pin channel
-band row M, map A and B   539.47 - 623.47 MY, R0       the map pages' pin channel at the centre
-band row N, pairs 0 to 3  632.88 - 716.88 MY, R0       each pair's 9.6 um pin channel
-P3                        726.31 - 825.67 MX           pin channel P2/P3
-P2                        835.39 - 934.75 R0           pin channel P2/P3
-trunk channel             934.75 - 944.47              north trunk node
-P1                        944.47 - 1043.83 MX          pin channel P0/P1
-P0                        1053.55 - 1152.91 R0         pin channel P0/P1
-========================= =============== ============ ==============================================
+========================= ================= ============ ==============================================
+Item                      y (um)            Orientation  Faces
+========================= ================= ============ ==============================================
+P7                        9.76 - 116.14     MX           pin channel P6/P7 (band pins north)
+P6                        125.86 - 232.24   R0           pin channel P6/P7
+trunk channel             232.24 - 241.93                south trunk node
+P5                        241.93 - 348.31   MX           pin channel P4/P5
+P4                        358.03 - 464.41   R0           pin channel P4/P5
+band row S, pairs 4 to 7  474.14 - 558.14   MY, R0       each pair's 9.6 um pin channel
+band row M, map A and B   567.55 - 651.55   MY, R0       the map pages' pin channel at the centre
+band row N, pairs 0 to 3  660.96 - 744.96   MY, R0       each pair's 9.6 um pin channel
+P3                        754.38 - 860.76   MX           pin channel P2/P3
+P2                        870.48 - 976.86   R0           pin channel P2/P3
+trunk channel             976.86 - 986.60                north trunk node
+P1                        986.60 - 1,092.98 MX           pin channel P0/P1
+P0                        1,102.70 -        R0           pin channel P0/P1
+                          1,209.08
+========================= ================= ============ ==============================================
 
-The partitions span x = 9.50 to 322.70 um. In each band row the eight banks of
+The partitions span x = 9.50 to 338.26 um. In each band row the eight banks of
 four pairs stand 9.6 um apart, 203 um in all, centred, with the west bank of a
 pair mirrored so that both banks' pins (on one long edge, on M4) face the pair's
 channel. The pair's write register, read register, bank select, hold buffers
@@ -312,21 +320,21 @@ Structure", section 2.1.3.
 ================================= ============================ ==============
 Segment                           From, to                     Length (um)
 ================================= ============================ ==============
-trunk                             south pin (166.3, 0) to the  581
-                                  root in row M (166.3, 581.5)
-root to stack nodes               root to the trunk channels   358 each way
-                                  at y = 223.0 and 939.6
-stack node to partition taps      to the pin channels at       109 each way
-                                  y = 113.9, 332.1, 830.5,
-                                  1,048.7
-root to band taps                 along rows S, M and N to     up to 140
+trunk                             south pin (174.1, 0) to the  610
+                                  root in row M (174.1, 609.6)
+root to stack nodes               root to the trunk channels   372 each way
+                                  at y = 237.1 and 981.7
+stack node to partition taps      to the pin channels at       116 each way
+                                  y = 121.0, 353.2, 865.6,
+                                  1,097.8
+root to band taps                 along rows S, M and N to     up to 150
                                   the pair and page channels
 ================================= ============================ ==============
 
-The path to a partition tap is 1,049 um, which every partition tap shares
-exactly, so the partition taps balance by construction. The band branch is
+The path to a partition tap is 1,098 um, the same for every partition tap,
+so the partition taps balance by construction. The band branch is
 shorter and is padded so that all 19 tap arrivals agree within 20 ps at SS and
-FF. Trunk buffers stand only in channels, which lie about 109 um apart along
+FF. Trunk buffers stand only in channels, which lie about 116 um apart along
 the trunk, and its wires use M6 and M7 at double width and double spacing.
 
 The insertion budget at SS is 330 ps from the south pin to every tap, 40 ps
