@@ -170,6 +170,25 @@ package oduxc_runs_pkg;
       ring.wait_idle();
     endtask
 
+    // Fill every standby calendar entry of every partition and read it back
+    task check_calendar_pages(int seed);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < CELL_SLOTS; s++) begin
+          ring.push(make(KIND_WRITE, p, ADDR_RX_CAL_STANDBY + 16'(s), {25'd0, 1'b1, 6'((5 * s + 3 * p + seed) % CHANNELS)}));
+          ring.push(make(KIND_WRITE, p, ADDR_TX_CAL_STANDBY + 16'(s), {25'd0, 1'b1, 6'((7 * s + p + seed) % CHANNELS)}));
+        end
+      end
+      ring.wait_idle();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = 0; s < CELL_SLOTS; s++) begin
+          ring.push(make(KIND_READ, p, ADDR_RX_CAL_STANDBY + 16'(s), '0));
+          ring.push(make(KIND_READ, p, ADDR_TX_CAL_STANDBY + 16'(s), '0));
+        end
+      end
+      ring.wait_idle();
+      note("standby calendars of every partition filled and read back");
+    endtask
+
     function void update_routes(bit keep_limits);
       board.set_routes(route_table::derive(registers.active_config(), 8'hff), keep_limits);
     endfunction
@@ -461,6 +480,24 @@ package oduxc_runs_pkg;
       return plan;
     endfunction
 
+    // Every channel number on every port in both directions: ingress port q sends channels 2j and 2j+1
+    // to egress (q + j + 1) mod 8 as egress channels 2q and 2q+1, with mixed rates and frame lengths
+    function slice_plan spread_plan();
+      slice_plan plan;
+      odu_kind kinds[4];
+      int units[4];
+      kinds = '{ODU0, ODU1, ODUFLEX, ODU2};
+      units = '{0, 0, 3, 0};
+      plan = new();
+      for (int q = 0; q < PORTS; q++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          void'(plan.add_odu(q, c, kinds[c % 4], units[c % 4], 1, 1 + (c + q) % 6, (q + c / 2 + 1) % PORTS,
+                             2 * q + c % 2));
+        end
+      end
+      return plan;
+    endfunction
+
     // sustained workload: every slot of every port
     task test_workload();
       slice_plan plan;
@@ -496,9 +533,13 @@ package oduxc_runs_pkg;
       end
       note($sformatf("workload: %0d channels on 8 ports", plan.channels.size()));
 
+      // program on a fast ring, then run the traffic with the ring at its own rate
+      bus.ring_period_ns = 2.0;
       load_standby(plan.cfg);
       spot_check_standby(3, 4);
       arm_and_swap();
+      bus.ring_period_ns = 8.0;
+      ring_cycles(2);
       set_ports(8'hff);
       periods(1.5);
       start_traffic(plan, 8'hff);
@@ -565,6 +606,20 @@ package oduxc_runs_pkg;
       check_port_counters(8'hff);
       expect_counter(TOP_NODE, ADDR_MAP_CONFLICTS, 0, "MAP_CONFLICTS");
       expect_counter(TOP_NODE, ADDR_XBAR_INVALID, expected_invalid, "XBAR_INVALID");
+
+      // both calendar pages of every partition, which differ everywhere
+      for (int p = 0; p < PORTS; p++) begin
+        for (int s = p; s < CELL_SLOTS; s += 23) begin
+          ring.push(make(KIND_READ, p, ADDR_RX_CAL_ACTIVE + 16'(s), '0));
+          ring.push(make(KIND_READ, p, ADDR_RX_CAL_STANDBY + 16'(s), '0));
+          ring.push(make(KIND_READ, p, ADDR_TX_CAL_ACTIVE + 16'(s), '0));
+          ring.push(make(KIND_READ, p, ADDR_TX_CAL_STANDBY + 16'(s), '0));
+        end
+      end
+      ring.wait_idle();
+      set_ports(8'h00);
+      bus.ring_period_ns = 2.0;
+      check_calendar_pages(1);
     endtask
 
     // DR-1: every ring access reaches a closed region and answers within 16 ring cycles
@@ -1271,6 +1326,32 @@ package oduxc_runs_pkg;
       expect_counter(6, ADDR_RX_DROPPED, 0, "RX_DROPPED");
     endtask
 
+    // Reset the ingress side of one port for a few cycles in mid-traffic. Words in its FIFO may be
+    // lost, and every word sampled while the reset lasts must be dropped.
+    task reset_ingress(int port, int length);
+      real assert_ns;
+      real release_ns;
+      real half;
+      half = bus.rx_period_ns[port] / 2.0;
+      @(negedge bus.rx_clk[port]);
+      assert_ns = $realtime;
+      bus.rst_rx_n[port] = 1'b0;
+      board.close_loss(port, assert_ns - 40.0);
+      board.open_loss(port, assert_ns - 40.0, 0);
+      board.rx_counters_reset(port, assert_ns);
+      repeat (length) @(posedge bus.rx_clk[port]);
+      @(negedge bus.rx_clk[port]);
+      release_ns = $realtime;
+      bus.rst_rx_n[port] = 1'b1;
+      board.require_drop(port, assert_ns - half - 0.01, release_ns + 1.5 * half);
+      board.close_loss(port, release_ns + 1.5 * half);
+
+      // A channel that lost words may fill its residue while its Cm catches up, so later words
+      // may overflow the FIFO; RX_OVERFLOW must count them.
+      board.open_loss(port, release_ns + 1.5 * half, 1);
+      note($sformatf("rst_rx%0d_n pulsed for %0d cycles", port, length));
+    endtask
+
     // rst_rx6_n alone in mid-traffic, and words of channel 0 at the end of the reset
     task test_rx_reset();
       slice_plan plan;
@@ -1281,8 +1362,8 @@ package oduxc_runs_pkg;
 
       bus.ring_period_ns = 2.0;
       reset_slice();
-      plan = crossed_plan();
-      if (!plan.build() || !plan.check_routes(8'hc0)) begin
+      plan = spread_plan();
+      if (!plan.build() || !plan.check_routes(8'hff)) begin
         return;
       end
       load_standby(plan.cfg);
@@ -1292,11 +1373,11 @@ package oduxc_runs_pkg;
       offer_extra(6, 2, 9);
       core_cycles(64);
       expect_counter(6, ADDR_RX_DROPPED, 9, "RX_DROPPED");
-      set_ports(8'hc0);
+      set_ports(8'hff);
       periods(1.5);
-      start_traffic(plan, 8'hc0);
+      start_traffic(plan, 8'hff);
       offer_extra(6, 44, 5);
-      settle(8'hc0);
+      settle(8'hff);
       periods(1);
 
       // Reset the ingress side of port 6 only. Words that were already in its FIFO may be lost;
@@ -1319,23 +1400,42 @@ package oduxc_runs_pkg;
       bus.rst_rx_n[6] = 1'b1;
       board.require_drop(6, assert_ns - half - 0.01, release_ns + 1.5 * half);
       board.close_loss(6, release_ns + 1.5 * half);
+      board.open_loss(6, release_ns + 1.5 * half, 1);
       note($sformatf("rst_rx6_n released; words %0d and %0d of channel 0 follow at the next two edges",
                      dropped_seq, dropped_seq + 1));
 
-      periods(10);
+      periods(2);
+
+      // reset the ingress side of every other port in turn, two lengths each
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == 6) begin
+          continue;
+        end
+        reset_ingress(p, 6 + p);
+        periods(0.4);
+        reset_ingress(p, 19 - p);
+        periods(0.4);
+      end
+      periods(4);
+      for (int p = 0; p < PORTS; p++) begin
+        board.close_loss(p, $realtime);
+      end
+
+      periods(4);
       drain(6);
 
-      // egress 7 channel 4 carries rx6 channel 0, and its stream checks every word after the reset
-      if (board.egress[7][4].state != STATE_SYNC || board.egress[7][4].last_seq <= dropped_seq + 1) begin
-        fail($sformatf("egress 7 channel 4 stopped at word %0d of rx6 channel 0", board.egress[7][4].last_seq));
+      // egress 7 channel 12 carries rx6 channel 0, and its stream checks every word after the reset
+      if (board.egress[7][12].state != STATE_SYNC || board.egress[7][12].last_seq <= dropped_seq + 1) begin
+        fail($sformatf("egress 7 channel 12 stopped at word %0d of rx6 channel 0", board.egress[7][12].last_seq));
       end else begin
         note($sformatf("word %0d, offered in the first cycle after rst_rx6_n, was delivered and word %0d was not",
                        dropped_seq + 1, dropped_seq));
       end
-      check_port_counters(8'hc0);
-      expect_counter(6, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+      check_port_counters(8'hff);
       expect_counter(6, ADDR_RX_BADCHAN, 5, "RX_BADCHAN");
-      expect_counter(7, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+      for (int p = 0; p < PORTS; p++) begin
+        expect_counter(p, ADDR_RX_DROPPED, 0, "RX_DROPPED");
+      end
     endtask
     // a channel placed wholly by hand
     function channel_plan fixed_channel(slice_plan plan, int port, int in_chan, real gbps, int frame_length,
