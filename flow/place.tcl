@@ -20,7 +20,9 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 # The CI check stops after global placement and judges only constraints,
 # macros and supplies, so it places without timing to save half an hour.
 set density $::env(FLOW_DENSITY)
-set timing_driven [expr {[info exists ::env(FLOW_STOP)] ? "" : "-timing_driven"}]
+# One timing-driven reweight, at 30% overflow, where the placer's virtual
+# repair of 100,000 cells takes about 15 minutes a round.
+set timing_driven [expr {[info exists ::env(FLOW_STOP)] ? "" : "-timing_driven -timing_driven_net_reweight_overflow {30}"}]
 set scan_enable [get_nets scan_en]
 set_dont_touch $scan_enable
 global_placement {*}$timing_driven -density $density -pad_left 1 -pad_right 1
@@ -71,7 +73,9 @@ repair_design -slew_margin 10 -cap_margin 10
 read_sdc $sdc
 
 # Legalize
-set_placement_padding -global -left 1 -right 1
+# The slew repair adds about a quarter to the cell area, so the one-site
+# padding of global placement no longer fits everywhere and is dropped.
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 
