@@ -11,7 +11,9 @@ Run                                  Level        Stage reached   WNS (ps)  TNS 
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 first-synthesis, 32 channels         oduxc_port   synthesis       n/a       n/a       n/a    n/a        n/a     165,871 cells, 25,597
 first-synthesis, 16 channels         oduxc_port   synthesis       n/a       n/a       n/a    n/a        n/a     99,467 cells, 15,535
-partition-placement-two-word         oduxc_port   placement       +5.2      0         n/a    n/a        n/a     142,102 cells, not saved 
+partition-placement-two-word         oduxc_port   placement       +5.2      0         n/a    n/a        n/a     142,102 cells, not saved
+top-placement-early-abstract         oduxc        placement       -1426     -136.4    n/a    n/a        n/a     93,277 cells, 282,747
+partition-placement                  oduxc_port   placement       -8.0      -0.034    n/a    n/a        n/a     169,714 cells, 25,240
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -19,3 +21,7 @@ Records:
 - first-synthesis.rst: the channel count from the first synthesis.
 - partition-placement-two-word.rst: the first placement, and why it left no
   database.
+- top-placement-early-abstract.rst: the first top placement, on a partition
+  abstract without wires, and the stage 2 fault it found.
+- partition-placement.rst: the partition with three-word residues, placed
+  within 8 ps of timing.
