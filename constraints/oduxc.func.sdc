@@ -69,6 +69,13 @@ dict for {clock count} [dict get $scan_chain_share oduxc] {
   }
 }
 
+# Scan ports in functional mode
+# scan_en is held at 0 by case analysis in this mode, so no scan flop samples
+# its SI pin and no scan output carries data. Their setup is timed in shift
+# mode at 100 MHz; their hold is kept here.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # Crossings between ring_clk and core_clk
 # The top node's handshake and the partitions' pending flags cross through
 # two-flop synchronizers, so the paths keep a bound of one core cycle and no

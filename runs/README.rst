@@ -14,6 +14,7 @@ first-synthesis, 16 channels         oduxc_port   synthesis       n/a       n/a 
 partition-placement-two-word         oduxc_port   placement       +5.2      0         n/a    n/a        n/a     142,102 cells, not saved
 top-placement-early-abstract         oduxc        placement       -1426     -136.4    n/a    n/a        n/a     93,277 cells, 282,747
 partition-placement                  oduxc_port   placement       -8.0      -0.034    n/a    n/a        n/a     169,714 cells, 25,240
+top-placement                        oduxc        placement       -1172     -747.3    n/a    n/a        n/a     109,018 cells, 315,394
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -25,3 +26,5 @@ Records:
   abstract without wires, and the stage 2 fault it found.
 - partition-placement.rst: the partition with three-word residues, placed
   within 8 ps of timing.
+- top-placement.rst: the top with the map select in stage 1, not closed, and
+  the split of the select that comes next.

@@ -42,8 +42,11 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 - The partition is 111,351 cells after synthesis, above the 72,000 that the
   size check allows for its planned 48,000, because all of its storage is
   flip-flops (runs/first-synthesis.rst).
-- The top placement is not closed. Its worst path is the map select in stage
-  1 (runs/top-placement-early-abstract.rst and the top placement record).
+- The top placement is not closed (WNS -1,172 ps at SS). Its worst path is the
+  map select, now in stage 1 behind the SRAM's output; the next step splits
+  it across stages 1 and 2 (runs/top-placement.rst). The partition's constant
+  outputs (spare header bits, channel bits above 15) leave unconstrained
+  endpoints at the top once its timing view is read.
 - The mutant check is short of its bar over all modules; control logic
   passes.
 - The scan enable and the asynchronous reset inputs have no buffer tree yet.
@@ -61,7 +64,7 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 | Throughput a port | 127.5 Gb/s | 127.5 Gb/s (client data 102.8 Gb/s) | bench `workload`, signoff bench check |
 | Read side, map read to egress input register | 5 cycles | 5 cycles | bench, every run |
 | Setup at SS, partition, placed | about -47 ps at this stage | -8.0 ps, TNS -34 ps | runs/partition-placement.rst |
-| Setup at SS, top, placed | about -47 ps at this stage | not closed | runs/ top placement records |
+| Setup at SS, top, placed | about -47 ps at this stage | -1,172 ps, TNS -747 ns (not closed) | runs/top-placement.rst |
 | Setup uncertainty | 3% of each period | 28.24, 60, 240 ps in the SDCs | constraints/ |
 | Hold uncertainty | 8 ps | 8 ps in the SDCs | constraints/ |
 | Ports: rx input, tx output, ring | 900 ps, 470 ps, 4 ns | as in the SDCs, from the mean clock arrival | early sign-off runs |
