@@ -22,9 +22,10 @@ in [doc/design_review.rst](doc/design_review.rst), and the run records in
 
 This is the trial netlist: the full-size RTL at 16 channels, its
 self-checking bench, the constraints of both modes, and both levels placed on
-their designed floorplans. Nothing is signed off yet. Figures below come from
-the commits of this landing; each names the run in [runs/](runs/) or the check
-that made it.
+their designed floorplans. Nothing is signed off yet. The figures below come
+from the runs of this landing up to commit 41a5ffb; each names the run in
+[runs/](runs/) or the check that made it. `make ci` passed on a clean clone
+of that commit in 45 minutes.
 
 Closed in this landing:
 
