@@ -25,7 +25,9 @@ self-checking bench, the constraints of both modes, and both levels placed on
 their designed floorplans. Nothing is signed off yet. The figures below come
 from the runs of this landing up to commit 41a5ffb; each names the run in
 [runs/](runs/) or the check that made it. `make ci` passed on a clean clone
-of that commit in 45 minutes.
+of commit 9b0e6bc in 45 minutes; after it only records, the pending list and
+the top's functional scan-port exception changed, and the top's early
+sign-off run passed again with that exception.
 
 Closed in this landing:
 
