@@ -31,10 +31,10 @@ TOP_ASPECT := 3.5
 PLACE_DENSITY_PORT := 0.66
 PLACE_DENSITY_TOP := 0.62
 
-# The partition's abstract comes from its final database. A top run may
-# start early from an earlier stage, with timing views of that stage
-# (make place-top PORT_ABSTRACT_FROM=place).
-PORT_ABSTRACT_FROM := final
+# The top's stages up to placement take early views of the partition's tree
+# stage, so that they run while the partition is routed. Its tree stage and
+# later ones take the views of the partition's routed database.
+PORT_EARLY := $(BUILD)/$(PORT)/early
 
 # Hash of file names and contents, chained with a settings string
 hash = $(firstword $(shell (sha256sum $(sort $(wildcard $(1))) /dev/null; echo '$(2)') | sha256sum))
@@ -48,14 +48,15 @@ port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl fl
 port_cts := $(call hash,flow/cts.tcl,$(port_place))
 port_route := $(call hash,flow/route.tcl,$(port_cts))
 port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_route))
-port_abstract := $(call hash,flow/abstract.tcl,$(port_$(PORT_ABSTRACT_FROM)) $(PORT_ABSTRACT_FROM))
+port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
+port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final)
 
 top_synth := $(call hash,$(RTL_TOP) flow/synth.tcl flow/platform.tcl,$(SYNTH_VTS) $(SYNTH_DELAY_PS))
-top_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(top_synth) $(port_abstract))
+top_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(top_synth) $(port_early))
 top_floorplan := $(call hash,flow/floorplan.tcl flow/$(TOP)/floorplan.tcl,$(top_scan) $(TOP_ASPECT))
 top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl,$(top_floorplan))
 top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
-top_cts := $(call hash,flow/cts.tcl flow/$(TOP)/cts.tcl,$(top_place))
+top_cts := $(call hash,flow/cts.tcl flow/$(TOP)/cts.tcl,$(top_place) $(port_abstract))
 top_route := $(call hash,flow/route.tcl,$(top_cts))
 top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_final))
 
@@ -79,7 +80,7 @@ endef
 
 openroad_stage = $(call stage_env,$(1),$(PLACE_VTS),$(3)) $(4) $(OPENROAD) -threads $(3) flow/$(2).tcl
 
-.PHONY: place synth-port scan-port floorplan-port pdn-port place-port abstract-port \
+.PHONY: place synth-port scan-port floorplan-port pdn-port place-port abstract-port early-port \
 	cts-port route-port final-port cts-top route-top final-top \
 	synth-top scan-top floorplan-top pdn-top place-top ci-flow clean-port clean-top
 
@@ -92,6 +93,7 @@ floorplan-port: $(BUILD)/$(PORT)/stamps/floorplan.$(port_floorplan)
 pdn-port: $(BUILD)/$(PORT)/stamps/pdn.$(port_pdn)
 place-port: $(BUILD)/$(PORT)/stamps/place.$(port_place)
 abstract-port: $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
+early-port: $(BUILD)/$(PORT)/stamps/early.$(port_early)
 
 $(BUILD)/$(PORT)/stamps/synth.$(port_synth):
 	$(call run_stage,$(PORT),synth,1,$(call stage_env,$(PORT),$(SYNTH_VTS),1) FLOW_DELAY_PS=$(SYNTH_DELAY_PS) $(YOSYS) -c flow/synth.tcl)
@@ -123,8 +125,12 @@ $(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/route.$(p
 
 # Timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output.
-$(BUILD)/$(PORT)/stamps/abstract.$(port_abstract): | $(BUILD)/$(PORT)/stamps/$(PORT_ABSTRACT_FROM).$(port_$(PORT_ABSTRACT_FROM))
-	$(call run_stage,$(PORT),abstract,$(THREADS_SMALL),for corner in ss tt ff; do $(call openroad_stage,$(PORT),abstract,$(THREADS_SMALL),FLOW_CORNER=$$corner FLOW_ABSTRACT_FROM=$(PORT_ABSTRACT_FROM)) || exit 1; done)
+$(BUILD)/$(PORT)/stamps/abstract.$(port_abstract): | $(BUILD)/$(PORT)/stamps/final.$(port_final)
+	$(call run_stage,$(PORT),abstract,$(THREADS_SMALL),for corner in ss tt ff; do $(call openroad_stage,$(PORT),abstract,$(THREADS_SMALL),FLOW_CORNER=$$corner FLOW_ABSTRACT_FROM=final) || exit 1; done)
+
+$(BUILD)/$(PORT)/stamps/early.$(port_early): | $(BUILD)/$(PORT)/stamps/cts.$(port_cts)
+	@mkdir -p $(PORT_EARLY)
+	$(call run_stage,$(PORT),early,$(THREADS_SMALL),for corner in ss tt ff; do $(call openroad_stage,$(PORT),abstract,$(THREADS_SMALL),FLOW_CORNER=$$corner FLOW_ABSTRACT_FROM=cts FLOW_PORT_VIEWS=$(PORT_EARLY)) || exit 1; done)
 
 # Top level
 synth-top: $(BUILD)/$(TOP)/stamps/synth.$(top_synth)
@@ -136,23 +142,23 @@ place-top: $(BUILD)/$(TOP)/stamps/place.$(top_place)
 $(BUILD)/$(TOP)/stamps/synth.$(top_synth):
 	$(call run_stage,$(TOP),synth,1,$(call stage_env,$(TOP),$(SYNTH_VTS),1) FLOW_DELAY_PS=$(SYNTH_DELAY_PS) $(YOSYS) -c flow/synth.tcl)
 
-$(BUILD)/$(TOP)/stamps/scan.$(top_scan): | $(BUILD)/$(TOP)/stamps/synth.$(top_synth) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
-	$(call run_stage,$(TOP),scan,$(THREADS_SMALL),$(call openroad_stage,$(TOP),scan,$(THREADS_SMALL)))
+$(BUILD)/$(TOP)/stamps/scan.$(top_scan): | $(BUILD)/$(TOP)/stamps/synth.$(top_synth) $(BUILD)/$(PORT)/stamps/early.$(port_early)
+	$(call run_stage,$(TOP),scan,$(THREADS_SMALL),$(call openroad_stage,$(TOP),scan,$(THREADS_SMALL),FLOW_PORT_VIEWS=$(PORT_EARLY)))
 
 $(BUILD)/$(TOP)/stamps/floorplan.$(top_floorplan): | $(BUILD)/$(TOP)/stamps/scan.$(top_scan)
-	$(call run_stage,$(TOP),floorplan,$(THREADS_SMALL),$(call openroad_stage,$(TOP),floorplan,$(THREADS_SMALL),FLOW_ASPECT=$(TOP_ASPECT)))
+	$(call run_stage,$(TOP),floorplan,$(THREADS_SMALL),$(call openroad_stage,$(TOP),floorplan,$(THREADS_SMALL),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_ASPECT=$(TOP_ASPECT)))
 
 $(BUILD)/$(TOP)/stamps/pdn.$(top_pdn): | $(BUILD)/$(TOP)/stamps/floorplan.$(top_floorplan)
-	$(call run_stage,$(TOP),pdn,$(THREADS_SMALL),$(call openroad_stage,$(TOP),pdn,$(THREADS_SMALL)))
+	$(call run_stage,$(TOP),pdn,$(THREADS_SMALL),$(call openroad_stage,$(TOP),pdn,$(THREADS_SMALL),FLOW_PORT_VIEWS=$(PORT_EARLY)))
 
 $(BUILD)/$(TOP)/stamps/place.$(top_place): | $(BUILD)/$(TOP)/stamps/pdn.$(top_pdn)
-	$(call run_stage,$(TOP),place,$(THREADS_BIG),$(call openroad_stage,$(TOP),place,$(THREADS_BIG),FLOW_DENSITY=$(PLACE_DENSITY_TOP)))
+	$(call run_stage,$(TOP),place,$(THREADS_BIG),$(call openroad_stage,$(TOP),place,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_DENSITY=$(PLACE_DENSITY_TOP)))
 
 cts-top: $(BUILD)/$(TOP)/stamps/cts.$(top_cts)
 route-top: $(BUILD)/$(TOP)/stamps/route.$(top_route)
 final-top: $(BUILD)/$(TOP)/stamps/final.$(top_final)
 
-$(BUILD)/$(TOP)/stamps/cts.$(top_cts): | $(BUILD)/$(TOP)/stamps/place.$(top_place)
+$(BUILD)/$(TOP)/stamps/cts.$(top_cts): | $(BUILD)/$(TOP)/stamps/place.$(top_place) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
 	$(call run_stage,$(TOP),cts,$(THREADS_BIG),$(call openroad_stage,$(TOP),cts,$(THREADS_BIG)))
 
 $(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/cts.$(top_cts)

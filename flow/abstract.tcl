@@ -28,7 +28,7 @@ set_input_delay 0 -clock rx_clk [get_ports rst_rx_n]
 
 # Write this session's one corner, and the LEF once
 set corner $::env(FLOW_CORNER)
-write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $port_views/${level}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  write_abstract_lef -bloat_occupied_layers $port_views/$level.lef
 }

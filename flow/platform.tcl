@@ -12,6 +12,14 @@ source $platform/liberty_suppressions.tcl
 # each corner's own.
 suppress_message STA 1111
 
+# Find the partition's views
+# Stages up to the top's placement take the early views of the partition's
+# tree stage, and later ones the views of its routed database.
+set port_views build/oduxc_port
+if {[info exists ::env(FLOW_PORT_VIEWS)]} {
+  set port_views $::env(FLOW_PORT_VIEWS)
+}
+
 # Read technology, cell and macro LEFs, unless a stage database holds them
 if {[[ord::get_db] getTech] eq "NULL"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -20,7 +28,7 @@ if {[[ord::get_db] getTech] eq "NULL"} {
   }
   if {$level eq "oduxc"} {
     read_lef $platform/lef/fakeram_256x128.lef
-    read_lef build/oduxc_port/oduxc_port.lef
+    read_lef $port_views/oduxc_port.lef
   }
 }
 
@@ -52,7 +60,7 @@ foreach {corner process} $corners {
   }
   if {$level eq "oduxc"} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-    set view build/oduxc_port/oduxc_port_[string tolower $process].lib
+    set view $port_views/oduxc_port_[string tolower $process].lib
     if {[file exists $view]} {
       read_liberty -corner $corner $view
     }

@@ -44,6 +44,7 @@ module ring_node (
   logic [31:0] resp_data_ring;
   logic        out_valid;
   logic [63:0] out_data;
+  logic        pending_q;
 
   // Core side
   logic        req_sync;
@@ -173,7 +174,14 @@ module ring_node (
   assign ring_out_valid = out_valid;
   assign ring_out_data = out_data;
 
-  assign ring_pending = !ring_active || (state != IDLE) || (ack_sync != req_toggle);
+  // Register the pending flag, so the taps' synchronizers see no glitch
+  // It follows the access state one ring cycle late at both ends. The core
+  // side waits behind its gate for the request toggle, which stays put.
+  always_ff @(posedge ring_clk) begin
+    pending_q <= !ring_active || take || (state != IDLE) || (ack_sync != req_toggle);
+  end
+
+  assign ring_pending = pending_q;
 
   // Synchronize the request and the ring reset into core_clk
   sync_2ff u_req_sync (

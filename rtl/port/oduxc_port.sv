@@ -54,6 +54,8 @@ module oduxc_port #(
   logic         on_q;
   logic         clear;
   logic [7:0]   slot_q;
+  logic [7:0]   slot_previous;
+  logic         slot_moving;
   logic         parity_q;
   logic         armed_q;
   logic         swap_rx_q;
@@ -84,7 +86,10 @@ module oduxc_port #(
   always_ff @(posedge core_clk) begin
     slot_q <= cal_slot;
     parity_q <= cal_parity;
+    slot_previous <= slot_q;
   end
+
+  assign slot_moving = (slot_q != slot_previous);
 
   always_ff @(posedge core_clk) begin
     rd_data_q <= rd_data;
@@ -209,6 +214,7 @@ module oduxc_port #(
     .clk         (core_clk),
     .rst         (rst_core_q),
     .slot        (slot_q),
+    .slot_moving (slot_moving),
     .swap        (swap_rx_q),
     .entry_valid (rx_entry_valid),
     .entry_chan  (rx_entry_chan),
@@ -230,6 +236,7 @@ module oduxc_port #(
     .clk         (core_clk),
     .rst         (rst_core_q),
     .slot        (slot_q),
+    .slot_moving (slot_moving),
     .swap        (swap_tx_q),
     .entry_valid (tx_entry_valid),
     .entry_chan  (tx_entry_chan),

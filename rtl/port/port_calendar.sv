@@ -8,6 +8,7 @@ module port_calendar #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic [7:0]           slot,
+  input  logic                 slot_moving,
   input  logic                 swap,
   output logic                 entry_valid,
   output logic [CHAN_BITS-1:0] entry_chan,
@@ -46,7 +47,9 @@ module port_calendar #(
   // Address the next slot from the registered one, because the slot counter
   // steps every cycle and the calendar pins arrive late.
   assign slot_next = slot + 8'd1;
-  assign lookup_next = !slot_next[0] && (slot_next < 8'(oduxc_pkg::CELL_SLOTS));
+  // Look up nothing while the slot stands still, as it does behind a closed
+  // band gate, so that register reads of the active page are never starved.
+  assign lookup_next = slot_moving && !slot_next[0] && (slot_next < 8'(oduxc_pkg::CELL_SLOTS));
 
   always_ff @(posedge clk) begin
     if (rst) begin
