@@ -90,14 +90,22 @@ CH-4    The partition ties ``wr_data[15:9]`` and           medium   The top driv
         ``tx_chan[5:4]``, and its timing view has no arc            partition's pins open.                                        (no unconstrained endpoint); every bench
         from a constant, so 56 bank write registers and                                                                           run
         16 top outputs were unconstrained at the top.
-CH-5    The ring node's pending flag is an OR of three     medium   Open. Register the flag in ``ring_clk`` and hold a core-side the top's crossings check, which fails on
-        ``ring_clk`` registers and goes straight into the           access until its tap reports the gate open. Until then the   it today (logic ahead of the first stage)
-        taps' synchronizers, so a glitch on a change of             flag is listed in signoff/pending.
-        state can drop it for one core cycle and close a
-        gate under a pending ring access.
+CH-5    The ring node's pending flag is an OR of three     medium   The flag is a ``ring_clk`` register. It rises on the edge    the top's crossings check; ``dr1_gates``,
+        ``ring_clk`` registers and goes straight into the           that takes a command, together with the request toggle, and  ``dr4_map_swap`` and ``core_reset``
+        taps' synchronizers, so a glitch on a change of             falls one ring cycle after the access ends. The core side
+        state can drop it for one core cycle and close a            needs no extra hold, because it sits behind the same gate
+        gate under a pending ring access.                           and reads a toggle that stays put until the gate opens.
 CH-6    The partition's tree has 284 ps of skew against 80 high     Open. A trial with gates only on groups of 32 registers left the partition's clock tree report and the
         ps, and its gate enables miss setup by up to 195            the skew at 291 ps and gated only 50% of the registers, so   project's clock reports
         ps at SS. The tree builder pads the ungated                 the gates must be placed at the leaves of the tree and       (runs/first-full-pass.rst)
         registers' tree to the insertion of the 2,104               balanced against the ungated registers by script.
         small gates.
+CH-7    With the registered flag, a calendar read of       high     A calendar looks up its active page only while the slot      ``dr1_gates`` (a read of partition 5's
+        partition 5 with every port off was never                   moves, so a register read waits at most two cycles at any    active page with every port off, bounded
+        answered. Behind the closed band gate the slot              slot and with any gate state.                                to 16 ring cycles)
+        stands still, and at an odd slot the calendar
+        looked up its active page on every cycle, so a
+        read of that page never got a turn. Which slot
+        the band stopped on depended on when its gate
+        closed.
 ======= ================================================== ======== ============================================================ ==========================================

@@ -3,6 +3,7 @@
 read_db $::env(FLOW_OUT)/place.odb
 source flow/platform.tcl
 apply_flow_settings
+unset_dont_use {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}
 source flow/netlist.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,10 +44,13 @@ set clock_root BUFx16f_ASAP7_75t_L
 if {[file exists flow/$level/cts.tcl]} {
   source flow/$level/cts.tcl
 } else {
+  # Leave the partition's clock nets on default rules
+  # Each of its 2,100 local gates roots a tree of its own, and their wide
+  # root nets crowded global routing on M4 and M5.
   repair_clock_inverters
   clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load \
-    -repair_clock_nets
+    -repair_clock_nets -apply_ndr none
 }
 
 # Read the constraints again against the built tree

@@ -316,6 +316,14 @@ foreach bterm [$block getBTerms] {
     lappend port_clock_nets [[$bterm getNet] getName]
   }
 }
+# Lock every clock gate in place
+# The tree builder clones a gate whose loads lie far apart, and leaves the
+# clone's net without a tree when it is not in its list. It skips fixed gates.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load \
   -clk_nets [concat $gated_nets $free_nets $port_clock_nets]
