@@ -31,9 +31,9 @@ TOP_ASPECT := 3.5
 PLACE_DENSITY_PORT := 0.66
 PLACE_DENSITY_TOP := 0.62
 
-# The top's stages up to placement take early views of the partition's tree
-# stage, so that they run while the partition is routed. Its tree stage and
-# later ones take the views of the partition's routed database.
+# The top's stages up to routing take early views of the partition's tree
+# stage, so that they run while the partition is routed. The top's final
+# stage and sign-off take the views of the partition's routed database.
 PORT_EARLY := $(BUILD)/$(PORT)/early
 
 # Hash of file names and contents, chained with a settings string
@@ -56,9 +56,9 @@ top_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(top_s
 top_floorplan := $(call hash,flow/floorplan.tcl flow/$(TOP)/floorplan.tcl,$(top_scan) $(TOP_ASPECT))
 top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl,$(top_floorplan))
 top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
-top_cts := $(call hash,flow/cts.tcl flow/$(TOP)/cts.tcl,$(top_place) $(port_abstract))
+top_cts := $(call hash,flow/cts.tcl flow/$(TOP)/cts.tcl,$(top_place))
 top_route := $(call hash,flow/route.tcl,$(top_cts))
-top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_final))
+top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_abstract))
 
 # Environment of every stage
 stage_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VTS='$(2)' FLOW_THREADS=$(3)
@@ -158,13 +158,13 @@ cts-top: $(BUILD)/$(TOP)/stamps/cts.$(top_cts)
 route-top: $(BUILD)/$(TOP)/stamps/route.$(top_route)
 final-top: $(BUILD)/$(TOP)/stamps/final.$(top_final)
 
-$(BUILD)/$(TOP)/stamps/cts.$(top_cts): | $(BUILD)/$(TOP)/stamps/place.$(top_place) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
-	$(call run_stage,$(TOP),cts,$(THREADS_BIG),$(call openroad_stage,$(TOP),cts,$(THREADS_BIG)))
+$(BUILD)/$(TOP)/stamps/cts.$(top_cts): | $(BUILD)/$(TOP)/stamps/place.$(top_place)
+	$(call run_stage,$(TOP),cts,$(THREADS_BIG),$(call openroad_stage,$(TOP),cts,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY)))
 
 $(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/cts.$(top_cts)
-	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG)))
+	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY)))
 
-$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/route.$(top_route) $(BUILD)/$(PORT)/stamps/final.$(port_final)
+$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/route.$(top_route) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
 	$(call run_stage,$(TOP),final,$(THREADS_SMALL),$(call openroad_stage,$(TOP),final,$(THREADS_SMALL)) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds)
 
 # Partition through global placement, held to its constraints and supplies

@@ -3,7 +3,6 @@
 read_db $::env(FLOW_OUT)/place.odb
 source flow/platform.tcl
 apply_flow_settings
-unset_dont_use {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}
 source flow/netlist.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

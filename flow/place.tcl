@@ -3,11 +3,6 @@
 read_db $::env(FLOW_OUT)/pdn.odb
 source flow/platform.tcl
 apply_flow_settings
-# Let repair size the scan flops up
-# SDFHx1 drives its load and the next flop of its chain through QN alone, and
-# with it held to x1 slew repair strung about four buffers on each of 15,500
-# such nets.
-unset_dont_use {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}
 source flow/netlist.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

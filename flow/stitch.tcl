@@ -57,9 +57,13 @@ proc buffered_input_net {net} {
   return $net
 }
 
-# Order each domain's flops in a serpentine over its rows and cut it into
-# chains of equal length
-# SDFHx1 has only QN, so every stage inverts the shifted data.
+# Order each domain's flops in a serpentine over bands of eight rows and cut
+# it into chains of equal length
+# Global placement leaves every flop at its own height, so a serpentine over
+# exact heights sorts by y alone, and links crossed the partition (162 um at
+# the median) and took four slew buffers each. SDFHx1 has only QN, so every
+# stage inverts the shifted data.
+set band_height [expr {8 * [[lindex [$block getRows] 0] getSite] getHeight]}]
 set report [open $out/reports/chains.rpt w]
 puts $report [format "%-6s %-10s %7s  %s" chain domain flops "first / last"]
 set indexes [dict keys $scan_outputs]
@@ -68,7 +72,7 @@ dict for {source entry} $domains {
   set placed {}
   foreach inst [dict get $entry flops] {
     lassign [$inst getLocation] x y
-    lappend placed [list $inst $x $y]
+    lappend placed [list $inst $x [expr {$y / $band_height}]]
   }
   set ordered {}
   set row {}
