@@ -63,7 +63,7 @@ proc buffered_input_net {net} {
 # exact heights sorts by y alone, and links crossed the partition (162 um at
 # the median) and took four slew buffers each. SDFHx1 has only QN, so every
 # stage inverts the shifted data.
-set band_height [expr {8 * [[lindex [$block getRows] 0] getSite] getHeight]}]
+set band_height [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set report [open $out/reports/chains.rpt w]
 puts $report [format "%-6s %-10s %7s  %s" chain domain flops "first / last"]
 set indexes [dict keys $scan_outputs]
