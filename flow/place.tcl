@@ -9,7 +9,28 @@ set dbu [$block getDbUnitsPerMicron]
 set sdc constraints/$level.func.sdc
 read_sdc $sdc
 
-# Buffer every port
+# Leave the top's pass-through ports unbuffered
+# A port wired only to a partition pin is driven, or received, by the
+# partition's own port buffer across the edge channel. Buffers of their own
+# filled the 10 um channels, and placement spread them into the band, up to
+# 700 um from their pins.
+set pass_through {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    lappend pass_through [$net getName]
+  }
+}
+puts "Pass-through ports left unbuffered: [llength $pass_through]"
+if {[llength $pass_through]} {
+  set_dont_touch [get_nets $pass_through]
+}
+
+# Buffer every other port
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
 # Place globally, driven by timing
@@ -42,7 +63,8 @@ foreach clock [all_clocks] {
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL" ||
+      [$net getName] in $pass_through} {
     continue
   }
   if {![llength $loads] || [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
@@ -87,6 +109,9 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Join new buffers to the supplies, save, report, then check
+if {[llength $pass_through]} {
+  unset_dont_touch [get_nets $pass_through]
+}
 global_connect
 write_db $out/place.odb
 write_verilog $out/place.v
