@@ -13,8 +13,11 @@ read_sdc $sdc
 # clock takes M4 and up, where its wires are wide and short.
 set top_layer [dict get {oduxc_port M5 oduxc M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.3
-set_global_routing_layer_adjustment M2 0.5
+# The partition's horizontal layers run near full: with a reserve of 30%
+# above M2 and 50% on M2, global routing kept its overflow after 50 rounds,
+# and with 10% and 30% it converged.
+set_global_routing_layer_adjustment M2-$top_layer 0.1
+set_global_routing_layer_adjustment M2 0.3
 
 # Route globally, with the timing of the routed estimate
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/route_congestion.rpt -verbose
