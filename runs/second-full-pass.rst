@@ -37,3 +37,68 @@ utilization after placement       73%            58%
 WNS (ps)                          -8.0           -8.2
 TNS (ps)                          -34            -135
 ================================= ============== ==============
+
+Partition tree
+--------------
+
+The tree stage ran unchanged apart from default rules on the partition's
+clock nets. From build/oduxc_port/reports/cts_timing.rpt and the project's
+clock report on the tree database (``scripts/clock_reports.sh`` with
+``CLOCK_PORT_DB=build/oduxc_port/cts.odb``, placement parasitics)::
+
+    Design area 23751 um^2 69% utilization.
+    worst slack max -20.82
+    worst slack min -53.05
+    PASS insertion_core_clk 577.1 ps (at most 595 ps), 31941 register clock pins
+    FAIL partition_skew_core_clk 113.0 ps (at most 80 ps), earliest u_ingress_buffer.entry[1920]$_DFFE_PP_/CLK
+    PASS gated_share_core_clk 89.1 % (at least 80 %), 28445 of 31941 core_clk flops
+    FAIL enable_setup_slack_func -13.6 ps (at least 0 ps), 2104 enables, 26 below
+
+The 284 ps that the first pass reported as the partition's skew came from
+``report_clock_skew``, whose worst pair was a flop at full insertion
+launching into a clock gate's own clock pin halfway up the tree. That is the
+gate enable's check, not skew between registers. Among the registers the
+spread is 113 ps at SS: 3,496 ungated registers at 520 to 568 ps and the
+28,445 gated ones at 469 to 581 ps, with the earliest 5% below 513 ps.
+
+Hold repair inserted 13,214 buffers, against 1,155 in the first pass, and
+stopped at -53 ps. The chain links are short now, so a link between
+registers on different branches of the tree is a hold path of one cell (for
+example ``u_ingress_buffer.entry[1044]`` to ``rd_index[1]`` through one hold
+buffer, 80 ps of skew at FF).
+
+In shift mode the project's clock report fails ``clock_reach`` for every
+register behind a clock gate: with ``scan_en`` held at 1 by case analysis,
+OpenSTA passes no clock edge through the gate, so those registers get no
+arrival. The sign-off command times them itself.
+
+Partition global routing
+------------------------
+
+Global routing of the tree database with the first pass's reserves (30%
+above M2, 50% on M2) again ran into its extra rounds. Two trial runs on the
+same database, 4 threads, ``-allow_congestion``, compared reserves:
+
+====================== ========= ======= ======= ======= ======= ===========
+Reserve above M2, M2   Rounds    M2      M3      M4      M5      Overflow
+====================== ========= ======= ======= ======= ======= ===========
+15%, 35%               10        60.3%   51.8%   55.8%   13.7%   728
+10%, 30%               20        58.1%   46.5%   53.7%   10.2%   0
+5%, 30%                20        57.2%   43.4%   49.9%   8.0%    0
+====================== ========= ======= ======= ======= ======= ===========
+
+The horizontal layers carry the load, because the partition's data runs
+from its west edge to its east edge, and M5 stays almost empty. The route
+stage now reserves 10% above M2 and 30% on M2.
+
+Top placement
+-------------
+
+The top was placed on the early views of the partition's tree stage. Its
+first placement ended at WNS -1,797 ps on ``tx7_data[56]``. The port buffer
+of that output stood at (246, 750) um, and its repeaters between (288, 467)
+and (340, 56), while the partition pin and the die pin face each other at
+y = 52 um across the 10 um edge channel. The port buffers of all eight
+partitions had filled the edge channels, and placement spread them into the
+band. Ports wired only to a partition pin are now left without a buffer at
+the top; the partition's own port buffer drives them.
