@@ -95,11 +95,11 @@ CH-5    The ring node's pending flag is an OR of three     medium   The flag is 
         taps' synchronizers, so a glitch on a change of             falls one ring cycle after the access ends. The core side
         state can drop it for one core cycle and close a            needs no extra hold, because it sits behind the same gate
         gate under a pending ring access.                           and reads a toggle that stays put until the gate opens.
-CH-6    The partition's tree has 284 ps of skew against 80 high     Open. A trial with gates only on groups of 32 registers left the partition's clock tree report and the
-        ps, and its gate enables miss setup by up to 195            the skew at 291 ps and gated only 50% of the registers, so   project's clock reports
-        ps at SS. The tree builder pads the ungated                 the gates must be placed at the leaves of the tree and       (runs/first-full-pass.rst)
-        registers' tree to the insertion of the 2,104               balanced against the ungated registers by script.
-        small gates.
+CH-6    The partition's registers spread over 113 ps of  high     Open. The figure of 284 ps in the first pass was the gate    the project's clock report of the
+        clock arrival at SS against 80 ps (469 to 581 ps),          enable check, which launches at full insertion into a gate's partition (runs/second-full-pass.rst)
+        and 26 of its 2,104 gate enables miss setup by up           clock pin halfway up the tree, and the first pass's three
+        to 14 ps. The tree builder balances its 2,104               trials were judged on it. The earliest branches (5% of the
+        small gates coarsely against the ungated tree.              registers below 513 ps) are to be padded by script.
 CH-7    With the registered flag, a calendar read of       high     A calendar looks up its active page only while the slot      ``dr1_gates`` (a read of partition 5's
         partition 5 with every port off was never                   moves, so a register read waits at most two cycles at any    active page with every port off, bounded
         answered. Behind the closed band gate the slot              slot and with any gate state.                                to 16 ring cycles)
