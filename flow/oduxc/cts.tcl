@@ -2,15 +2,6 @@
 
 set db [ord::get_db]
 
-# Repeat the long wires between the band and the partitions
-# A partition's pin has no slew limit of its own, so slew repair leaves a
-# 700 um wire from the band to the farthest partition as one segment. Gate
-# cloning stays off, because a cloned clock gate's net gets no tree.
-repair_design -max_wire_length 200 -slew_margin 10 -cap_margin 10
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 -skip_gate_cloning
-detailed_placement
 proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
@@ -103,14 +94,21 @@ dict set points map0 [list $centre_x [expr {$centre_y - 24.0}]]
 dict set points map1 [list $centre_x [expr {$centre_y + 24.0}]]
 dict set points band0 [list $centre_x [expr {$centre_y - 36.0}]]
 
-# Move each gate and its free registers to its tap point
+# Move each gate, with the rest of its tap's cells, to its tap point
+# A tap gate drives the root of its region's tree, where ICGx1 left the
+# pair trees with 1.3 ns of slew, so it takes the strongest gate. The
+# enable register and the pending synchronizer follow the gate, and the
+# wires to them are repeated after the move.
+set tap_gate [$db findMaster ICGx5_ASAP7_75t_L]
 dict for {tap inst} $taps {
   lassign [dict get $points $tap] x y
+  $inst swapMaster $tap_gate
   $inst setLocation [um [expr {$x - 0.5}]] [um $y]
   $inst setPlacementStatus PLACED
-  if {[dict exists $free $tap]} {
-    foreach iterm [dict get $free $tap] {
-      [$iterm getInst] setLocation [um [expr {$x + 1.5}]] [um $y]
+  set prefix [string range [$inst getName] 0 [string first ".u_gate." [$inst getName]]]
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [string first $prefix [$other getName]] == 0} {
+      $other setLocation [um [expr {$x + 1.5}]] [um $y]
     }
   }
 }
@@ -273,6 +271,17 @@ foreach net $trunk_nets {
 detailed_placement
 global_connect
 
+# Repeat the long wires between the band, the taps and the partitions
+# A partition's pin has no slew limit of its own, so slew repair leaves a
+# 700 um wire from the band to the farthest partition as one segment. Gate
+# cloning stays off, because a cloned clock gate's net gets no tree.
+estimate_parasitics -placement
+repair_design -max_wire_length 200 -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 -skip_gate_cloning
+detailed_placement
+
 # Build a tree below each gate of the band
 # A partition's gate drives only the partition's clock pin. The SRAM clock
 # pins are sinks of their tap's register tree.
@@ -326,7 +335,7 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load \
-  -clk_nets [concat $gated_nets $free_nets $port_clock_nets]
+  -clk_nets [concat $gated_nets $free_nets $port_clock_nets] -repair_clock_nets
 
 # Hang each bank's clock pin on the nearest leaf of its tap's tree
 proc tree_leaves {net} {
