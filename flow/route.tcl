@@ -30,8 +30,14 @@ report_tns -max
 report_tns -min
 utl::teeFileEnd
 
-# Repair the last setup and hold misses on the routed estimate
+# Repair the last setup misses on the routed estimate
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85 -skip_gate_cloning
+
+# Repair hold on placement parasitics
+# On the routed estimate every hold buffer reroutes the changed nets on the
+# whole grid, and the partition's 13,000 hold endpoints ran for half an
+# hour without finishing a pass.
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization 88
