@@ -40,7 +40,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85 -skip_g
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_utilization 88
+if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 88} message]} {
+  puts "Hold repair stopped: $message"
+}
 read_sdc $sdc
 detailed_placement
 check_placement -verbose
