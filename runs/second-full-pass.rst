@@ -102,3 +102,52 @@ y = 52 um across the 10 um edge channel. The port buffers of all eight
 partitions had filled the edge channels, and placement spread them into the
 band. Ports wired only to a partition pin are now left without a buffer at
 the top; the partition's own port buffer drives them.
+
+Top tree
+--------
+
+The top's tree stage ran twice on the second placement. The first run
+ended at WNS -3,070 ps and hold -803 ps. Three faults showed in its paths:
+
+- The script moved each tap's gate and the registers on the tap's free
+  clock branch to the tap point after placement. The pending
+  synchronizer's first stage moved, its second stage stayed, and the wire
+  between them ran about 500 um unrepeated (-3,070 ps), because the long-wire
+  repair ran before the move.
+- The tap gates were ICGx1. Driving the root of a pair's tree of 261 sinks,
+  they left leaf buffer inputs at 1.3 ns of slew, and a pair register's
+  clock arrived at 1,781 ps (hold -803 ps).
+- A partition's ``ring_clk`` pin saw 1,578 ps of slew: the tree builder was
+  not asked to repair the clock nets' long wires at the top.
+
+The second run takes the strongest gate (ICGx5) at every tap, moves every
+cell of a tap's module with its gate, repeats long wires after the move, and
+builds the trees with ``-repair_clock_nets``. The gates are locked before
+the tree is built, so none is cloned. From build/oduxc/logs/cts.log and
+build/oduxc/reports/cts_timing.rpt::
+
+    Tap partition7  arrival 532.2 ps
+    Tap pair7       arrival 539.0 ps
+    Tap partition0  arrival 537.2 ps
+    Tap pair0       arrival 552.3 ps
+    Tap map1        arrival 523.1 ps
+    Tap arrivals at SS: 523.1 to 552.3 ps, spread 29.3 ps
+    worst slack max -425.62
+    worst slack min -208.87
+
+================================ ============== ==============
+Top tree stage                   first run      second run
+================================ ============== ==============
+tap spread at SS                 46.4 ps        29.3 ps
+WNS at SS                        -3,070 ps      -426 ps
+worst hold                       -803 ps        -209 ps
+hold buffers                     15,568 (limit) 15,568 (limit)
+================================ ============== ==============
+
+The padding of the band groups moves in steps of about 25 ps (a pair of
+clock inverters), so the north pair taps end 15 ps past the partition taps
+and the spread misses 20 ps. The worst setup paths are the raw
+``rst_core_n`` to the taps' pending synchronizers (-346 ps) and the
+partitions' ``ring_pending`` to the same synchronizers (-329 ps). Hold
+repair again stopped at its buffer limit, with the worst paths from the
+read data registers to the bank write registers (-209 ps at FF).
