@@ -46,7 +46,8 @@ port_floorplan := $(call hash,flow/floorplan.tcl flow/$(PORT)/floorplan.tcl,$(po
 port_pdn := $(call hash,flow/pdn.tcl flow/$(PORT)/pdn.tcl,$(port_floorplan))
 port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(PORT).func.sdc,$(port_pdn) $(PLACE_VTS) $(PLACE_DENSITY_PORT))
 port_cts := $(call hash,flow/cts.tcl,$(port_place))
-port_route := $(call hash,flow/route.tcl,$(port_cts))
+port_groute := $(call hash,flow/groute.tcl,$(port_cts))
+port_route := $(call hash,flow/route.tcl,$(port_groute))
 port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_route))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
 port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final)
@@ -57,7 +58,8 @@ top_floorplan := $(call hash,flow/floorplan.tcl flow/$(TOP)/floorplan.tcl,$(top_
 top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl,$(top_floorplan))
 top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
 top_cts := $(call hash,flow/cts.tcl flow/$(TOP)/cts.tcl,$(top_place))
-top_route := $(call hash,flow/route.tcl,$(top_cts))
+top_groute := $(call hash,flow/groute.tcl,$(top_cts))
+top_route := $(call hash,flow/route.tcl,$(top_groute))
 top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_abstract))
 
 # Environment of every stage
@@ -81,7 +83,7 @@ endef
 openroad_stage = $(call stage_env,$(1),$(PLACE_VTS),$(3)) $(4) $(OPENROAD) -threads $(3) flow/$(2).tcl
 
 .PHONY: place synth-port scan-port floorplan-port pdn-port place-port abstract-port early-port \
-	cts-port route-port final-port cts-top route-top final-top \
+	cts-port groute-port route-port final-port cts-top groute-top route-top final-top \
 	synth-top scan-top floorplan-top pdn-top place-top ci-flow clean-port clean-top
 
 place: place-port place-top
@@ -111,13 +113,17 @@ $(BUILD)/$(PORT)/stamps/place.$(port_place): | $(BUILD)/$(PORT)/stamps/pdn.$(por
 	$(call run_stage,$(PORT),place,$(THREADS_BIG),$(call openroad_stage,$(PORT),place,$(THREADS_BIG),FLOW_DENSITY=$(PLACE_DENSITY_PORT)))
 
 cts-port: $(BUILD)/$(PORT)/stamps/cts.$(port_cts)
+groute-port: $(BUILD)/$(PORT)/stamps/groute.$(port_groute)
 route-port: $(BUILD)/$(PORT)/stamps/route.$(port_route)
 final-port: $(BUILD)/$(PORT)/stamps/final.$(port_final)
 
 $(BUILD)/$(PORT)/stamps/cts.$(port_cts): | $(BUILD)/$(PORT)/stamps/place.$(port_place)
 	$(call run_stage,$(PORT),cts,$(THREADS_BIG),$(call openroad_stage,$(PORT),cts,$(THREADS_BIG)))
 
-$(BUILD)/$(PORT)/stamps/route.$(port_route): | $(BUILD)/$(PORT)/stamps/cts.$(port_cts)
+$(BUILD)/$(PORT)/stamps/groute.$(port_groute): | $(BUILD)/$(PORT)/stamps/cts.$(port_cts)
+	$(call run_stage,$(PORT),groute,$(THREADS_BIG),$(call openroad_stage,$(PORT),groute,$(THREADS_BIG)))
+
+$(BUILD)/$(PORT)/stamps/route.$(port_route): | $(BUILD)/$(PORT)/stamps/groute.$(port_groute)
 	$(call run_stage,$(PORT),route,$(THREADS_BIG),$(call openroad_stage,$(PORT),route,$(THREADS_BIG)))
 
 $(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
@@ -155,13 +161,17 @@ $(BUILD)/$(TOP)/stamps/place.$(top_place): | $(BUILD)/$(TOP)/stamps/pdn.$(top_pd
 	$(call run_stage,$(TOP),place,$(THREADS_BIG),$(call openroad_stage,$(TOP),place,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_DENSITY=$(PLACE_DENSITY_TOP)))
 
 cts-top: $(BUILD)/$(TOP)/stamps/cts.$(top_cts)
+groute-top: $(BUILD)/$(TOP)/stamps/groute.$(top_groute)
 route-top: $(BUILD)/$(TOP)/stamps/route.$(top_route)
 final-top: $(BUILD)/$(TOP)/stamps/final.$(top_final)
 
 $(BUILD)/$(TOP)/stamps/cts.$(top_cts): | $(BUILD)/$(TOP)/stamps/place.$(top_place)
 	$(call run_stage,$(TOP),cts,$(THREADS_BIG),$(call openroad_stage,$(TOP),cts,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY)))
 
-$(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/cts.$(top_cts)
+$(BUILD)/$(TOP)/stamps/groute.$(top_groute): | $(BUILD)/$(TOP)/stamps/cts.$(top_cts)
+	$(call run_stage,$(TOP),groute,$(THREADS_BIG),$(call openroad_stage,$(TOP),groute,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY)))
+
+$(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/groute.$(top_groute)
 	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY)))
 
 $(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/route.$(top_route) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)

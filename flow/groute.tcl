@@ -1,0 +1,56 @@
+# Global routing
+
+read_db $::env(FLOW_OUT)/cts.odb
+source flow/platform.tcl
+apply_flow_settings
+set block [ord::get_db_block]
+set sdc constraints/$level.func.sdc
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# Route the partition on M1 to M5 and the top on M1 to M7
+# M1 carries only the cells' own pins, so signal routing starts at M2. The
+# clock takes M4 and up, where its wires are wide and short.
+set top_layer [dict get {oduxc_port M5 oduxc M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# The partition's horizontal layers run near full: with a reserve of 30%
+# above M2 and 50% on M2, global routing kept its overflow after 50 rounds,
+# and with 10% and 30% it converged.
+set_global_routing_layer_adjustment M2-$top_layer 0.1
+set_global_routing_layer_adjustment M2 0.3
+
+# Route globally, with the timing of the routed estimate
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_sdc $sdc
+utl::teeFileBegin $out/reports/global_route_timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+utl::teeFileEnd
+
+# Repair the last setup misses on the routed estimate
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85 -skip_gate_cloning
+
+# Repair hold on placement parasitics
+# On the routed estimate every hold buffer reroutes the changed nets on the
+# whole grid, and the partition's 13,000 hold endpoints ran for half an
+# hour without finishing a pass.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 88} message]} {
+  puts "Hold repair stopped: $message"
+}
+read_sdc $sdc
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
+
+# Repair antennas on the global routes
+repair_antennas -iterations 5 -ratio_margin 20
+global_connect
+write_db $out/groute.odb
+
