@@ -17,6 +17,12 @@ partition-placement                  oduxc_port   placement       -8.0      -0.0
 top-placement                        oduxc        placement       -1172     -747.3    n/a    n/a        n/a     109,018 cells, 315,394
 first-full-pass                      oduxc_port   global route    -273.1    -16.5     -0.7   remained   n/a     184,537 cells, 28,251
 first-full-pass                      oduxc        clock tree      -3612     -1160.2   -1298  n/a        n/a     315,641 um2 with macros
+second-full-pass                     oduxc_port   placement       -8.2      -0.135    n/a    n/a        n/a     111,323 cells, 20,047
+second-full-pass                     oduxc_port   clock tree      -20.8     -1.58     -53.1  n/a        n/a     135,563 cells, 23,751
+second-full-pass                     oduxc_port   detailed route  -25.2     -0.025    -66.8  0          85,533  155,176 cells
+second-full-pass                     oduxc        placement       -369      -21.8     n/a    n/a        n/a     311,891 um2 with macros
+second-full-pass                     oduxc        clock tree      -426      -67.3     -209   n/a        n/a     314,706 um2 with macros
+second-full-pass                     oduxc        detailed route  -255      -54.5     -194   0          n/a     not saved
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -32,3 +38,10 @@ Records:
   the split of the select that comes next.
 - first-full-pass.rst: the partition's tree and global route, the top's
   trunk and taps, and the checks on the placed netlists.
+- second-full-pass.rst: both levels again from synthesis after CH-5 and
+  CH-7, the chain order that removed 58,000 repair buffers, the top's port
+  buffers and tap gates, and routing up to the first detailed iteration.
+  Its detailed-route rows give the timing at global routing (the
+  partition's after repair, the top's before) and the partition's
+  violations after the first detailed iteration; neither level finished
+  detailed routing in this pass.

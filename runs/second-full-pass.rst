@@ -151,3 +151,41 @@ and the spread misses 20 ps. The worst setup paths are the raw
 partitions' ``ring_pending`` to the same synchronizers (-329 ps). Hold
 repair again stopped at its buffer limit, with the worst paths from the
 read data registers to the bank write registers (-209 ps at FF).
+
+Routing
+-------
+
+Global routing of both levels ended without overflow. The partition's
+setup repair on the routed estimate took it from -236 ps to -25 ps (one
+endpoint, ``tx_data[82]``). Its hold repair on the routed estimate ran for
+half an hour inside incremental global routing without finishing a pass,
+so the stage now repairs hold on placement parasitics: 22,700 more hold
+buffers (7.0% of area), worst hold -89 to -67 ps. At the top, hold repair
+added 18,604 buffers and stopped at its limit (``RSZ-0060``), at -194 ps
+on the routed estimate, and setup stood at -255 ps before repair.
+
+The first detailed routing attempts stopped at once: fillers for the LVT
+implant were missing (``DPL-0050``), and ``-top_routing_layer`` is refused
+by this OpenROAD (``DRT-0510``). Routing is now two stages, and detailed
+routing starts from ``groute.odb``. The new global routing stamps of both
+levels were set by hand on the databases that the same commands wrote
+before the split.
+
+The partition's first detailed routing iteration took 25 minutes on 8
+threads and left 85,533 violations, most on M2 (build/oduxc_port/logs/route.log)::
+
+    [INFO DRT-0199]   Number of violations = 85533.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0   8824    539   4531    129   4587     70    189
+    eolKeepOut           0  17730      0   5259      0   7118      0    303
+
+The top's first iteration was at 50% with 11,588 violations when this pass
+landed. Neither level had finished detailed routing, so no GDS, routed
+views, extraction, full sign-off run, flat timing or routed clock report
+of this pass exists yet. The partition's global routing used M2 at 58% and
+M4 at 54%, and its rows are full after hold repair and filling; the 35,900
+hold buffers on scan links are the first thing to remove before the next
+routing run.
+
+Not run in this pass: the scan shift simulation on the new chains, the
+top's crossings check on the new netlist, and ``make ci`` on a clean clone.

@@ -23,8 +23,8 @@ in [doc/design_review.rst](doc/design_review.rst), and the run records in
 This is the second full pass. Both levels were rebuilt from synthesis after
 the RTL changes of this pass (CH-5, CH-7), and both went through placement,
 their tree stages and into routing. The figures below name the run record
-that gave them; they come from commit 3e0c0d0 and later commits of this
-pass, which changed only the flow scripts named in the records. Sign-off
+that gave them; they come from the runs of this pass with the flow of
+commit e4638ea. Sign-off
 runs on routed databases, GDS and flat timing are listed under Open with
 where they stand. `make ci` last passed on a clean clone of commit 5827841
 (first pass); the CI checks of this pass's RTL (lock, design, bench,
@@ -75,10 +75,11 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 - The partition is 111,323 cells after placement, above the 72,000 that the
   size check allows for its planned 48,000, because its storage is all
   flip-flops (runs/first-synthesis.rst).
-- Detailed routing, GDS, the views of a routed partition, both full
-  sign-off runs, flat timing, the clock reports on routed trees and the IR
-  drop at the bump feed points: see the closing section of
-  runs/second-full-pass.rst for how far each got.
+- Detailed routing was running on both levels when this pass landed: the
+  partition's first iteration left 85,533 violations, mostly on M2, with
+  35,900 hold buffers in its rows. GDS, the views of a routed partition,
+  both full sign-off runs, flat timing, the clock reports on routed trees
+  and the IR drop at the bump feed points have not run on this pass.
 - The RTL is not frozen yet: the top's crossings check and the full sign-off
   runs on this pass's netlists come first.
 
