@@ -22,11 +22,10 @@ in [doc/design_review.rst](doc/design_review.rst), and the run records in
 
 This is the second full pass. Both levels were rebuilt from synthesis after
 the RTL changes of this pass (CH-5, CH-7), and both went through placement,
-their tree stages and into routing. The figures below name the run record
-that gave them; they come from the runs of this pass with the flow of
-commit e4638ea. Sign-off
-runs on routed databases, GDS and flat timing are listed under Open with
-where they stand. `make ci` last passed on a clean clone of commit 5827841
+their tree stages and global routing into detailed routing. Neither level
+has a routed database, a GDS or a full sign-off run yet. The figures below
+name the run record that gave them; they come from the runs of this pass
+with the flow of commit e4638ea. `make ci` last passed on a clean clone of commit 5827841
 (first pass); the CI checks of this pass's RTL (lock, design, bench,
 coverage and mutants of both levels, and the four-state reset simulation)
 passed in separate runs of this pass.
