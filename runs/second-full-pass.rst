@@ -187,5 +187,12 @@ M4 at 54%, and its rows are full after hold repair and filling; the 35,900
 hold buffers on scan links are the first thing to remove before the next
 routing run.
 
-Not run in this pass: the scan shift simulation on the new chains, the
-top's crossings check on the new netlist, and ``make ci`` on a clean clone.
+The project's scan shift simulation passed through all 19 chains of the
+partition's placed netlist of this pass, with the new chain order
+(``scripts/scan_shift.sh``, build/scan_shift_place/oduxc_port)::
+
+    19 chains, 34446 flops on chains, 34446 scan flops in the netlist, 6904 shift cycles, margin 64
+    scan_shift: PASS (19 of 19 chains pass)
+
+Not run in this pass: the top's crossings check on the new netlist, and
+``make ci`` on a clean clone.
