@@ -196,3 +196,15 @@ partition's placed netlist of this pass, with the new chain order
 
 Not run in this pass: the top's crossings check on the new netlist, and
 ``make ci`` on a clean clone.
+
+Next
+----
+
+The hold buffers come first: the chains are stitched at placement, before
+the tree exists, so about 13,000 links join registers on different
+branches. Ordering each chain by its registers' leaf clock nets after the
+tree is built leaves most links within one branch. Detailed routing is
+judged again after that, on a partition with room in its rows. At the top,
+the raw ``rst_core_n`` and the partitions' ``ring_pending`` reach the taps'
+pending synchronizers about 350 ps late, and the band groups need a finer
+last padding step.
