@@ -194,6 +194,12 @@ partition's placed netlist of this pass, with the new chain order
     19 chains, 34446 flops on chains, 34446 scan flops in the netlist, 6904 shift cycles, margin 64
     scan_shift: PASS (19 of 19 chains pass)
 
+The top's 155 chains, through the partitions' chains, pass as well
+(build/scan_shift_place/oduxc, on both levels' placed netlists)::
+
+    155 chains, 279553 flops on chains, 279553 scan flops in the netlist, 24450 shift cycles, margin 64
+    scan_shift: PASS (155 of 155 chains pass)
+
 Not run in this pass: the top's crossings check on the new netlist, and
 ``make ci`` on a clean clone.
 

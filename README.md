@@ -53,8 +53,8 @@ Closed so far:
   of its registers behind a gate (at least 80%), from the project's clock
   report on the tree database.
 - The scan shift simulation passes through all 19 chains of this pass's
-  placed partition (runs/second-full-pass.rst); the top's 155 chains passed
-  on the first pass's placed netlists.
+  placed partition and all 155 chains of the placed top with its
+  partitions (runs/second-full-pass.rst).
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
@@ -106,7 +106,7 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 | Partition cells | 48,000 planned, 72,000 allowed | 111,323 after placement | runs/second-full-pass.rst |
 | Top's own cells | 17,000 planned, 51,000 allowed | 18,557 | runs/first-synthesis.rst |
 | Static IR drop | 3% per rail (2% top, 1% partition) | not measured | |
-| Scan chains | every chain shifts | partition 19 of 19 on this pass's placed netlist; top 155 of 155 on the first pass's | scan shift simulation |
+| Scan chains | every chain shifts | 19 of 19 and 155 of 155 on this pass's placed netlists | runs/second-full-pass.rst |
 
 ## Building and testing
 
