@@ -389,7 +389,7 @@ proc pad_stage {group master} {
   set stage [odb::dbInst_create $::block [$::db findMaster $master] clock_${group}_pad_$count]
   $stage setLocation $x [expr {$y + [um 0.27] * ($count + 1)}]
   $stage setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block clock_${group}_pad_$count]
+  set output [odb::dbNet_create $::block clock_${group}_pad_${count}_clk]
   $output setSigType CLOCK
   [$head findITerm A] disconnect
   [$head findITerm A] connect $output
