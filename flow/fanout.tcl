@@ -52,7 +52,7 @@ proc buffer_tree {net master_name max_fanout} {
       set x [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / double([llength $members]))}]
       set buffer [odb::dbInst_create $::block $master ${name}_tree_${level}_$added]
-      set output [odb::dbNet_create $::block ${name}_tree_${level}_$added]
+      set output [odb::dbNet_create $::block ${name}_tree_${level}_${added}_out]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       foreach load $members {
