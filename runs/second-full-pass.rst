@@ -200,8 +200,34 @@ The top's 155 chains, through the partitions' chains, pass as well
     155 chains, 279553 flops on chains, 279553 scan flops in the netlist, 24450 shift cycles, margin 64
     scan_shift: PASS (155 of 155 chains pass)
 
-Not run in this pass: the top's crossings check on the new netlist, and
-``make ci`` on a clean clone.
+Crossings and netlist names
+---------------------------
+
+The sign-off command's crossings check could not read the top's tree
+database at first. Yosys stopped on the netlist written from it, because a
+padding inverter of the band groups and its output net shared the name
+``clock_middle_pad_0``, and a buffer of the scan enable tree and its net
+shared ``input_scan_en_net19835_tree_0_0``. The tree stages now name those
+nets apart (``_clk`` and ``_out``), and their stamps follow
+flow/fanout.tcl, which they source. To check CH-5 without a new tree run,
+copies of both tree databases with those nets renamed were given to
+``signoff run --only crossings`` through a configuration that differed from
+the project's only in its database path:
+
+================ ======================================================
+Level            crossings check on the renamed tree database
+================ ======================================================
+oduxc_port       PASS, 7 of 7 items
+oduxc            PASS, 7 of 7 items, once the top node's registered
+                 pending flag is listed by its netlist name
+                 (``gen_map_tap[0].u_tap_map.gen_pending.u_pending_sync.d``)
+================ ======================================================
+
+Both levels' current tree and routing databases still hold the clashing
+names, so they must be rebuilt from the tree stage before any sign-off run
+that reads their netlists.
+
+Not run in this pass: ``make ci`` on a clean clone.
 
 Next
 ----
