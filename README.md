@@ -36,7 +36,8 @@ Closed so far:
   and at the partition, and the sign-off command's coverage and mutant checks
   pass at both levels on this pass's RTL.
 - `CHANNELS` is 16, set from the first synthesis at 32 and 16 channels.
-- The ring node's pending flag is a `ring_clk` register (CH-5). That change
+- The ring node's pending flag is a `ring_clk` register (CH-5), and the
+  crossings checks of both levels pass on this pass's tree databases. That change
   exposed a hang in calendar reads behind a stopped band gate, which is
   fixed (CH-7), so register reads now finish within 16 ring cycles with
   every port off.
@@ -79,8 +80,11 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   35,900 hold buffers in its rows. GDS, the views of a routed partition,
   both full sign-off runs, flat timing, the clock reports on routed trees
   and the IR drop at the bump feed points have not run on this pass.
-- The RTL is not frozen yet: the top's crossings check and the full sign-off
-  runs on this pass's netlists come first.
+- The RTL is not frozen yet. The crossings checks of both levels pass on
+  this pass's tree databases (with two net name clashes renamed, which the
+  flow now avoids), and the full sign-off runs on final netlists come next.
+  The current tree and routing databases hold those clashing names, so both
+  levels are rebuilt from their tree stages before sign-off.
 
 ## Targets and results
 
