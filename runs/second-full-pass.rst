@@ -227,7 +227,12 @@ Both levels' current tree and routing databases still hold the clashing
 names, so they must be rebuilt from the tree stage before any sign-off run
 that reads their netlists.
 
-Not run in this pass: ``make ci`` on a clean clone.
+The parts of ``make ci`` passed in separate runs on this pass's commits:
+the sign-off command's lock, design, bench, coverage and mutant checks of
+both levels, ``make reset-x``, ``make check-floorplan-port`` (17 of 17, and
+the planted mirrored pin caught), and ``signoff run --early`` on the
+partition's global placement and the top's netlist. ``make ci`` itself was
+not run on a clean clone.
 
 Next
 ----

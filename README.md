@@ -26,9 +26,11 @@ their tree stages and global routing into detailed routing. Neither level
 has a routed database, a GDS or a full sign-off run yet. The figures below
 name the run record that gave them; they come from the runs of this pass
 with the flow of commit e4638ea. `make ci` last passed on a clean clone of commit 5827841
-(first pass); the CI checks of this pass's RTL (lock, design, bench,
-coverage and mutants of both levels, and the four-state reset simulation)
-passed in separate runs of this pass.
+(first pass). Every part of `make ci` passed on this pass's commits in
+separate runs, not on a clean clone: lock, design, bench, coverage and
+mutants of both levels, the four-state reset simulation and its planted
+fault, the partition's floorplan and scan check with its planted fault, and
+the early sign-off runs of both levels.
 
 Closed so far:
 
