@@ -19,10 +19,10 @@ first-full-pass                      oduxc_port   global route    -273.1    -16.
 first-full-pass                      oduxc        clock tree      -3612     -1160.2   -1298  n/a        n/a     315,641 um2 with macros
 second-full-pass                     oduxc_port   placement       -8.2      -0.135    n/a    n/a        n/a     111,323 cells, 20,047
 second-full-pass                     oduxc_port   clock tree      -20.8     -1.58     -53.1  n/a        n/a     135,563 cells, 23,751
-second-full-pass                     oduxc_port   detailed route  -25.2     -0.025    -66.8  0          85,533  155,176 cells
+second-full-pass                     oduxc_port   detailed route  -25.2     -0.025    -66.8  0          3,860   155,176 cells
 second-full-pass                     oduxc        placement       -369      -21.8     n/a    n/a        n/a     311,891 um2 with macros
 second-full-pass                     oduxc        clock tree      -426      -67.3     -209   n/a        n/a     314,706 um2 with macros
-second-full-pass                     oduxc        detailed route  -255      -54.5     -194   0          n/a     not saved
+second-full-pass                     oduxc        detailed route  -255      -54.5     -194   0          29,200  not saved
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -42,6 +42,6 @@ Records:
   CH-7, the chain order that removed 58,000 repair buffers, the top's port
   buffers and tap gates, and routing up to the first detailed iteration.
   Its detailed-route rows give the timing at global routing (the
-  partition's after repair, the top's before) and the partition's
-  violations after the first detailed iteration; neither level finished
-  detailed routing in this pass.
+  partition's after repair, the top's before) and the violations after the
+  last finished detailed iteration (the partition's ninth, the top's
+  first); neither level finished detailed routing in this pass.

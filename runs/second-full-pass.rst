@@ -179,8 +179,18 @@ threads and left 85,533 violations, most on M2 (build/oduxc_port/logs/route.log)
     Short                0   8824    539   4531    129   4587     70    189
     eolKeepOut           0  17730      0   5259      0   7118      0    303
 
-The top's first iteration was at 50% with 11,588 violations when this pass
-landed. Neither level had finished detailed routing, so no GDS, routed
+The partition's detailed routing kept running after the landing, and its
+violations fell slowly over the first nine iterations (about 10 minutes
+each on 8 threads), mostly on M2:
+
+========== ====== ====== ====== ===== ===== ===== ===== ===== =====
+Iteration  0      1      2      3     4     5     6     7     8
+========== ====== ====== ====== ===== ===== ===== ===== ===== =====
+Violations 85,533 23,650 21,567 9,155 6,778 5,324 4,617 4,225 3,860
+========== ====== ====== ====== ===== ===== ===== ===== ===== =====
+
+The top's first iteration left 29,200 violations, and its second was at
+80% with 13,405 at the end of the session. Neither level had finished detailed routing, so no GDS, routed
 views, extraction, full sign-off run, flat timing or routed clock report
 of this pass exists yet. The partition's global routing used M2 at 58% and
 M4 at 54%, and its rows are full after hold repair and filling; the 35,900

@@ -77,9 +77,10 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 - The partition is 111,323 cells after placement, above the 72,000 that the
   size check allows for its planned 48,000, because its storage is all
   flip-flops (runs/first-synthesis.rst).
-- Detailed routing was running on both levels when this pass landed: the
-  partition's first iteration left 85,533 violations, mostly on M2, with
-  35,900 hold buffers in its rows. GDS, the views of a routed partition,
+- Detailed routing did not finish on either level: the partition's
+  violations fell from 85,533 to 3,860 over nine iterations, mostly on M2,
+  with 35,900 hold buffers in its rows, and the top's first iteration left
+  29,200. GDS, the views of a routed partition,
   both full sign-off runs, flat timing, the clock reports on routed trees
   and the IR drop at the bump feed points have not run on this pass.
 - The RTL is not frozen yet. The crossings checks of both levels pass on
