@@ -95,7 +95,7 @@ CH-5    The ring node's pending flag is an OR of three     medium   The flag is 
         taps' synchronizers, so a glitch on a change of             falls one ring cycle after the access ends. The core side
         state can drop it for one core cycle and close a            needs no extra hold, because it sits behind the same gate
         gate under a pending ring access.                           and reads a toggle that stays put until the gate opens.
-CH-6    The partition's registers spread over 113 ps of  high     Open. The figure of 284 ps in the first pass was the gate    the project's clock report of the
+CH-6    The partition's registers spread over 113 ps of    high     Open. The figure of 284 ps in the first pass was the gate    the project's clock report of the
         clock arrival at SS against 80 ps (469 to 581 ps),          enable check, which launches at full insertion into a gate's partition (runs/second-full-pass.rst)
         and 26 of its 2,104 gate enables miss setup by up           clock pin halfway up the tree, and the first pass's three
         to 14 ps. The tree builder balances its 2,104               trials were judged on it. The earliest branches (5% of the
