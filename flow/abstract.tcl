@@ -31,4 +31,33 @@ set corner $::env(FLOW_CORNER)
 write_timing_model -library_name ${level}_$corner $port_views/${level}_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $port_views/$level.lef
+
+  # Write the mean SS arrival of core_clk at the partition's registers
+  # The top pads its band's register trees to the partition taps' arrival
+  # plus this insertion.
+  source flow/netlist.tcl
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *DF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL" || [lindex [clock_source [$clock getNet]] 0] ne "core_clk"} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [$inst getName]/CLK"
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no core_clk register found for the latency file"
+  }
+  set handle [open $port_views/${level}_latency.txt w]
+  puts $handle [format %.1f [expr {$sum / $count}]]
+  close $handle
+  puts [format "Mean core_clk register arrival at SS: %.1f ps over %d registers" [expr {$sum / $count}] $count]
 }

@@ -61,6 +61,9 @@ read_sdc $sdc
 
 # Legalize the tree's buffers
 detailed_placement
+
+# Order the scan chains by clock branch
+source flow/restitch.tcl
 estimate_parasitics -placement
 utl::teeFileBegin $out/reports/cts_tree.rpt
 report_clock_skew -setup

@@ -17,6 +17,6 @@ foreach vt {R L} {
 }
 filler_placement $fillers
 global_connect
-detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $out/reports/route_antennas.rpt
 write_db $out/route.odb

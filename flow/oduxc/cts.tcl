@@ -106,11 +106,54 @@ dict for {tap inst} $taps {
   $inst setLocation [um [expr {$x - 0.5}]] [um $y]
   $inst setPlacementStatus PLACED
   set prefix [string range [$inst getName] 0 [string first ".u_gate." [$inst getName]]]
+  set members [list $inst]
   foreach other [$block getInsts] {
     if {$other ne $inst && [string first $prefix [$other getName]] == 0} {
       $other setLocation [um [expr {$x + 1.5}]] [um $y]
+      lappend members $other
     }
   }
+  # Bring along the buffers and inverters that serve only the tap
+  # Placement left them where the tap's cells stood before the move: the
+  # enable's inverter stood 300 um away, and the pending flag and the reset
+  # ran out to the buffers of the old site and back (-425 and -328 ps).
+  set member_names [lmap member $members {$member getName}]
+  set queue $members
+  set brought 0
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue member]
+    foreach iterm [$member getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      if {![regexp {^(BUF|INV)} [[$driver_inst getMaster] getName]] || [$driver_inst getName] in $member_names} {
+        continue
+      }
+      set only_tap 1
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal] && [[$load getInst] getName] ni $member_names} {
+          set only_tap 0
+          break
+        }
+      }
+      if {$only_tap} {
+        $driver_inst setLocation [um [expr {$x + 1.5}]] [um $y]
+        lappend member_names [$driver_inst getName]
+        lappend queue $driver_inst
+        incr brought
+      }
+    }
+  }
+  puts "Tap $tap: [llength $members] cells moved, $brought buffers and inverters brought along"
 }
 
 # Disconnect every sink from the port's net
@@ -427,3 +470,6 @@ set values [dict values $arrivals]
 puts [format "Tap arrivals at SS: %.1f to %.1f ps, spread %.1f ps" [tcl::mathfunc::min {*}$values] \
   [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 detailed_placement
+
+# Pad the band's register trees to the partitions' registers
+source flow/oduxc/pad_registers.tcl

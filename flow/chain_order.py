@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Order the flops of one scan chain by clock branch and location.
+
+Reads lines "index x y gate leaf" (x and y in um) and writes the indexes in
+chain order. The order is a nearest-neighbour walk from the first line's
+flop, in which each step costs its Manhattan length plus a penalty when it
+leaves the current leaf net and a larger one when it leaves the current
+clock gate: a link inside one leaf shares the whole clock path, so it needs
+no hold buffer, while a link between gates shares only the trunk above them.
+"""
+
+import argparse
+import sys
+
+
+def order(flops, gate_penalty, leaf_penalty):
+    remaining = set(range(len(flops)))
+    current = 0
+    remaining.discard(current)
+    walk = [current]
+    while remaining:
+        _, x, y, gate, leaf = flops[current]
+        best = None
+        best_cost = None
+        for other in remaining:
+            _, ox, oy, ogate, oleaf = flops[other]
+            cost = abs(ox - x) + abs(oy - y)
+            if ogate != gate:
+                cost += gate_penalty
+            elif oleaf != leaf:
+                cost += leaf_penalty
+            if best_cost is None or cost < best_cost:
+                best = other
+                best_cost = cost
+        remaining.discard(best)
+        walk.append(best)
+        current = best
+    return [flops[i][0] for i in walk]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("input")
+    parser.add_argument("output")
+    parser.add_argument("--gate-penalty", type=float, required=True)
+    parser.add_argument("--leaf-penalty", type=float, required=True)
+    args = parser.parse_args()
+    flops = []
+    with open(args.input) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 5:
+                sys.exit(f"{args.input}:{number}: expected 5 fields, found {len(fields)}")
+            flops.append((fields[0], float(fields[1]), float(fields[2]), fields[3], fields[4]))
+    if not flops:
+        sys.exit(f"{args.input}: no flops")
+    walk = order(flops, args.gate_penalty, args.leaf_penalty)
+    if sorted(walk) != sorted(f[0] for f in flops):
+        sys.exit("the walk lost or repeated a flop")
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(walk) + "\n")
+
+
+if __name__ == "__main__":
+    main()
