@@ -318,8 +318,12 @@ global_connect
 # A partition's pin has no slew limit of its own, so slew repair leaves a
 # 700 um wire from the band to the farthest partition as one segment. Gate
 # cloning stays off, because a cloned clock gate's net gets no tree.
+# At the estimate's 32 ohm and 0.17 fF a um, a 200 um segment takes about
+# 110 ps of wire delay, and the core reset reached the far taps at about
+# 1 ps a um (-346 ps against its 940 ps bound); 100 um segments take about
+# 27 ps, or about half a ps a um with their buffers.
 estimate_parasitics -placement
-repair_design -max_wire_length 200 -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length 100 -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 -skip_gate_cloning
