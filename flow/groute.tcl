@@ -8,6 +8,14 @@ set sdc constraints/$level.func.sdc
 set ::clock_tree_built 1
 read_sdc $sdc
 
+# Repair the slew and load limits that the tree stage left
+# Ordering the chains by clock branch lengthens some scan links, and links
+# on a reset register's wide net took it to 820 ps of slew against the
+# limit of 320 (the partition's ring-node and counter synchronizers).
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+
 # Route the partition on M1 to M5 and the top on M1 to M7
 # M1 carries only the cells' own pins, so signal routing starts at M2. The
 # clock takes M4 and up, where its wires are wide and short.
