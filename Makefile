@@ -32,7 +32,7 @@ PLACE_DENSITY_PORT := 0.66
 PLACE_DENSITY_TOP := 0.62
 # Detailed routing stops after this many iterations and saves what it has,
 # so that a run that does not converge still reaches its reports.
-ROUTE_ITERATIONS := 40
+ROUTE_ITERATIONS := 16
 
 # The top's stages up to routing take early views of the partition's tree
 # stage, so that they run while the partition is routed. The top's final
