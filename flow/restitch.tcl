@@ -117,6 +117,12 @@ proc restitch_leaf_changes {insts} {
 # 70.9 ns of hold TNS before it (21.9 ns after).
 set restitch_gate_penalty 20.0
 set restitch_leaf_penalty 8.0
+# At the top, the registers on the taps' free branches (each tap's enable
+# register, the reset counter) are clocked about 450 ps before the padded
+# band trees, and links from them into the band needed up to 240 ps of hold
+# buffers at FF. They end their chains instead, so that every link into them
+# runs from a later clock to an earlier one.
+set restitch_last [expr {$level eq "oduxc" ? {--last-gate free} : {}}]
 set restitch_report [open $out/reports/restitch.rpt w]
 puts $restitch_report [format "%-6s %7s %8s %8s %10s %10s" chain flops "leaf ch" "leaf ch" "length um" "length um"]
 puts $restitch_report [format "%-6s %7s %8s %8s %10s %10s" "" "" before after before after]
@@ -187,7 +193,7 @@ foreach bterm [$block getBTerms] {
   }
   close $listing
   exec python3 flow/chain_order.py $out/reports/restitch_chain.txt $out/reports/restitch_order.txt \
-    --gate-penalty $restitch_gate_penalty --leaf-penalty $restitch_leaf_penalty
+    --gate-penalty $restitch_gate_penalty --leaf-penalty $restitch_leaf_penalty {*}$restitch_last
   set ordered [lmap position [split [string trim [read [set handle [open $out/reports/restitch_order.txt]]]] "\n"] {
     lindex $members $position
   }]
