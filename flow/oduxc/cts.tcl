@@ -477,3 +477,6 @@ detailed_placement
 
 # Pad the band's register trees to the partitions' registers
 source flow/oduxc/pad_registers.tcl
+
+# Delay each tap's enable register by its gate's spare slack
+source flow/oduxc/pad_enables.tcl
