@@ -1,0 +1,176 @@
+Third full pass
+===============
+
+The third pass keeps the RTL and the placements of the second pass and
+rebuilds both levels from their tree stages, with three changes that the
+second pass's reports called for: the scan chains are ordered by clock
+branch once the tree exists, the band's register trees are padded to the
+partitions' registers, and each tap's buffers move with its gate. Timing is
+at SS on placement parasitics unless a section says otherwise. Flow commits
+72891e5 to the commit of this record.
+
+Hold buffers on scan links
+--------------------------
+
+The second pass's partition tree took 13,214 hold buffers, and its global
+route stage 22,700 more. On its tree database (``build/oduxc_port/cts.odb``
+of the second pass), 12,314 of the first 13,214 drove a scan flop's SI pin
+directly. The chains were stitched by location before the tree existed, so
+88% of the links (30,278 of 34,446) joined flops on different leaf nets of
+the tree, and a link has no logic to absorb the skew between two branches.
+
+``flow/restitch.tcl`` now reorders each chain after the tree is built. It
+keeps each chain's flops, domain and ports, and ``flow/chain_order.py``
+orders them by a nearest-neighbour walk that adds a penalty of 8 um to a
+step onto another leaf net and 20 um to a step under another clock gate.
+Three orders were tried on the second pass's tree database before its hold
+repair (``cts_setup.odb``), each followed by the hold timing of both
+corners on placement parasitics:
+
+====================================== ============ ========== =========== ===========
+Order of each chain                    Leaf changes Links (mm) Hold misses Hold TNS (ns)
+====================================== ============ ========== =========== ===========
+by location (second pass)              30,278       42         not counted 70.9
+by gate, then leaf, then location      9,565        426        711         16.2
+by leaf, then location                 9,565        259        1,746       21.0
+walk with penalties (adopted)          10,621       140        2,046       21.9
+====================================== ============ ========== =========== ===========
+
+The strict orders pay for a few hundred fewer misses with two to three
+times the link length, which the partition's M2 and M3 cannot carry. The
+walk's 140 mm are 3.3 times the second pass's links.
+
+Two weaknesses of the walk were seen in this pass. The walk ends where its
+last flop is left, so a chain's last link can cross the partition to its
+``scan_out`` pin: scan_out[9] missed its 300 ps output budget by 383 ps
+before setup repair buffered it. A version that keeps each chain's old last
+flop last is written but not run. And a link that hangs on a wide
+functional net adds its wire to that net: the ring node's reset register
+reached 820 ps of slew against 320 ps, so the global-route stage now starts
+with slew and load repair.
+
+Partition tree
+--------------
+
+From ``build/oduxc_port/reports/cts_timing.rpt`` and ``cts_cells.rpt``:
+
+================================ ============== ==============
+Partition tree stage             second pass    third pass
+================================ ============== ==============
+hold buffers                     13,214         4,337
+cells                            135,563        126,715
+area (um2)                       23,751 (69%)   23,112 (67%)
+WNS at SS (ps)                   -20.8          -39.8
+TNS (ns)                         -1.58          -3.98
+worst hold (ps)                  -53.1          -2.6
+================================ ============== ==============
+
+The worst setup paths are the calendar write from ``cal_new`` into the
+egress calendar's second page (-22 ps); the WNS of -39.8 ps is at SS on
+placement parasitics after setup repair stopped at a fifth of its failing
+endpoints, as in the second pass.
+
+Partition global routing
+------------------------
+
+Global routing of the new tree database converged without overflow, with
+the reserves of the second pass (10% above M2, 30% on M2), after extra
+rounds; it took 14.8 minutes of the stage's 49.8. Usage rose with the
+longer scan links:
+
+========== ======= ======= ======= =======
+Layer      M2      M3      M4      M5
+========== ======= ======= ======= =======
+second     58%     47%     54%     10%
+third      64%     52%     63%     18%
+========== ======= ======= ======= =======
+
+On the routed estimate, before repair, the stage read a WNS of -607 ps
+(TNS -243 ns, 4,836 endpoints, the worst at ``tx_data[150]``) against
+-236 ps in the second pass, and setup repair ended at -105 ps (TNS -50.5
+ns, 2,094 endpoints, the worst at ``cal_old[3]``). Hold repair on placement
+parasitics then added 5,523 buffers (22,700 in the second pass). The paths
+behind the larger setup miss were not read in this pass: the wider use of
+M2 to M4 and the scan links that now hang on functional nets are the
+candidates.
+
+Top tree: first run of the pass
+-------------------------------
+
+The first top tree run of the pass padded the band's register trees to
+1,043.1 ps (the partition taps' mean arrival at SS plus the partition's
+mean register insertion of 508.3 ps, which the early views now carry in
+``oduxc_port_latency.txt``). 106 pad buffers in the first round and one in
+the second brought the groups to:
+
+=============================== ========= ================ ====================
+Gate                            Registers Mean (ps)        Range (ps)
+=============================== ========= ================ ====================
+band tap                        1,569     1,065.5          1,026.6 to 1,146.6
+band local gates (4)            32 to 49  1,074 to 1,161   within 20 of the mean
+map taps                        1 each    1,075 and 1,085
+pair taps                       263 each  1,037 to 1,083   863 to 1,291
+=============================== ========= ================ ====================
+
+Taps stayed at 523.5 to 552.3 ps (spread 28.9 ps). After its repairs the
+stage stood at WNS -461.5 ps and hold -285.3 ps, with hold repair again at
+its limit of 16,636 buffers. From ``cts_timing.rpt`` of that run:
+
+- Setup: the band controller's ``swap_state`` and ``port_enable`` into the
+  taps' enable registers (-461 to -202 ps). The enable registers hang on the
+  taps' free branches, about 450 ps ahead of the padded band tree that
+  computes their conditions. The raw ``rst_core_n`` into the taps' pending
+  synchronizers stood at -314 ps (-346 ps in the second pass) and
+  ``rst_ring_n`` at the partition pins at -230 ps (-274 ps).
+- Hold: scan links from free-branch registers into padded registers, for
+  example ``gen_port_tap[4].u_tap_pair.enable_q`` into a bank write
+  register's SI (-241 ps at FF, seven hold buffers deep) and
+  ``u_reset.hold_count[0]`` into a pair register (-230 ps).
+
+Two changes follow for the second run. The top's chains now end on the
+free-branch registers, so that every link into them runs from a later clock
+to an earlier one. And each tap's free branch is delayed by half the
+difference between its gate enable's slack and its enable register's,
+leaving at least 60 ps on the gate enable (``flow/oduxc/pad_enables.tcl``).
+On the first run's database that moved the pair and map taps' enable
+registers from -383 to -34 ps to positive slack; the partition taps' gained
+100 to 400 ps and still missed, by up to -344 ps at partition 0 and
+-579 ps at partition 1, whose gate enable already missed by 70 ps.
+
+Top tree: second run
+--------------------
+
+With both changes, from ``build/oduxc/reports/cts_timing.rpt`` and the
+stage's log:
+
+================================ ============== ============== ==============
+Top tree stage                   second pass    third, first   third, second
+================================ ============== ============== ==============
+WNS at SS (ps)                   -426           -461.5         -346.7
+TNS (ns)                         -67.3          -46.9          -43.4
+worst hold at FF (ps)            -209           -285.3         -80.8
+hold buffers                     15,568 (limit) 16,636 (limit) 16,707 (limit)
+tap arrivals at SS (ps)          523 to 552     523.5 to 552.3 523.5 to 552.3
+================================ ============== ============== ==============
+
+Every gate enable kept at least 51 ps after its free branch was delayed,
+and the enable registers of all pair and map taps and of partitions 4 and
+5 met setup. Those of partitions 0 and 1 still miss by about 350 ps, and of
+2, 3, 6 and 7 by 42 to 178 ps. The worst path (partition 0, -346.7 ps) runs
+from the pending synchronizer at the tap through four repeaters to the
+enable's logic (an AND5 and a NAND2 that synthesis merged with the open
+condition), which placement left near the band controller, and through four
+more repeaters back to the tap: 1,221 ps of data path. Moving that logic to
+the tap as well is the next change; it was not made in this pass. The worst hold is now a scan link inside the band
+(``rd_data[662]`` into ``bank_data[979]``, -78.6 ps), and hold repair still
+stopped at its limit.
+
+Top global routing
+------------------
+
+Global routing converged without overflow (M2 23%, M3 24%, M4 15%, M5 12%,
+M6 7%, M7 13%). On the routed estimate the top read WNS -163.9 ps (TNS
+-40.0 ns) and hold -106.6 ps before repair. Setup repair ended at -130.7 ps
+(TNS -0.78 ns, 17 endpoints, the worst at a bank SRAM's ``wd_in``), and
+hold repair added 14,382 buffers and ended at -112.4 ps on a bank SRAM's
+``addr_in``. The stage took 34.4 minutes on 8 threads.
