@@ -108,4 +108,11 @@ CH-7    With the registered flag, a calendar read of       high     A calendar l
         read of that page never got a turn. Which slot
         the band stopped on depended on when its gate
         closed.
+CH-8    The band's register trees ended 100 to 350 ps      high     The band's register trees are padded to the partition taps'  the top's tree stage log and
+        before the partitions' registers (the partition             arrival plus the partition's mean register insertion (1,043  ``cts_timing.rpt`` (runs/third-full-pass.rst);
+        taps' arrival plus the partition's insertion,               ps), and each tap's enable register is delayed by half its   flat timing once both levels are final
+        about 1,043 ps at SS), so every band interface              spare slack (SR-4). Open: the band now reaches the enable
+        path carried that skew: the ``wr_`` words missed            registers of partitions 0 to 3 and 6 to 7 late by 42 to 350
+        setup by 316 ps in the second pass.                         ps, through enable logic that placement leaves in the band,
+                                                                    and the insertion itself is over its 595 ps limit.
 ======= ================================================== ======== ============================================================ ==========================================
