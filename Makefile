@@ -31,8 +31,11 @@ TOP_ASPECT := 3.5
 PLACE_DENSITY_PORT := 0.66
 PLACE_DENSITY_TOP := 0.62
 # Detailed routing stops after this many iterations and saves what it has,
-# so that a run that does not converge still reaches its reports.
-ROUTE_ITERATIONS := 16
+# so that a run that does not converge still reaches its reports. The top's
+# first iteration took over an hour on 8 threads in the third pass, so it
+# stops after that one until its violations come down.
+ROUTE_ITERATIONS_PORT := 16
+ROUTE_ITERATIONS_TOP := 1
 
 # The top's stages up to routing take early views of the partition's tree
 # stage, so that they run while the partition is routed. The top's final
@@ -50,7 +53,7 @@ port_pdn := $(call hash,flow/pdn.tcl flow/$(PORT)/pdn.tcl,$(port_floorplan))
 port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(PORT).func.sdc,$(port_pdn) $(PLACE_VTS) $(PLACE_DENSITY_PORT))
 port_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py,$(port_place))
 port_groute := $(call hash,flow/groute.tcl,$(port_cts))
-port_route := $(call hash,flow/route.tcl,$(port_groute) $(ROUTE_ITERATIONS))
+port_route := $(call hash,flow/route.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
 port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_route))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
 port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final)
@@ -62,7 +65,7 @@ top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl,$(top_floorplan))
 top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
 top_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py flow/$(TOP)/cts.tcl flow/$(TOP)/pad_registers.tcl flow/$(TOP)/pad_enables.tcl,$(top_place))
 top_groute := $(call hash,flow/groute.tcl,$(top_cts))
-top_route := $(call hash,flow/route.tcl,$(top_groute) $(ROUTE_ITERATIONS))
+top_route := $(call hash,flow/route.tcl,$(top_groute) $(ROUTE_ITERATIONS_TOP))
 top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_abstract))
 
 # Environment of every stage
@@ -127,7 +130,7 @@ $(BUILD)/$(PORT)/stamps/groute.$(port_groute): | $(BUILD)/$(PORT)/stamps/cts.$(p
 	$(call run_stage,$(PORT),groute,$(THREADS_BIG),$(call openroad_stage,$(PORT),groute,$(THREADS_BIG)))
 
 $(BUILD)/$(PORT)/stamps/route.$(port_route): | $(BUILD)/$(PORT)/stamps/groute.$(port_groute)
-	$(call run_stage,$(PORT),route,$(THREADS_BIG),$(call openroad_stage,$(PORT),route,$(THREADS_BIG),FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+	$(call run_stage,$(PORT),route,$(THREADS_BIG),$(call openroad_stage,$(PORT),route,$(THREADS_BIG),FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_PORT)))
 
 $(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
 	$(call run_stage,$(PORT),final,$(THREADS_SMALL),$(call openroad_stage,$(PORT),final,$(THREADS_SMALL)) && flow/gds.sh $(PORT) $(BUILD)/$(PORT))
@@ -175,7 +178,7 @@ $(BUILD)/$(TOP)/stamps/groute.$(top_groute): | $(BUILD)/$(TOP)/stamps/cts.$(top_
 	$(call run_stage,$(TOP),groute,$(THREADS_BIG),$(call openroad_stage,$(TOP),groute,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY)))
 
 $(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/groute.$(top_groute)
-	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_TOP)))
 
 $(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/route.$(top_route) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
 	$(call run_stage,$(TOP),final,$(THREADS_SMALL),$(call openroad_stage,$(TOP),final,$(THREADS_SMALL)) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds)
