@@ -20,74 +20,58 @@ in [doc/design_review.rst](doc/design_review.rst), and the run records in
 
 ## Status
 
-This is the second full pass. Both levels were rebuilt from synthesis after
-the RTL changes of this pass (CH-5, CH-7), and both went through placement,
-their tree stages and global routing into detailed routing. Neither level
-has a routed database, a GDS or a full sign-off run yet. The figures below
-name the run record that gave them; they come from the runs of this pass
-with the flow of commit e4638ea. `make ci` last passed on a clean clone of commit 5827841
-(first pass). Every part of `make ci` passed on this pass's commits in
-separate runs, not on a clean clone: lock, design, bench, coverage and
-mutants of both levels, the four-state reset simulation and its planted
-fault, the partition's floorplan and scan check with its planted fault, and
-the early sign-off runs of both levels.
+This is the third full pass. It keeps the RTL (frozen, see below) and the
+placements of the second pass and rebuilds both levels from their tree
+stages with three changes: the scan chains are ordered by clock branch once
+the tree exists, the band's register trees are padded to the partitions'
+registers, and each tap's enable register is delayed by its gate's spare
+slack. Figures name the run record that gave them; they come from the flow
+of commit 72891e5 and its successors up to this README's commit
+([runs/third-full-pass.rst](runs/third-full-pass.rst)). `make ci` last
+passed on a clean clone at the end of the second pass.
+
+RTL freeze: the RTL is frozen at commit 836e2ad (CH-5 and CH-7), the last
+RTL change. The die outline that the partitions' 58% starting utilization
+gives is 348.19 um wide and 1,218.78 um tall. From here on an RTL change
+needs a reason from a report, a review or a failing test.
 
 Closed so far:
 
 - The RTL of the partition and the top passes all 24 bench runs at the top
   and at the partition, and the sign-off command's coverage and mutant checks
-  pass at both levels on this pass's RTL.
+  pass at both levels on the frozen RTL.
 - `CHANNELS` is 16, set from the first synthesis at 32 and 16 channels.
-- The ring node's pending flag is a `ring_clk` register (CH-5), and the
-  crossings checks of both levels pass on this pass's tree databases. That change
-  exposed a hang in calendar reads behind a stopped band gate, which is
-  fixed (CH-7), so register reads now finish within 16 ring cycles with
-  every port off.
-- The scan chains are stitched over bands of eight rows. The chain links of
-  the first pass crossed the partition, and slew repair then added 58,578
-  buffers; now it adds 140, and the partition stays at 58% after placement
-  and 69% after its tree (runs/second-full-pass.rst).
-- Global routing of the partition converges with no overflow once it keeps
-  10% in reserve above M2 and 30% on M2 (runs/second-full-pass.rst).
-- The top's tree stage builds the trunk, puts the strongest gate at every
-  tap, locks the gates so that none is cloned, and reaches the taps at 523
-  to 552 ps on placement parasitics.
-- The partition's `core_clk` tree: insertion 577 ps (limit 595 ps), 89.1%
-  of its registers behind a gate (at least 80%), from the project's clock
-  report on the tree database.
-- The scan shift simulation passes through all 19 chains of this pass's
-  placed partition and all 155 chains of the placed top with its
-  partitions (runs/second-full-pass.rst).
+- The ring node's pending flag is a `ring_clk` register (CH-5), and
+  calendar reads behind a stopped band gate finish (CH-7).
+- Scan chains ordered by clock branch: the partition's tree stage needed
+  4,337 hold buffers instead of 13,214, and its global route stage 5,523
+  instead of 22,700 (runs/third-full-pass.rst).
+- Global routing converges without overflow at both levels.
+- The partition's `core_clk` tree: 89.1% of its registers behind a gate
+  (at least 80%), from the project's clock report on the second pass's tree
+  database.
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
-- Partition skew is 113 ps at SS against 80 ps (CH-6), and 26 of its 2,104
-  gate enables miss setup by up to 14 ps, on the tree database. The 284 ps
-  reported in the first pass was the gate enable check, not register skew.
-- Tap spread is 29.3 ps against 20 ps, because the band groups are padded
-  in steps of about 25 ps.
-- Insertion across the hierarchy: the trunk reaches the partition taps at
-  532 to 537 ps, and the partition's own tree adds up to 577 ps, so the
-  595 ps limit is missed at the partition registers.
-- Hold at both levels: scan links between branches of the tree need hold
-  buffers, 13,214 in the partition and 15,568 at the top, where hold repair
-  reached its buffer limit (worst -209 ps at FF).
-- The top's setup: -426 ps after its tree, on the raw `rst_core_n` and the
-  partitions' `ring_pending` into the taps' pending synchronizers.
-- The partition is 111,323 cells after placement, above the 72,000 that the
-  size check allows for its planned 48,000, because its storage is all
-  flip-flops (runs/first-synthesis.rst).
-- Detailed routing did not finish on either level: the partition's
-  violations fell from 85,533 to 3,860 over nine iterations, mostly on M2,
-  with 35,900 hold buffers in its rows, and the top's first iteration left
-  29,200. GDS, the views of a routed partition,
-  both full sign-off runs, flat timing, the clock reports on routed trees
-  and the IR drop at the bump feed points have not run on this pass.
-- The RTL is not frozen yet. The crossings checks of both levels pass on
-  this pass's tree databases (with two net name clashes renamed, which the
-  flow now avoids), and the full sign-off runs on final netlists come next.
-  The current tree and routing databases hold those clashing names, so both
-  levels are rebuilt from their tree stages before sign-off.
+- Detailed routing: the partition stops after 16 iterations and the top
+  after one (over an hour on 8 threads), both with violations left; see the
+  run record for the counts.
+- Insertion across the hierarchy is far over its 595 ps limit: the trunk
+  reaches the partition taps at about 535 ps and the partition's registers
+  sit about 508 ps below their tap, and the band's trees are padded to match
+  (CH-8). Tap spread is 28.9 ps against 20 ps, because the band groups are
+  padded in steps of about 25 ps.
+- Partition skew 113 ps against 80 ps on the second pass's tree (CH-6).
+- The top's setup: the enable registers of partitions 0 to 3 and 6 and 7
+  miss by 42 to 350 ps after the tree (enable logic left in the band), the
+  raw `rst_core_n` into the taps' pending synchronizers by up to 314 ps,
+  and `rst_ring_n` to the partition pins by 230 ps. Hold repair at the top
+  still stops at its buffer limit.
+- The partition's setup at global routing: -105 ps after repair, against
+  -25 ps in the second pass, with the paths not yet read.
+- The partition is 126,715 cells after its tree stage, above the 72,000
+  that the size check allows for its planned 48,000, because its storage is
+  all flip-flops (runs/first-synthesis.rst).
 
 ## Targets and results
 
@@ -95,25 +79,25 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 |---|---|---|---|
 | Throughput a port | 127.5 Gb/s | 127.5 Gb/s (client data 102.8 Gb/s) | bench `workload`, signoff bench check |
 | Read side, map read to egress input register | 5 cycles | 5 cycles | bench, every run |
-| Setup at SS, partition | met at sign-off | -8.2 ps placed, -20.8 ps after the tree, -25 ps after repair at global route | runs/second-full-pass.rst |
-| Setup at SS, top | met at sign-off | -369 ps placed, -426 ps after the tree | runs/second-full-pass.rst |
-| Hold at FF, partition | met at sign-off | -53 ps after the tree (placement parasitics) | runs/second-full-pass.rst |
+| Setup at SS, partition | met at sign-off | -8.2 ps placed (second pass), -39.8 ps after the tree, -105 ps after repair at global route | runs/third-full-pass.rst |
+| Setup at SS, top | met at sign-off | -369 ps placed (second pass), -346.7 ps after the tree, -130.7 ps after repair at global route | runs/third-full-pass.rst |
+| Hold at FF, partition | met at sign-off | -2.6 ps after the tree (placement parasitics) | runs/third-full-pass.rst |
 | Setup uncertainty | 3% of each period | 28.24, 60, 240 ps in the SDCs | constraints/ |
 | Hold uncertainty | 8 ps | 8 ps in the SDCs | constraints/ |
 | Ports: rx input, tx output, ring | 900 ps, 470 ps, 4 ns | as in the SDCs, from the mean clock arrival | early sign-off runs |
 | core_clk flops behind a gate | at least 80% | 89.1% partition | clock report on the partition's tree database |
 | SLVT share | at most 28% | 0% (LVT 9.4% in the partition after the tree) | clock report on the partition's tree database |
-| Tap spread | at most 20 ps | 29.3 ps at SS, placement parasitics | runs/second-full-pass.rst |
-| Insertion, core_clk | at most 595 ps | partition tree alone 577 ps; trunk to the partition taps 532 to 537 ps | runs/second-full-pass.rst |
+| Tap spread | at most 20 ps | 28.9 ps at SS, placement parasitics | runs/third-full-pass.rst |
+| Insertion, core_clk | at most 595 ps | partition registers about 508 ps below their taps (mean, SS); taps at 523.5 to 552.3 ps; band registers padded to 1,043 ps | runs/third-full-pass.rst |
 | Skew inside a partition | at most 80 ps | 113 ps at SS | runs/second-full-pass.rst |
 | Skew across the hierarchy, enable slack | 100 ps, met | partition enables -13.6 ps; hierarchy not measured on finished trees | runs/second-full-pass.rst |
-| Partition starting utilization | 58% | 58.2%, 58% after placement, 69% after the tree | runs/second-full-pass.rst |
+| Partition starting utilization | 58% | 58.2%, 58% after placement, 67% after the tree | runs/third-full-pass.rst |
 | Top channels | at most 10 um | 9.4 to 9.9 um | top floorplan script and check |
 | Outline | about 1 to 3.5 | 348.19 x 1,218.78 um (3.50) | top floorplan |
-| Partition cells | 48,000 planned, 72,000 allowed | 111,323 after placement | runs/second-full-pass.rst |
+| Partition cells | 48,000 planned, 72,000 allowed | 111,323 after placement, 126,715 after the tree | runs/third-full-pass.rst |
 | Top's own cells | 17,000 planned, 51,000 allowed | 18,557 | runs/first-synthesis.rst |
 | Static IR drop | 3% per rail (2% top, 1% partition) | not measured | |
-| Scan chains | every chain shifts | 19 of 19 and 155 of 155 on this pass's placed netlists | runs/second-full-pass.rst |
+| Scan chains | every chain shifts | 19 of 19 and 155 of 155 on the second pass's placed netlists; the reordered chains are shifted on the final netlists | runs/second-full-pass.rst |
 
 ## Building and testing
 
