@@ -31,9 +31,10 @@ TOP_ASPECT := 3.5
 PLACE_DENSITY_PORT := 0.66
 PLACE_DENSITY_TOP := 0.62
 # Detailed routing stops after this many iterations and saves what it has,
-# so that a run that does not converge still reaches its reports. The top's
-# first iteration took over an hour on 8 threads in the third pass, so it
-# stops after that one until its violations come down.
+# so that a run that does not converge still reaches its reports. The
+# router runs iterations 0 to N. The top's iteration 0 took over an hour on
+# 8 threads in the third pass, so it stops after iteration 1 until its
+# violations come down.
 ROUTE_ITERATIONS_PORT := 16
 ROUTE_ITERATIONS_TOP := 1
 

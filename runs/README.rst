@@ -23,6 +23,10 @@ second-full-pass                     oduxc_port   detailed route  -25.2     -0.0
 second-full-pass                     oduxc        placement       -369      -21.8     n/a    n/a        n/a     311,891 um2 with macros
 second-full-pass                     oduxc        clock tree      -426      -67.3     -209   n/a        n/a     314,706 um2 with macros
 second-full-pass                     oduxc        detailed route  -255      -54.5     -194   0          29,200  not saved
+third-full-pass                      oduxc_port   clock tree      -39.8     -3.98     -2.6   n/a        n/a     126,715 cells, 23,112
+third-full-pass                      oduxc_port   global route    -105      -50.5     n/a    0          n/a     not counted
+third-full-pass                      oduxc        clock tree      -346.7    -43.4     -80.8  n/a        n/a     315,758 um2 with macros
+third-full-pass                      oduxc        global route    -130.7    -0.78     -112   0          n/a     not counted
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -45,3 +49,8 @@ Records:
   partition's after repair, the top's before) and the violations after the
   last finished detailed iteration (the partition's ninth, the top's
   first); neither level finished detailed routing in this pass.
+- third-full-pass.rst: both levels again from their tree stages, with the
+  chains ordered by clock branch, the band's trees padded to the
+  partitions' registers and the taps' enable registers delayed, through
+  global routing into capped detailed routing. Its global-route rows give
+  the timing after repair on the routed estimate.

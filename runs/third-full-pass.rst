@@ -174,3 +174,26 @@ M6 7%, M7 13%). On the routed estimate the top read WNS -163.9 ps (TNS
 (TNS -0.78 ns, 17 endpoints, the worst at a bank SRAM's ``wd_in``), and
 hold repair added 14,382 buffers and ended at -112.4 ps on a bank SRAM's
 ``addr_in``. The stage took 34.4 minutes on 8 threads.
+
+Detailed routing
+----------------
+
+Detailed routing is capped (``ROUTE_ITERATIONS_PORT`` and
+``ROUTE_ITERATIONS_TOP`` in the Makefile; the router runs iterations 0 to
+the cap), so that a run that does not converge still saves its database.
+The partition's cap is 16. The top's first run with the same cap had done
+40% of iteration 0 after 28 minutes on 8 threads, so it was stopped and
+started again with a cap of 1. Violations after each iteration, from
+``build/LEVEL/logs/route.log``:
+
+========== ====== ====== ====== ====== ===== ===== ===== ===== ===== ===== =====
+Iteration  0      1      2      3      4     5     6     7     8     9     10
+========== ====== ====== ====== ====== ===== ===== ===== ===== ===== ===== =====
+partition  98,716 35,503 31,665 11,990 8,655 7,342 6,882 6,607 6,229 5,664 4,711
+top        37,674
+========== ====== ====== ====== ====== ===== ===== ===== ===== ===== ===== =====
+
+The partition's iteration 0 took about 25 minutes and left more violations
+than the second pass's (85,533), with more wire on M2 to M4; its later
+iterations took 8 to over 20 minutes each. Both levels were still routing
+when this record was written.
