@@ -197,3 +197,13 @@ The partition's iteration 0 took about 25 minutes and left more violations
 than the second pass's (85,533), with more wire on M2 to M4; its later
 iterations took 8 to over 20 minutes each. Both levels were still routing
 when this record was written.
+
+Pictures
+--------
+
+``runs/oduxc_groute.png`` and ``runs/oduxc_port_groute.png`` show both
+levels' global routing databases (``scripts/layout_picture.py``, cells
+coloured by unit, grey where no unit matches). At the top, the band's
+cells crowd in two columns along its west and east edges, beside the
+partitions' band pins, where the hold buffers of the band interface stand;
+the top's detailed routing is slowest there.

@@ -11,7 +11,7 @@ the GMP counts Cm and Cn. It is built on ASAP7 for a 1.0625 GHz `core_clk`,
 as one hardened partition placed eight times under a top level with 18 SRAM
 macros.
 
-![Top level after its clock tree stage](runs/oduxc_cts.png)
+![Top level after global routing, third pass: partitions and SRAMs grey, band cells by unit](runs/oduxc_groute.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review of the plan
