@@ -204,6 +204,5 @@ Pictures
 ``runs/oduxc_groute.png`` and ``runs/oduxc_port_groute.png`` show both
 levels' global routing databases (``scripts/layout_picture.py``, cells
 coloured by unit, grey where no unit matches). At the top, the band's
-cells crowd in two columns along its west and east edges, beside the
-partitions' band pins, where the hold buffers of the band interface stand;
-the top's detailed routing is slowest there.
+grey cells crowd in two columns along its west and east edges; which cells
+they are (repeaters, hold buffers or padding) was not counted in this pass.
