@@ -204,5 +204,19 @@ Pictures
 ``runs/oduxc_groute.png`` and ``runs/oduxc_port_groute.png`` show both
 levels' global routing databases (``scripts/layout_picture.py``, cells
 coloured by unit, grey where no unit matches). At the top, the band's
-grey cells crowd in two columns along its west and east edges; which cells
-they are (repeaters, hold buffers or padding) was not counted in this pass.
+grey cells crowd in two columns along its west and east edges. Counted by
+name on that database (standard cells in the band, fillers left out):
+
+============================= ======= ======= ============ =============
+Band region                   Cells   Logic   Placement    Hold buffers
+                                              and wire
+                                              repeaters
+============================= ======= ======= ============ =============
+west, x below 60 um           13,702  5,836   4,032        3,214
+middle                        17,121  2,846   12,404       1,090
+east, x above 288 um          12,908  7,062   4,874        296
+============================= ======= ======= ============ =============
+
+Logic means cells named after the RTL (``u_``, ``gen_``, ``rd_``,
+``bank_``, ``ring_``, ``map_`` or a synthesis number); the columns hold
+mostly such logic and the place stage's repeaters.
