@@ -32,10 +32,11 @@ PLACE_DENSITY_PORT := 0.66
 PLACE_DENSITY_TOP := 0.62
 # Detailed routing stops after this many iterations and saves what it has,
 # so that a run that does not converge still reaches its reports. The
-# router runs iterations 0 to N. The top's iteration 0 took over an hour on
-# 8 threads in the third pass, so it stops after iteration 1 until its
-# violations come down.
-ROUTE_ITERATIONS_PORT := 16
+# router runs iterations 0 to N. In the third pass the top's iteration 0
+# took over an hour on 8 threads, and the partition's iterations 10 and 11
+# took 21 and 29 minutes, so both stop early until their violations come
+# down: the partition after iteration 3, the top after iteration 1.
+ROUTE_ITERATIONS_PORT := 3
 ROUTE_ITERATIONS_TOP := 1
 
 # The top's stages up to routing take early views of the partition's tree
