@@ -181,22 +181,27 @@ Detailed routing
 Detailed routing is capped (``ROUTE_ITERATIONS_PORT`` and
 ``ROUTE_ITERATIONS_TOP`` in the Makefile; the router runs iterations 0 to
 the cap), so that a run that does not converge still saves its database.
-The partition's cap is 16. The top's first run with the same cap had done
-40% of iteration 0 after 28 minutes on 8 threads, so it was stopped and
-started again with a cap of 1. Violations after each iteration, from
-``build/LEVEL/logs/route.log``:
 
-========== ====== ====== ====== ====== ===== ===== ===== ===== ===== ===== =====
-Iteration  0      1      2      3      4     5     6     7     8     9     10
-========== ====== ====== ====== ====== ===== ===== ===== ===== ===== ===== =====
-partition  98,716 35,503 31,665 11,990 8,655 7,342 6,882 6,607 6,229 5,664 4,711
-top        37,674
-========== ====== ====== ====== ====== ===== ===== ===== ===== ===== ===== =====
+The partition's first run had a cap of 16. Violations and the time of each
+iteration on 8 threads, from its log:
 
-The partition's iteration 0 took about 25 minutes and left more violations
-than the second pass's (85,533), with more wire on M2 to M4; its later
-iterations took 8 to over 20 minutes each. Both levels were still routing
-when this record was written.
+========== ====== ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== =====
+Iteration  0      1      2      3      4     5     6     7     8     9     10    11
+========== ====== ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== =====
+violations 98,716 35,503 31,665 11,990 8,655 7,342 6,882 6,607 6,229 5,664 4,711 3,855
+minutes    22.7   22.7   19.5   18.2   10.4  7.9   7.8   8.2   11.4  12.0  21.1  29.4
+========== ====== ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== =====
+
+Iteration 0 left more violations than the second pass's (85,533), with
+more wire on M2 to M4. From iteration 8 on each iteration took longer while
+removing fewer violations, and the remaining five would not have ended in
+this pass's time, so the run was stopped during iteration 12 and started
+again with a cap of 3, which saves the database at about 12,000
+violations.
+
+The top's first run, with the cap of 16, had done 40% of iteration 0 after
+28 minutes, so it was stopped and started again with a cap of 1. Its
+iteration 0 left 37,674 violations.
 
 Pictures
 --------
