@@ -225,3 +225,19 @@ east, x above 288 um          12,908  7,062   4,874        296
 Logic means cells named after the RTL (``u_``, ``gen_``, ``rd_``,
 ``bank_``, ``ring_``, ``map_`` or a synthesis number); the columns hold
 mostly such logic and the place stage's repeaters.
+
+Next
+----
+
+- Finish the capped detailed routes, then the final stages, the
+  partition's views (one corner a session), the top's final stage with the
+  GDS merge, both full ``signoff run`` passes, the scan shift simulation on
+  the reordered chains, the clock reports and flat timing
+  (``make signoff``).
+- Read the partition's setup paths at global routing (-105 ps after repair
+  against -25 ps in the second pass) and the causes of its detailed
+  routing violations, which fell slowly after iteration 8.
+- Move each tap's enable logic to the tap with its register, so that the
+  far partition taps' enable paths cross the band once.
+- Keep each chain's old last flop last, so that no chain ends far from
+  its ``scan_out`` pin (scan_out[9] missed by 383 ps before repair).
