@@ -201,7 +201,8 @@ violations.
 
 The top's first run, with the cap of 16, had done 40% of iteration 0 after
 28 minutes, so it was stopped and started again with a cap of 1. Its
-iteration 0 left 37,674 violations.
+iteration 0 left 37,674 violations and iteration 1 12,516; the stage took
+139.6 minutes on 8 threads and saved ``build/oduxc/route.odb``.
 
 Pictures
 --------

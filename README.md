@@ -57,9 +57,10 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   violations fell from 98,716 to 3,855 over twelve iterations, the later
   ones taking 21 to 29 minutes each, and the top's iteration 0 took over an
   hour and left 37,674. Both are now capped (partition after iteration 3,
-  top after iteration 1), and neither capped run had ended when this
-  landed; GDS, final views, both sign-off runs, flat timing and the clock
-  reports on routed trees are still to run.
+  top after iteration 1). The top's capped run saved its routed database
+  with 12,516 violations; the partition's had not ended when this landed.
+  GDS, final views, both sign-off runs, flat timing and the clock reports
+  on routed trees are still to run.
 - Insertion across the hierarchy is far over its 595 ps limit: the trunk
   reaches the partition taps at about 535 ps and the partition's registers
   sit about 508 ps below their tap, and the band's trees are padded to match
