@@ -38,6 +38,12 @@ PLACE_DENSITY_TOP := 0.62
 # down: the partition after iteration 3, the top after iteration 1.
 ROUTE_ITERATIONS_PORT := 3
 ROUTE_ITERATIONS_TOP := 1
+# The change stage on the routed database repairs ties, slew, setup and
+# hold on the extracted parasitics and routes the changed nets again, with
+# as many detailed iterations. It takes 6 threads, so that it runs beside
+# an 8-thread stage of the other level.
+ECO_ITERATIONS := 1
+THREADS_ECO := 6
 
 # The top's stages up to routing take early views of the partition's tree
 # stage, so that they run while the partition is routed. The top's final
@@ -56,7 +62,8 @@ port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl fl
 port_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py,$(port_place))
 port_groute := $(call hash,flow/groute.tcl,$(port_cts))
 port_route := $(call hash,flow/route.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
-port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_route))
+port_eco := $(call hash,flow/eco.tcl,$(port_route) $(ECO_ITERATIONS))
+port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_eco))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
 port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final)
 
@@ -68,7 +75,8 @@ top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flo
 top_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py flow/$(TOP)/cts.tcl flow/$(TOP)/pad_registers.tcl flow/$(TOP)/pad_enables.tcl,$(top_place))
 top_groute := $(call hash,flow/groute.tcl,$(top_cts))
 top_route := $(call hash,flow/route.tcl,$(top_groute) $(ROUTE_ITERATIONS_TOP))
-top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_abstract))
+top_eco := $(call hash,flow/eco.tcl,$(top_route) $(ECO_ITERATIONS))
+top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_eco) $(port_abstract))
 
 # Environment of every stage
 stage_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VTS='$(2)' FLOW_THREADS=$(3)
@@ -91,7 +99,7 @@ endef
 openroad_stage = $(call stage_env,$(1),$(PLACE_VTS),$(3)) $(4) $(OPENROAD) -threads $(3) flow/$(2).tcl
 
 .PHONY: place synth-port scan-port floorplan-port pdn-port place-port abstract-port early-port \
-	cts-port groute-port route-port final-port cts-top groute-top route-top final-top \
+	cts-port groute-port route-port eco-port final-port cts-top groute-top route-top eco-top final-top \
 	synth-top scan-top floorplan-top pdn-top place-top ci-flow clean-port clean-top
 
 place: place-port place-top
@@ -123,6 +131,7 @@ $(BUILD)/$(PORT)/stamps/place.$(port_place): | $(BUILD)/$(PORT)/stamps/pdn.$(por
 cts-port: $(BUILD)/$(PORT)/stamps/cts.$(port_cts)
 groute-port: $(BUILD)/$(PORT)/stamps/groute.$(port_groute)
 route-port: $(BUILD)/$(PORT)/stamps/route.$(port_route)
+eco-port: $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
 final-port: $(BUILD)/$(PORT)/stamps/final.$(port_final)
 
 $(BUILD)/$(PORT)/stamps/cts.$(port_cts): | $(BUILD)/$(PORT)/stamps/place.$(port_place)
@@ -134,7 +143,10 @@ $(BUILD)/$(PORT)/stamps/groute.$(port_groute): | $(BUILD)/$(PORT)/stamps/cts.$(p
 $(BUILD)/$(PORT)/stamps/route.$(port_route): | $(BUILD)/$(PORT)/stamps/groute.$(port_groute)
 	$(call run_stage,$(PORT),route,$(THREADS_BIG),$(call openroad_stage,$(PORT),route,$(THREADS_BIG),FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_PORT)))
 
-$(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
+$(BUILD)/$(PORT)/stamps/eco.$(port_eco): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
+	$(call run_stage,$(PORT),eco,$(THREADS_ECO),$(call openroad_stage,$(PORT),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
+
+$(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
 	$(call run_stage,$(PORT),final,$(THREADS_SMALL),$(call openroad_stage,$(PORT),final,$(THREADS_SMALL)) && flow/gds.sh $(PORT) $(BUILD)/$(PORT))
 
 # Timing views are written one corner a session, so that no view takes
@@ -171,6 +183,7 @@ $(BUILD)/$(TOP)/stamps/place.$(top_place): | $(BUILD)/$(TOP)/stamps/pdn.$(top_pd
 cts-top: $(BUILD)/$(TOP)/stamps/cts.$(top_cts)
 groute-top: $(BUILD)/$(TOP)/stamps/groute.$(top_groute)
 route-top: $(BUILD)/$(TOP)/stamps/route.$(top_route)
+eco-top: $(BUILD)/$(TOP)/stamps/eco.$(top_eco)
 final-top: $(BUILD)/$(TOP)/stamps/final.$(top_final)
 
 $(BUILD)/$(TOP)/stamps/cts.$(top_cts): | $(BUILD)/$(TOP)/stamps/place.$(top_place)
@@ -182,7 +195,10 @@ $(BUILD)/$(TOP)/stamps/groute.$(top_groute): | $(BUILD)/$(TOP)/stamps/cts.$(top_
 $(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/groute.$(top_groute)
 	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_TOP)))
 
-$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/route.$(top_route) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
+$(BUILD)/$(TOP)/stamps/eco.$(top_eco): | $(BUILD)/$(TOP)/stamps/route.$(top_route)
+	$(call run_stage,$(TOP),eco,$(THREADS_ECO),$(call openroad_stage,$(TOP),eco,$(THREADS_ECO),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
+
+$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/eco.$(top_eco) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
 	$(call run_stage,$(TOP),final,$(THREADS_SMALL),$(call openroad_stage,$(TOP),final,$(THREADS_SMALL)) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds)
 
 # Partition through global placement, held to its constraints and supplies

@@ -1,6 +1,6 @@
 # Final database, netlist and parasitics
 
-read_db $::env(FLOW_OUT)/route.odb
+read_db $::env(FLOW_OUT)/eco.odb
 source flow/platform.tcl
 apply_flow_settings
 source flow/netlist.tcl
