@@ -40,8 +40,11 @@ ROUTE_ITERATIONS_PORT := 3
 ROUTE_ITERATIONS_TOP := 1
 # The change stage on the routed database repairs ties, slew, setup and
 # hold on the extracted parasitics and routes the changed nets again, with
-# as many detailed iterations. It takes 6 threads, so that it runs beside
-# an 8-thread stage of the other level.
+# as many detailed iterations, on 6 threads. The partition's final stage
+# starts from it. The top's final stage starts from its routed database:
+# in the third pass the top's change stage needed 25 GB in detailed
+# routing and was stopped for memory beside the partition's routing (the
+# machine has 48 GB), before its first iteration had done a tenth.
 ECO_ITERATIONS := 1
 THREADS_ECO := 6
 
@@ -76,7 +79,7 @@ top_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain
 top_groute := $(call hash,flow/groute.tcl,$(top_cts))
 top_route := $(call hash,flow/route.tcl,$(top_groute) $(ROUTE_ITERATIONS_TOP))
 top_eco := $(call hash,flow/eco.tcl,$(top_route) $(ECO_ITERATIONS))
-top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_eco) $(port_abstract))
+top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_abstract))
 
 # Environment of every stage
 stage_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VTS='$(2)' FLOW_THREADS=$(3)
@@ -147,7 +150,7 @@ $(BUILD)/$(PORT)/stamps/eco.$(port_eco): | $(BUILD)/$(PORT)/stamps/route.$(port_
 	$(call run_stage,$(PORT),eco,$(THREADS_ECO),$(call openroad_stage,$(PORT),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
 $(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
-	$(call run_stage,$(PORT),final,$(THREADS_SMALL),$(call openroad_stage,$(PORT),final,$(THREADS_SMALL)) && flow/gds.sh $(PORT) $(BUILD)/$(PORT))
+	$(call run_stage,$(PORT),final,$(THREADS_SMALL),$(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=eco) && flow/gds.sh $(PORT) $(BUILD)/$(PORT))
 
 # Timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output.
@@ -198,8 +201,8 @@ $(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/groute.$(top
 $(BUILD)/$(TOP)/stamps/eco.$(top_eco): | $(BUILD)/$(TOP)/stamps/route.$(top_route)
 	$(call run_stage,$(TOP),eco,$(THREADS_ECO),$(call openroad_stage,$(TOP),eco,$(THREADS_ECO),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
-$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/eco.$(top_eco) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
-	$(call run_stage,$(TOP),final,$(THREADS_SMALL),$(call openroad_stage,$(TOP),final,$(THREADS_SMALL)) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds)
+$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/route.$(top_route) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
+	$(call run_stage,$(TOP),final,$(THREADS_SMALL),$(call openroad_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=route) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds)
 
 # Partition through global placement, held to its constraints and supplies
 ci-flow: $(BUILD)/$(PORT)/stamps/ci.$(port_place)

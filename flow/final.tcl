@@ -1,6 +1,8 @@
 # Final database, netlist and parasitics
 
-read_db $::env(FLOW_OUT)/eco.odb
+# The partition's final stage starts from its change stage, the top's from
+# its routed database (FLOW_FINAL_FROM).
+read_db $::env(FLOW_OUT)/$::env(FLOW_FINAL_FROM).odb
 source flow/platform.tcl
 apply_flow_settings
 source flow/netlist.tcl
