@@ -39,13 +39,15 @@ PLACE_DENSITY_TOP := 0.62
 ROUTE_ITERATIONS_PORT := 3
 ROUTE_ITERATIONS_TOP := 1
 # The change stage on the routed database repairs ties, slew, setup and
-# hold on the extracted parasitics and routes the changed nets again, with
-# as many detailed iterations, on 6 threads. The partition's final stage
-# starts from it. The top's final stage starts from its routed database:
-# in the third pass the top's change stage needed 25 GB in detailed
-# routing and was stopped for memory beside the partition's routing (the
-# machine has 48 GB), before its first iteration had done a tenth.
-ECO_ITERATIONS := 1
+# hold on the extracted parasitics and routes the changed nets again, in
+# detailed iterations 0 to ECO_ITERATIONS, on 6 threads (make eco-port,
+# eco-top). It is not in the chain to the final stages yet: in the third
+# pass the top's change stage needed 25 GB in detailed routing and was
+# stopped for memory beside the partition's routing (the machine has
+# 48 GB), and the partition's incremental global route of 16,047 changed
+# nets ran 30 minutes without ending. Both final stages start from their
+# routed databases (FLOW_FINAL_FROM).
+ECO_ITERATIONS := 0
 THREADS_ECO := 6
 
 # The top's stages up to routing take early views of the partition's tree
@@ -66,7 +68,7 @@ port_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chai
 port_groute := $(call hash,flow/groute.tcl,$(port_cts))
 port_route := $(call hash,flow/route.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
 port_eco := $(call hash,flow/eco.tcl,$(port_route) $(ECO_ITERATIONS))
-port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_eco))
+port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_route))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
 port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final)
 
@@ -149,8 +151,8 @@ $(BUILD)/$(PORT)/stamps/route.$(port_route): | $(BUILD)/$(PORT)/stamps/groute.$(
 $(BUILD)/$(PORT)/stamps/eco.$(port_eco): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
 	$(call run_stage,$(PORT),eco,$(THREADS_ECO),$(call openroad_stage,$(PORT),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
-$(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
-	$(call run_stage,$(PORT),final,$(THREADS_SMALL),$(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=eco) && flow/gds.sh $(PORT) $(BUILD)/$(PORT))
+$(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
+	$(call run_stage,$(PORT),final,$(THREADS_SMALL),$(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=route) && flow/gds.sh $(PORT) $(BUILD)/$(PORT))
 
 # Timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output.

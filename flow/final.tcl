@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics
 
-# The partition's final stage starts from its change stage, the top's from
-# its routed database (FLOW_FINAL_FROM).
+# The stage starts from the database that FLOW_FINAL_FROM names: the routed
+# one, or the change stage's.
 read_db $::env(FLOW_OUT)/$::env(FLOW_FINAL_FROM).odb
 source flow/platform.tcl
 apply_flow_settings
