@@ -66,7 +66,7 @@ port_pdn := $(call hash,flow/pdn.tcl flow/$(PORT)/pdn.tcl,$(port_floorplan))
 port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(PORT).func.sdc,$(port_pdn) $(PLACE_VTS) $(PLACE_DENSITY_PORT))
 port_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py,$(port_place))
 port_groute := $(call hash,flow/groute.tcl,$(port_cts))
-port_route := $(call hash,flow/route.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
+port_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
 port_eco := $(call hash,flow/eco.tcl,$(port_route) $(ECO_ITERATIONS))
 port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_route))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
@@ -79,7 +79,7 @@ top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl,$(top_floorplan))
 top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
 top_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py flow/$(TOP)/cts.tcl flow/$(TOP)/pad_registers.tcl flow/$(TOP)/pad_enables.tcl,$(top_place))
 top_groute := $(call hash,flow/groute.tcl,$(top_cts))
-top_route := $(call hash,flow/route.tcl,$(top_groute) $(ROUTE_ITERATIONS_TOP))
+top_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(top_groute) $(ROUTE_ITERATIONS_TOP))
 top_eco := $(call hash,flow/eco.tcl,$(top_route) $(ECO_ITERATIONS))
 top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_abstract))
 
@@ -152,7 +152,7 @@ $(BUILD)/$(PORT)/stamps/eco.$(port_eco): | $(BUILD)/$(PORT)/stamps/route.$(port_
 	$(call run_stage,$(PORT),eco,$(THREADS_ECO),$(call openroad_stage,$(PORT),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
 $(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
-	$(call run_stage,$(PORT),final,$(THREADS_SMALL),$(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=route) && flow/gds.sh $(PORT) $(BUILD)/$(PORT))
+	$(call run_stage,$(PORT),final,$(THREADS_SMALL),{ $(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=route) && flow/gds.sh $(PORT) $(BUILD)/$(PORT); })
 
 # Timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output.
@@ -204,7 +204,7 @@ $(BUILD)/$(TOP)/stamps/eco.$(top_eco): | $(BUILD)/$(TOP)/stamps/route.$(top_rout
 	$(call run_stage,$(TOP),eco,$(THREADS_ECO),$(call openroad_stage,$(TOP),eco,$(THREADS_ECO),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
 $(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/route.$(top_route) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
-	$(call run_stage,$(TOP),final,$(THREADS_SMALL),$(call openroad_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=route) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds)
+	$(call run_stage,$(TOP),final,$(THREADS_SMALL),{ $(call openroad_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=route) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds; })
 
 # Partition through global placement, held to its constraints and supplies
 ci-flow: $(BUILD)/$(PORT)/stamps/ci.$(port_place)

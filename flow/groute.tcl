@@ -45,7 +45,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85 -skip_g
 # On the routed estimate every hold buffer reroutes the changed nets on the
 # whole grid, and the partition's 13,000 hold endpoints ran for half an
 # hour without finishing a pass.
+# Incremental global routing starts ahead of the repair, so that it routes
+# every net that the repair adds or changes. Started after it, as in the
+# third pass, it saw no change, and the 5,523 nets that the partition's
+# hold buffers drive had no guide and stayed unrouted.
 estimate_parasitics -placement
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 88} message]} {
@@ -54,7 +59,6 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 88} message]} {
 read_sdc $sdc
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
 
 # Repair antennas on the global routes

@@ -20,3 +20,7 @@ global_connect
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $out/reports/route_antennas.rpt
 write_db $out/route.odb
+
+# Fail the stage on a net that detailed routing left without wires
+source scripts/check_routed.tcl
+check_routed $block $out/reports/route_unrouted.rpt
