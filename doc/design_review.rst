@@ -115,4 +115,18 @@ CH-8    The band's register trees ended 100 to 350 ps      high     The band's r
         path carried that skew: the ``wr_`` words missed            registers of partitions 0 to 3 and 6 to 7 late by 42 to 350
         setup by 316 ps in the second pass.                         ps, through enable logic that placement leaves in the band,
                                                                     and the insertion itself is over its 595 ps limit.
+CH-9    The partition's register clock arrivals spread     high     Open. The square held 475 clock buffers of the reassembly    the project's clock report of the
+        over 359 ps at SS on its routed wires (insertion            lanes' gated trees (87% cell area). Next: spread the gated   partition on its final database
+        844 ps): two clock nets in one crowded 25 um                trees' buffers at the tree stage, judged on the routed       (runs/third-full-pass.rst)
+        square carried about 150 ps of wire each, and the           clock.
+        square held 5,355 of the 11,990 routing
+        violations.
+CH-10   The nets driven by the global route stage's hold   high     Incremental global routing now starts ahead of the hold      ``scripts/check_routed.tcl``, run by the
+        buffers had no wires after detailed routing: 5,523          repair, and the route stage fails on a net without wires.    route stage (fails on both third-pass
+        in the partition and 14,382 at the top, found as            Open until both levels are routed again.                     databases)
+        opens by sign-off LVS.
+CH-11   The band's SRAM clock pins arrive about 170 ps     high     Open. The SRAM clock pins are to be padded with the band's   the top's final timing report
+        before the padded map registers (886 against 1,055          register trees (CH-8), so that they sit on the register      (runs/third-full-pass.rst); flat clock
+        ps at SS), and the map-to-bank address paths miss           tree's latency.                                              report
+        setup by up to 226 ps (DR-7).
 ======= ================================================== ======== ============================================================ ==========================================

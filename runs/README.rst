@@ -27,6 +27,8 @@ third-full-pass                      oduxc_port   clock tree      -39.8     -3.9
 third-full-pass                      oduxc_port   global route    -105      -50.5     n/a    0          n/a     not counted
 third-full-pass                      oduxc        clock tree      -346.7    -43.4     -80.8  n/a        n/a     315,758 um2 with macros
 third-full-pass                      oduxc        global route    -130.7    -0.78     -112   0          n/a     not counted
+third-full-pass                      oduxc_port   final           -183.0    -130.4    -190.1 0          11,990  23,579 um2, 68%
+third-full-pass                      oduxc        final           -248.8    -38.7     -63.7  0          12,516  316,757 um2 with macros
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -52,5 +54,9 @@ Records:
 - third-full-pass.rst: both levels again from their tree stages, with the
   chains ordered by clock branch, the band's trees padded to the
   partitions' registers and the taps' enable registers delayed, through
-  global routing into capped detailed routing. Its global-route rows give
-  the timing after repair on the routed estimate.
+  global routing into capped detailed routing, the final stages and the
+  first full sign-off runs of both levels. Its global-route rows give the
+  timing after repair on the routed estimate; its final rows give the
+  timing on extracted parasitics (hold at FF) and the routing violations
+  after the capped detailed route. Both final databases still have open
+  nets (5,523 and 14,382, CH-10).

@@ -204,6 +204,179 @@ The top's first run, with the cap of 16, had done 40% of iteration 0 after
 iteration 0 left 37,674 violations and iteration 1 12,516; the stage took
 139.6 minutes on 8 threads and saved ``build/oduxc/route.odb``.
 
+Partition detailed routing, capped
+----------------------------------
+
+The partition's route stage with its cap of 3 ran again from the global
+routing database and ended with 11,990 violations after iteration 3, the
+same count as the capped-16 run at that iteration (98,716, 35,503, 31,665,
+11,990), in 104.3 minutes on 8 threads.
+
+Counted from ``build/oduxc_port/reports/route_drc.rpt`` in squares of
+25 um, 5,355 of the 11,990 violations lie in one square, x 275 to 300 um
+and y 50 to 75 um, and 9,058 in the six squares around x 275 to 325 um and
+y 25 to 100 um (end-of-line keep-out 5,078, shorts 3,216, spacing 1,296
+over the whole block; M4 4,063, M2 3,441, M3 3,068). That square holds 475
+clock buffers (``clkbuf_``), 46 leaf buffers, 134 hold buffers and 580
+reassembly cells, 544 um2 of cells in 625 um2 (87%, against 67% for the
+whole block): the trees below the reassembly lanes' clock gates were built
+there, next to the lane stores.
+
+Routed timing on the extracted parasitics
+-----------------------------------------
+
+The change stage extracts the routed database first
+(``build/oduxc_port/reports/eco_timing.rpt``): WNS -183.0 ps (TNS -130.4
+ns) at SS and hold -190.1 ps (TNS -48.8 ns) at FF, one slew of 1,171 ps at
+the ring reset synchronizer's input and one load 8 fF over its limit.
+
+The worst hold path runs between two stores of reassembly lane 1, with the
+launching register's clock at 488.9 ps and the capturing register's at
+822.4 ps at SS. Two clock nets in the crowded square carry about 150 ps of
+wire delay each, against 20 to 40 ps for their neighbours of the same
+length: ``clknet_3_1_0_core_clk`` to ``clkbuf_5_5_0_core_clk`` (154.3 ps,
+about 243 um of wire for four loads within 45 um of the driver) and the
+gate ``_183714_``'s net to ``clkbuf_1_0__f__106997_`` (151.4 ps, about 198
+um of wire for two loads within 13 um), with more than 100 um of each on
+M5 (wire lengths summed over the routed segments of
+``build/oduxc_port/route.odb``). The capturing branch's wires run several
+times the distance between their pins, and it arrives 334 ps after the
+launching one.
+
+The change stage
+----------------
+
+``flow/eco.tcl`` (``make eco-port``, ``make eco-top``) takes a routed
+database, extracts it, gives every tie load its own tie cell, repairs slew,
+load, setup and hold on the extracted parasitics, places only the new and
+resized cells (the others are locked), takes the wires off every net whose
+pins changed, and routes those nets again: incremental global routing,
+then detailed routing from the existing wires.
+
+Its repairs on the partition, from ``build/oduxc_port/logs/eco.log``:
+101 TIEHI and 9 TIELO cells for the two tie nets (102 and 10 loads), 302
+buffers for 511 slew misses, setup from -177.0 to -110.5 ps (150
+endpoints left, the worst ``scan_out[9]``; 5,380 cells resized, 3,256 of
+them to a faster threshold voltage, 332 buffers), and hold from -190.1 to
++5.0 ps with 5,065 hold buffers. 9,239 cells were new or resized and
+16,047 nets lost their wires. Its incremental global route then ran for 30
+minutes on one thread without ending, and the stage was stopped.
+
+On the top, a first trial with a wire length limit of 100 um split 6,440
+routed nets into pieces without parasitics, and read a setup of -3.1 ps
+that those pieces made look better than it was; the limit was taken out.
+The stage then took the top from -248.8 to -144.7 ps (17 endpoints left,
+the worst the ``rst_ring_n`` pin of partition 0), and hold from -75.9 to
++5.0 ps with 394 buffers, with 148 TIELO and 44 TIEHI cells for the tie
+nets (149 and 45 loads). Its detailed route grew to 25 GB beside the
+partition's 23 GB route stage on the 48 GB machine and was stopped by the
+kernel before its first iteration had done a tenth.
+
+Neither change stage finished, so both final stages start from the routed
+databases, and the sign-off runs below judge those.
+
+Open nets after routing
+-----------------------
+
+The partition's sign-off LVS found 5,523 open nets, among them
+``net17428`` (``hold17428/Y`` on M1 does not reach ``wire14037/A``).
+``scripts/check_routed.tcl`` counts the signal nets with two or more pins
+and no wires in a routed database: 5,523 in the partition's, every one
+driven by a hold buffer, which is the global route stage's count of hold
+buffers, and 14,382 in the top's, the same number as that stage's hold buffers.
+
+The cause is in ``flow/groute.tcl``: incremental global routing was started
+after the hold repair and its detailed placement, so it saw no change and
+gave the new nets no guides, and detailed routing left them without wires.
+The stage now starts incremental routing ahead of the hold repair, and the
+route stage runs the check after saving its database and fails on such a
+net. The fix reroutes both levels from their global route stages, about
+2.5 hours for the partition and 3 for the top on 8 threads, which did not
+fit in this pass; the sign-off runs below judge the databases with the open
+nets.
+
+Final stages
+------------
+
+Both final stages ran from the routed databases (``FLOW_FINAL_FROM=route``):
+extraction with the kit's rules, the SPEF, the netlist without physical
+cells, and the GDS (``flow/gds.sh``), the top's merged with the
+partition's. From ``build/*/reports/final_timing.rpt`` and
+``runtime.txt``:
+
+=============================== ================ ================
+Final stage                     oduxc_port       oduxc
+=============================== ================ ================
+cell area (um2), utilization    23,579, 68%      316,757 with
+                                                 macros, 75%
+WNS at SS (ps)                  -183.0           -248.8
+TNS at SS (ns)                  -130.4           -38.7
+worst hold (ps)                 -190.1           -63.7
+routing violations              11,990           12,516
+signal nets without wires       5,523            14,382
+GDS (MB)                        228              364
+minutes on 4 threads            7.9              4.0
+=============================== ================ ================
+
+The partition's abstract and its three timing views (one corner a session)
+took 8.9 minutes.
+
+The top's worst setup path runs from ``band_reset`` to the reset register of
+pair 7 through 40 hold buffers (-248.8 ps). Next come the map's ``slot_q``
+and ``pick_q`` registers into bank SRAM addresses (-226 to -203 ps): the
+padded map registers launch at 1,054.7 ps and the SRAM's clock pin
+captures at 885.6 ps, so the SRAM clock pins sit about 170 ps before the
+register tree that CH-8 padded (CH-11). ``rst_ring_n`` misses its bound to
+partitions 0 and 1 by 142 ps, and the raw ``rst_core_n`` its bound to the
+pending synchronizers of taps 0 and 1 by 21 ps. One TIELO cell drives 149
+loads across the top (5.4 ns of slew), and one TIEHI in the partition
+drives 102 loads, among them the ring node's reset synchronizers (1.17 ns).
+
+Clock reports on the final databases
+------------------------------------
+
+``scripts/clock_reports.sh build/clock_reports port top`` with both final
+databases and SPEFs (``CLOCK_PORT_DB``, ``CLOCK_TOP_DB``,
+``CLOCK_PORT_SPEF``, ``CLOCK_TOP_SPEF``). Its first run crashed in every
+session (signal 11 in OpenROAD's ``Graph::pinVertices`` on the first pin
+arrival read after ``read_spef``); the report now updates timing once
+before it reads arrivals. Figures from ``build/clock_reports``:
+
+===================================== ============ ============ ==========
+Figure                                SS           FF           Limit
+===================================== ============ ============ ==========
+partition core_clk insertion          844.2 ps     587.7 ps     595 ps
+partition core_clk skew               359.2 ps     296.2 ps     80 ps
+partition rx_clk insertion, skew      300.1, 53.5  196.2, 63.1  595, 80 ps
+partition gated share                 89.1%        89.1%        80%
+partition gate enables, setup         -173.8 ps    +229.0 ps    0
+                                      (425 of
+                                      2,104)
+partition gate enables, hold          -4.0 ps      -14.0 ps     0
+                                      (1)          (1)
+top tap arrivals                      531.9 to     422.2 to
+                                      580.0 ps     499.6 ps
+tap spread                            48.1 ps      77.4 ps      20 ps
+top register and SRAM insertion       1,232.6 ps   912.3 ps     595 ps
+core_clk through a partition          1,472.1 ps   1,114.6 ps   595 ps
+rx_clk through a partition            357.3 ps     222.6 ps     595 ps
+top gated share                       98.8%        98.8%        80%
+top gate enables, setup and hold      +23.8,       +422.0,      0
+                                      +236.6 ps    +131.8 ps
+SLVT share (both levels)              0%           0%           28%
+===================================== ============ ============ ==========
+
+The top's 19 gate enables now meet setup in func mode on routed wires
+(the enable registers of partitions 0 to 3 and 6 and 7 missed after the
+tree). The tap spread grew from 28.9 ps on placement parasitics to 48.1 ps:
+the partition taps arrive at 568 to 580 ps and the pair and map taps of the
+band at 532 to 578 ps. In shift mode every session fails its
+``clock_reach`` items (for example 28,445 of the partition's 31,941
+core_clk sinks without an arrival): OpenSTA passes no rising edge through
+an ICG whose test enable is held at 1, so the gated registers are not
+timed by this script in shift mode, and the shift-mode figures are left out
+of the table. The sign-off command times them.
+
 Pictures
 --------
 

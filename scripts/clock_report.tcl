@@ -141,6 +141,10 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   estimate_parasitics -placement
   note "parasitics estimated from placement"
 }
+# Build the timing graph before any arrival is read: with parasitics from a
+# SPEF and no timing update, reading a pin's arrival crashed OpenROAD
+# (signal 11 in Graph::pinVertices) on the third pass's final databases.
+report_worst_slack -max
 
 # Trace a clock from its port through buffers, inverters and clock gates
 # Returns a dict with the sinks ({pin kind gated buffered}), the gates passed,
