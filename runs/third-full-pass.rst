@@ -377,10 +377,87 @@ an ICG whose test enable is held at 1, so the gated registers are not
 timed by this script in shift mode, and the shift-mode figures are left out
 of the table. The sign-off command times them.
 
+Sign-off runs
+-------------
+
+``signoff run signoff/oduxc_port.toml -j 6 --record`` started on the final
+databases at 10:29 and ``signoff run signoff/oduxc.toml -j 6 --record`` at
+11:05, side by side (the top's ``levels`` check needs the partition's run
+to be a pass, which it cannot be on this pass). Logs are in
+``build/signoff/NAME``.
+
+The top's run was stopped by the kernel for memory after about 40 minutes:
+its own process had grown to 36 GB, beside the partition's run and the
+flat timing session, on the 48 GB machine. It had reported the checks
+below; mutants, routing, drc, lvs, clocks, levels, goals and record had not
+reported.
+
+=============== ==================================== ====================================
+Check           oduxc_port                           oduxc
+=============== ==================================== ====================================
+lock, design,   pass                                 pass
+bench,
+coverage,
+structure,
+crossings,
+equiv, rtl,
+placement,
+grid, antenna,
+corners
+size            100,290 cells against 72,000         pass
+macros          pass                                 final abstract differs from the
+                                                     early one that the top was routed
+                                                     on (9 obstruction layers)
+gatesim         not finished                         pass
+sdc,            pass                                 not finished
+constrained,
+exceptions
+lvs             5,523 opens (CH-10), 314 shorts      not reported
+                (VDD to VSS among them)
+parasitics      5,523 nets without parasitics        14,382 nets without parasitics
+electrical      2,831 pins over 320 ps at SS (worst  1,703 pins over at SS (worst 5.4
+                1.17 ns, the shared TIEHI), 3 over   ns, the shared TIELO); 2,328 ports
+                their load                           meet logic with no buffer
+slack           setup -183.0 ps SS, hold -192.2 ps   setup -248.8 ps SS, hold -62.8 ps
+                FF, pulse width -44.8 ps,            FF, recovery -20.8 ps (raw
+                scan_out[9] output -165 ps           rst_core_n), tx5_valid -188 ps
+clocks          port registers 110 ps from the mean  not reported
+                arrival at SS (47 allowed); clock
+                pin slew 487 ps at TT
+power, ir       not finished                         no workload power: the workload
+                                                     programs on a 2 ns ring_clk, and
+                                                     the check takes it for the 8 ns
+                                                     of mode func
+=============== ==================================== ====================================
+
+Every miss is a row of ``signoff/pending``. The rows that the second pass
+had left for checks that now pass were removed.
+
+Scan shift and flat timing
+--------------------------
+
+``make scan-shift-port`` on the partition's final netlist::
+
+    19 chains, 34446 flops on chains, 34446 scan flops in the netlist, 6904 shift cycles, margin 64
+    scan_shift: PASS (19 of 19 chains pass)
+
+and its self-test caught the planted faults. The top's run (155 chains,
+279,553 scan flops, 24,450 shift cycles, both final netlists in Icarus)
+had simulated 1,000 cycles after about 25 minutes and was stopped; it
+needs a faster simulator at this size.
+
+Flat timing (``scripts/flat_timing.tcl``, both final netlists, the top's
+SPEF and the partition's for each of the eight copies) linked 1,116,598
+leaf cells. Its first session was stopped at 11 GB when the machine's free
+memory fell to 3 GB beside both sign-off runs.
+
 Pictures
 --------
 
-``runs/oduxc_groute.png`` and ``runs/oduxc_port_groute.png`` show both
+``runs/oduxc_final.png`` and ``runs/oduxc_port_final.png`` show the GDS of
+both levels on M2 to M7 (``scripts/gds_picture.py``; the top's with the
+partition's layout merged in). ``runs/oduxc_groute.png`` and
+``runs/oduxc_port_groute.png`` show both
 levels' global routing databases (``scripts/layout_picture.py``, cells
 coloured by unit, grey where no unit matches). At the top, the band's
 grey cells crowd in two columns along its west and east edges. Counted by
@@ -403,15 +480,15 @@ mostly such logic and the place stage's repeaters.
 Next
 ----
 
-- Finish the capped detailed routes, then the final stages, the
-  partition's views (one corner a session), the top's final stage with the
-  GDS merge, both full ``signoff run`` passes, the scan shift simulation on
-  the reordered chains, the clock reports and flat timing
-  (``make signoff``).
-- Read the partition's setup paths at global routing (-105 ps after repair
-  against -25 ps in the second pass) and the causes of its detailed
-  routing violations, which fell slowly after iteration 8.
-- Move each tap's enable logic to the tap with its register, so that the
-  far partition taps' enable paths cross the band once.
-- Keep each chain's old last flop last, so that no chain ends far from
-  its ``scan_out`` pin (scan_out[9] missed by 383 ps before repair).
+- Route both levels again from their global route stages with the fix of
+  CH-10, so that no net is left without wires, and run the change stage
+  with its incremental global route bounded (it ran 30 minutes on the
+  partition's 16,047 changed nets).
+- Spread the gated trees' buffers of the reassembly lanes at the
+  partition's tree stage (CH-9), and judge the tree on routed clock wires.
+- Pad the band's SRAM clock pins with its register trees (CH-11), and move
+  each tap's enable logic to its tap.
+- Let the bench program the slice at the signed-off ring_clk period when
+  the power check asks for it, so that power and IR can be measured.
+- Run the top's sign-off alone (its process grew to 36 GB), flat timing
+  alone, and the top's scan shift in a faster simulator.

@@ -13,6 +13,8 @@ macros.
 
 ![Top level after global routing, third pass: partitions and SRAMs grey, band cells by unit](runs/oduxc_groute.png)
 
+The GDS of both levels, M2 to M7: [top](runs/oduxc_final.png), [partition](runs/oduxc_port_final.png).
+
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review of the plan
 in [doc/design_review.rst](doc/design_review.rst), and the run records in
@@ -21,12 +23,13 @@ in [doc/design_review.rst](doc/design_review.rst), and the run records in
 ## Status
 
 This is the third full pass. It keeps the RTL (frozen, see below) and the
-placements of the second pass and rebuilds both levels from their tree
-stages with three changes: the scan chains are ordered by clock branch once
-the tree exists, the band's register trees are padded to the partitions'
-registers, and each tap's enable register is delayed by its gate's spare
-slack. Figures name the run record that gave them; they come from the flow
-of commit 72891e5 and its successors up to this README's commit
+placements of the second pass, rebuilds both levels from their tree stages,
+routes both with capped detailed routing, writes both final databases,
+SPEFs and GDS (the top's merged with the partition's) and the partition's
+views, and runs the sign-off command on both levels for the first time.
+Figures name the run record that gave them; they come from the flow of
+commit 72891e5 and its successors up to d362045, whose global route stage
+fix (CH-10) has not been rerouted yet
 ([runs/third-full-pass.rst](runs/third-full-pass.rst)). `make ci` last
 passed on a clean clone at the end of the second pass.
 
@@ -41,42 +44,42 @@ Closed so far:
   and at the partition, and the sign-off command's coverage and mutant checks
   pass at both levels on the frozen RTL.
 - `CHANNELS` is 16, set from the first synthesis at 32 and 16 channels.
-- The ring node's pending flag is a `ring_clk` register (CH-5), and
-  calendar reads behind a stopped band gate finish (CH-7).
-- Scan chains ordered by clock branch: the partition's tree stage needed
-  4,337 hold buffers instead of 13,214, and its global route stage 5,523
-  instead of 22,700 (runs/third-full-pass.rst).
-- Global routing converges without overflow at both levels.
-- The partition's `core_clk` tree: 89.1% of its registers behind a gate
-  (at least 80%), from the project's clock report on the second pass's tree
-  database.
+- Both levels have a routed database, a final database, SPEF and GDS.
+- In the sign-off runs on the final databases, these checks pass at both
+  levels: lock, design, bench, coverage, structure, crossings, equiv, rtl,
+  placement, grid, antenna, corners; at the partition also macros, sdc,
+  constrained and exceptions; at the top also size and gatesim.
+- The partition's 19 scan chains shift on its final netlist.
+- Gated share of core_clk registers 89.1% in the partition and 98.8% at the
+  top (at least 80%), SLVT share 0%, rx_clk insertion and skew within limits,
+  and the top's 19 gate enables meet setup and hold in func mode, on the
+  final databases.
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
-- Detailed routing does not converge in the pass's time: the partition's
-  violations fell from 98,716 to 3,855 over twelve iterations, the later
-  ones taking 21 to 29 minutes each, and the top's iteration 0 took over an
-  hour and left 37,674. Both are now capped (partition after iteration 3,
-  top after iteration 1). The top's capped run saved its routed database
-  with 12,516 violations; the partition's had not ended when this landed.
-  GDS, final views, both sign-off runs, flat timing and the clock reports
-  on routed trees are still to run.
-- Insertion across the hierarchy is far over its 595 ps limit: the trunk
-  reaches the partition taps at about 535 ps and the partition's registers
-  sit about 508 ps below their tap, and the band's trees are padded to match
-  (CH-8). Tap spread is 28.9 ps against 20 ps, because the band groups are
-  padded in steps of about 25 ps.
-- Partition skew 113 ps against 80 ps on the second pass's tree (CH-6).
-- The top's setup: the enable registers of partitions 0 to 3 and 6 and 7
-  miss by 42 to 350 ps after the tree (enable logic left in the band), the
-  raw `rst_core_n` into the taps' pending synchronizers by up to 314 ps,
-  and `rst_ring_n` to the partition pins by 230 ps. Hold repair at the top
-  still stops at its buffer limit.
-- The partition's setup at global routing: -105 ps after repair, against
-  -25 ps in the second pass, with the paths not yet read.
-- The partition is 126,715 cells after its tree stage, above the 72,000
-  that the size check allows for its planned 48,000, because its storage is
-  all flip-flops (runs/first-synthesis.rst).
+- Open nets: the global route stage's hold buffers drive 5,523 nets in the
+  partition and 14,382 at the top that detailed routing never routed,
+  because incremental global routing was started after the repair. The
+  stage is fixed (CH-10), and both levels are to be routed again from it.
+- Detailed routing is capped and leaves 11,990 violations in the partition
+  (5,355 in one crowded square of clock buffers, CH-9) and 12,516 at the top.
+- Partition timing on extracted parasitics: setup -183.0 ps, hold -192.2 ps,
+  partition skew 359 ps, from clock wires that detour in the crowded square
+  (CH-9).
+- Top timing: setup -248.8 ps, with the SRAM clock pins 170 ps before the
+  padded register tree (CH-11); hold -62.8 ps; insertion through a
+  partition 1,472 ps against 595 ps; tap spread 48.1 ps against 20 ps.
+- Shared tie cells drive up to 149 loads (5.4 ns of slew). The change stage
+  (`make eco-port`, `eco-top`) separates them and repaired setup and hold on
+  extracted parasitics, but did not finish at either level.
+- The top's power and IR are not measured: the workload programs the slice
+  on a 2 ns ring_clk, which the power check takes for the signed-off 8 ns.
+- Flat timing and the top's scan shift simulation did not finish in the
+  pass; some sign-off checks had not finished when it landed (see
+  signoff/pending).
+- The partition is 100,290 cells in synthesis, buffers and ties aside,
+  above the 72,000 that the size check allows for its planned 48,000,
+  because its storage is all flip-flops (runs/first-synthesis.rst).
 
 ## Targets and results
 
@@ -84,25 +87,25 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 |---|---|---|---|
 | Throughput a port | 127.5 Gb/s | 127.5 Gb/s (client data 102.8 Gb/s) | bench `workload`, signoff bench check |
 | Read side, map read to egress input register | 5 cycles | 5 cycles | bench, every run |
-| Setup at SS, partition | met at sign-off | -8.2 ps placed (second pass), -39.8 ps after the tree, -105 ps after repair at global route | runs/third-full-pass.rst |
-| Setup at SS, top | met at sign-off | -369 ps placed (second pass), -346.7 ps after the tree, -130.7 ps after repair at global route | runs/third-full-pass.rst |
-| Hold at FF, partition | met at sign-off | -2.6 ps after the tree (placement parasitics) | runs/third-full-pass.rst |
+| Setup at SS, partition | met at sign-off | -183.0 ps at sign-off (2,887 endpoints); -39.8 ps after the tree | sign-off run, runs/third-full-pass.rst |
+| Setup at SS, top | met at sign-off | -248.8 ps at sign-off (836 endpoints); -130.7 ps after repair at global route | sign-off run, runs/third-full-pass.rst |
+| Hold at FF | met at sign-off | partition -192.2 ps, top -62.8 ps at sign-off | sign-off runs, runs/third-full-pass.rst |
 | Setup uncertainty | 3% of each period | 28.24, 60, 240 ps in the SDCs | constraints/ |
 | Hold uncertainty | 8 ps | 8 ps in the SDCs | constraints/ |
 | Ports: rx input, tx output, ring | 900 ps, 470 ps, 4 ns | as in the SDCs, from the mean clock arrival | early sign-off runs |
-| core_clk flops behind a gate | at least 80% | 89.1% partition | clock report on the partition's tree database |
-| SLVT share | at most 28% | 0% (LVT 9.4% in the partition after the tree) | clock report on the partition's tree database |
-| Tap spread | at most 20 ps | 28.9 ps at SS, placement parasitics | runs/third-full-pass.rst |
-| Insertion, core_clk | at most 595 ps | partition registers about 508 ps below their taps (mean, SS); taps at 523.5 to 552.3 ps; band registers padded to 1,043 ps | runs/third-full-pass.rst |
-| Skew inside a partition | at most 80 ps | 113 ps at SS | runs/second-full-pass.rst |
-| Skew across the hierarchy, enable slack | 100 ps, met | partition enables -13.6 ps; hierarchy not measured on finished trees | runs/second-full-pass.rst |
-| Partition starting utilization | 58% | 58.2%, 58% after placement, 67% after the tree | runs/third-full-pass.rst |
+| core_clk flops behind a gate | at least 80% | 89.1% partition, 98.8% top | clock reports on the final databases |
+| SLVT share | at most 28% | 0% at both levels (LVT 11.8% partition, 10.3% top) | clock reports on the final databases |
+| Tap spread | at most 20 ps | 48.1 ps at SS, 77.4 ps at FF | clock report on the final database |
+| Insertion, core_clk | at most 595 ps | 1,472.1 ps through a partition at SS (844.2 ps inside it), 1,232.6 ps to the top's registers and SRAM pins | clock reports on the final databases |
+| Skew inside a partition | at most 80 ps | 359.2 ps at SS, 296.2 ps at FF | clock report on the final database |
+| Skew across the hierarchy, enable slack | 100 ps, met | hierarchy not measured (flat timing did not finish); partition enables -173.8 ps, top enables +23.8 ps at SS | clock reports on the final databases |
+| Partition starting utilization | 58% | 58.2%, 58% after placement, 67% after the tree, 68% final | runs/third-full-pass.rst |
 | Top channels | at most 10 um | 9.4 to 9.9 um | top floorplan script and check |
 | Outline | about 1 to 3.5 | 348.19 x 1,218.78 um (3.50) | top floorplan |
-| Partition cells | 48,000 planned, 72,000 allowed | 111,323 after placement, 126,715 after the tree | runs/third-full-pass.rst |
+| Partition cells | 48,000 planned, 72,000 allowed | 100,290 synthesised, buffers and ties aside (sign-off size check); 126,715 after the tree | sign-off run, runs/third-full-pass.rst |
 | Top's own cells | 17,000 planned, 51,000 allowed | 18,557 | runs/first-synthesis.rst |
-| Static IR drop | 3% per rail (2% top, 1% partition) | not measured | |
-| Scan chains | every chain shifts | 19 of 19 and 155 of 155 on the second pass's placed netlists; the reordered chains are shifted on the final netlists | runs/second-full-pass.rst |
+| Static IR drop | 3% per rail (2% top, 1% partition) | not measured: the top's power check has no workload power (ring_clk period), and the partition's had not finished | sign-off runs |
+| Scan chains | every chain shifts | 19 of 19 on the partition's final netlist; the top's 155 on the second pass's placed netlists (its final run did not finish) | runs/third-full-pass.rst, runs/second-full-pass.rst |
 
 ## Building and testing
 
@@ -121,6 +124,7 @@ Other targets:
 |---|---|
 | `make place-port`, `cts-port`, `route-port`, `final-port` | the partition through each stage, to its GDS |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | the top level: up to routing on the early views of the partition's tree stage (`make early-port`), its final stage on the views of the routed partition |
+| `make eco-port`, `eco-top` | the change stage on a routed database: one tie cell a load, slew, setup and hold repair on extracted parasitics, the changed nets routed again (not in the chain to the final stages yet) |
 | `make signoff` | both levels to GDS, the sign-off command on each, the scan shift simulation and the clock reports with flat timing |
 | `make reset-x` | the four-state reset simulation in Icarus and its self-test |
 | `make check-floorplan-top` | the floorplan and scan check of the placed top |
