@@ -430,8 +430,11 @@ power, ir       not finished                         no workload power: the work
                                                      of mode func
 =============== ==================================== ====================================
 
-Every miss is a row of ``signoff/pending``. The rows that the second pass
-had left for checks that now pass were removed.
+Every miss is a row of ``signoff/pending``, and so is every check that had
+not reported, except mutants: the test command runs the mutant check on
+both levels, where it passed at the end of the second pass, and a pending
+row under a passing check fails the run. The rows that the second pass had
+left for checks that now pass were removed.
 
 Scan shift and flat timing
 --------------------------
