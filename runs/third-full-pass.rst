@@ -387,8 +387,8 @@ to be a pass, which it cannot be on this pass). Logs are in
 ``build/signoff/NAME``.
 
 The top's run was stopped by the kernel for memory after about 40 minutes:
-its own process had grown to 36 GB, beside the partition's run and the
-flat timing session, on the 48 GB machine. It had reported the checks
+its own process had grown to 36 GB, beside the partition's run, on the
+48 GB machine. It had reported the checks
 below; mutants, routing, drc, lvs, clocks, levels, goals and record had not
 reported.
 
@@ -421,6 +421,9 @@ electrical      2,831 pins over 320 ps at SS (worst  1,703 pins over at SS (wors
 slack           setup -183.0 ps SS, hold -192.2 ps   setup -248.8 ps SS, hold -62.8 ps
                 FF, pulse width -44.8 ps,            FF, recovery -20.8 ps (raw
                 scan_out[9] output -165 ps           rst_core_n), tx5_valid -188 ps
+drc             9 rules, 633 marks in 73 of 363      not reported
+                sampled windows, those shown in the
+                crowded square (CH-9)
 clocks          port registers 110 ps from the mean  not reported
                 arrival at SS (47 allowed); clock
                 pin slew 487 ps at TT
@@ -452,7 +455,33 @@ needs a faster simulator at this size.
 Flat timing (``scripts/flat_timing.tcl``, both final netlists, the top's
 SPEF and the partition's for each of the eight copies) linked 1,116,598
 leaf cells. Its first session was stopped at 11 GB when the machine's free
-memory fell to 3 GB beside both sign-off runs.
+memory fell to 3 GB beside both sign-off runs; the second, at SS in func
+mode, ran after the top's run had stopped, in 45 minutes and 19 GB on 2
+threads (``build/clock_reports_flat/flat.ss.func.rpt``). 58,301 drivers had
+no parasitics, the unrouted hold-buffer nets of all nine blocks (CH-10).
+
+============================== =========================================
+Figure, SS func                Flat
+============================== =========================================
+core_clk setup                 -248.8 ps, 23,287 of 558,208 endpoints
+core_clk hold                  -821.1 ps, 19,167 of 508,896 endpoints
+                               (path not read)
+rx clocks setup                -1,199 to -1,211 ps, 7 endpoints a port
+                               (paths not read)
+ring_clk setup, hold           +97.1, +53.3 ps
+rx clocks hold                 +38.1 ps
+boundary setup                 -94.1 ps, ``u_port4/tx_valid`` to
+                               ``tx4_valid``
+boundary hold                  -21.8 ps, partition 2's ``wr_data`` into
+                               its pair's write register
+core_clk insertion             1,377.0 ps (595 ps)
+hierarchy skew, SRAM pins in   736.9 ps (100 ps)
+partition skew, each copy      359.2 ps (80 ps)
+rx_clk insertion, skew         251.5 ps, 51.7 ps
+============================== =========================================
+
+The FF session was started at the end of the pass; FF and the shift mode
+have no flat figures in this record.
 
 Pictures
 --------
