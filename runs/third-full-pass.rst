@@ -433,6 +433,12 @@ power, ir       not finished                         no workload power: the work
                                                      of mode func
 =============== ==================================== ====================================
 
+The bench's workload now takes ``+ring_program_ns=8`` to program the slice
+at the ring's own period, and both configurations pass it to the power
+check. With it the workload run passes at RTL (Verilator, 13.6 s, 177 us
+simulated, 127.5 Gb/s a port, traffic from 126.6 us); the bench check with
+its default runs passes 24 of 24. The power check has not run again.
+
 Every miss is a row of ``signoff/pending``, and so is every check that had
 not reported, except mutants: the test command runs the mutant check on
 both levels, where it passed at the end of the second pass, and a pending

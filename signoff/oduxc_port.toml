@@ -127,6 +127,8 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
 
 [power]
-workload = "test=workload"
+# the workload programs the slice at ring_clk's own 8 ns, since the check
+# takes no clock faster than its constraint
+workload = "test=workload +ring_program_ns=8"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"

@@ -526,6 +526,7 @@ package oduxc_runs_pkg;
       real lowest;
       real client_sum;
       int expected_invalid;
+      real program_ns;
 
       bus.ring_period_ns = 8.0;
       reset_slice();
@@ -544,7 +545,12 @@ package oduxc_runs_pkg;
       note($sformatf("workload: %0d channels on 8 ports", plan.channels.size()));
 
       // program on a fast ring, then run the traffic with the ring at its own rate
-      bus.ring_period_ns = 2.0;
+      // +ring_program_ns=8 programs at the ring's own rate too, for the power
+      // check, which takes no clock faster than its constraint
+      if (!$value$plusargs("ring_program_ns=%f", program_ns)) begin
+        program_ns = 2.0;
+      end
+      bus.ring_period_ns = program_ns;
       load_standby(plan.cfg);
       spot_check_standby(3, 4);
       arm_and_swap();

@@ -72,8 +72,9 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 - Shared tie cells drive up to 149 loads (5.4 ns of slew). The change stage
   (`make eco-port`, `eco-top`) separates them and repaired setup and hold on
   extracted parasitics, but did not finish at either level.
-- The top's power and IR are not measured: the workload programs the slice
-  on a 2 ns ring_clk, which the power check takes for the signed-off 8 ns.
+- The top's power and IR are not measured: the run's workload programmed
+  the slice on a 2 ns ring_clk, which the power check does not allow; the
+  workload now programs at 8 ns for the power check, not run again yet.
 - Flat timing ran at SS in func mode only (hierarchy skew 736.9 ps, core_clk
   hold -821 ps, path not read); the top's scan shift simulation did not
   finish; the top's sign-off run was stopped for memory (36 GB) and some of
