@@ -27,10 +27,11 @@ placements of the second pass, rebuilds both levels from their tree stages,
 routes both with capped detailed routing, writes both final databases,
 SPEFs and GDS (the top's merged with the partition's) and the partition's
 views, and runs the sign-off command on both levels for the first time.
-Figures name the run record that gave them; they come from the flow of
-commit 72891e5 and its successors up to d362045, whose global route stage
-fix (CH-10) has not been rerouted yet
-([runs/third-full-pass.rst](runs/third-full-pass.rst)). `make ci` last
+Figures name the run record that gave them
+([runs/third-full-pass.rst](runs/third-full-pass.rst)). They come from the
+databases that the flow built from commit 72891e5 up to the commit before
+d362045, whose global route fix (CH-10) has not been rerouted yet, and from
+the runs on those databases up to this README's commit. `make ci` last
 passed on a clean clone at the end of the second pass.
 
 RTL freeze: the RTL is frozen at commit 836e2ad (CH-5 and CH-7), the last
