@@ -388,9 +388,9 @@ to be a pass, which it cannot be on this pass). Logs are in
 
 The top's run was stopped by the kernel for memory after about 40 minutes:
 its own process had grown to 36 GB, beside the partition's run, on the
-48 GB machine. It had reported the checks
-below; mutants, routing, drc, lvs, clocks, levels, goals and record had not
-reported.
+48 GB machine. It had reported the checks below; mutants, routing, drc,
+lvs, clocks, sdc, constrained, exceptions, levels, goals and record had
+not reported.
 
 =============== ==================================== ====================================
 Check           oduxc_port                           oduxc
@@ -409,9 +409,11 @@ macros          pass                                 final abstract differs from
                                                      early one that the top was routed
                                                      on (9 obstruction layers)
 gatesim         not finished                         pass
-sdc,            pass                                 not finished
+sdc,            pass                                 not reported
 constrained,
 exceptions
+routing         5,523 opens (CH-10) and the router's  not reported
+                violations, 3 of 27 items pass
 lvs             5,523 opens (CH-10), 314 shorts      not reported
                 (VDD to VSS among them)
 parasitics      5,523 nets without parasitics        14,382 nets without parasitics
@@ -464,7 +466,8 @@ leaf cells. Its first session was stopped at 11 GB when the machine's free
 memory fell to 3 GB beside both sign-off runs; the second, at SS in func
 mode, ran after the top's run had stopped, in 45 minutes and 19 GB on 2
 threads (``build/clock_reports_flat/flat.ss.func.rpt``). 58,301 drivers had
-no parasitics, the unrouted hold-buffer nets of all nine blocks (CH-10).
+no parasitics and 7,645 only some; the nine blocks hold 58,566 nets without
+wires (eight times 5,523 and 14,382, CH-10).
 
 ============================== =========================================
 Figure, SS func                Flat
