@@ -439,7 +439,9 @@ The bench's workload now takes ``+ring_program_ns=8`` to program the slice
 at the ring's own period, and both configurations pass it to the power
 check. With it the workload run passes at RTL (Verilator, 13.6 s, 177 us
 simulated, 127.5 Gb/s a port, traffic from 126.6 us); the bench check with
-its default runs passes 24 of 24. The power check has not run again.
+its default runs passes 24 of 24, and the top's mutant check
+(``--only mutants``, its own ``--out``) passes 2 of 2 with the changed
+bench. The power check has not run again.
 
 Every miss is a row of ``signoff/pending``, and so is every check that had
 not reported, except mutants: the test command runs the mutant check on
@@ -469,28 +471,33 @@ threads (``build/clock_reports_flat/flat.ss.func.rpt``). 58,301 drivers had
 no parasitics and 7,645 only some; the nine blocks hold 58,566 nets without
 wires (eight times 5,523 and 14,382, CH-10).
 
-============================== =========================================
-Figure, SS func                Flat
-============================== =========================================
-core_clk setup                 -248.8 ps, 23,287 of 558,208 endpoints
-core_clk hold                  -821.1 ps, 19,167 of 508,896 endpoints
-                               (path not read)
-rx clocks setup                -1,199 to -1,211 ps, 7 endpoints a port
-                               (paths not read)
-ring_clk setup, hold           +97.1, +53.3 ps
-rx clocks hold                 +38.1 ps
-boundary setup                 -94.1 ps, ``u_port4/tx_valid`` to
+============================== ========================== ==========================
+Figure, func mode              SS                         FF
+============================== ========================== ==========================
+core_clk setup                 -248.8 ps, 23,287 of       +14.3 ps
+                               558,208 endpoints
+core_clk hold                  -821.1 ps, 19,167 of       -650.3 ps, 34,914
+                               508,896 (path not read)    endpoints (path not read)
+rx clocks setup                -1,199 to -1,211 ps, 7     -804 ps at rx0, 7
+                               endpoints a port (paths    endpoints (paths not read)
+                               not read)
+ring_clk setup, hold           +97.1, +53.3 ps            +319.5, -7.4 ps
+rx clocks hold                 +38.1 ps                   +10.3 ps at rx0
+boundary setup                 -94.1 ps, ``u_port4/       +128.0 ps
+                               tx_valid`` to
                                ``tx4_valid``
-boundary hold                  -21.8 ps, partition 2's ``wr_data`` into
-                               its pair's write register
-core_clk insertion             1,377.0 ps (595 ps)
-hierarchy skew, SRAM pins in   736.9 ps (100 ps)
-partition skew, each copy      359.2 ps (80 ps)
-rx_clk insertion, skew         251.5 ps, 51.7 ps
-============================== =========================================
+boundary hold                  -21.8 ps, partition 2's    -55.3 ps
+                               ``wr_data`` into its
+                               pair's write register
+core_clk insertion             1,377.0 ps (595 ps)        1,067.1 ps
+hierarchy skew, SRAM pins in   736.9 ps (100 ps)          573.1 ps
+partition skew, each copy      359.2 ps (80 ps)           294.8 ps at u_port0
+rx_clk insertion, skew         251.5 ps, 51.7 ps          skew 61.2 ps at u_port0
+============================== ========================== ==========================
 
-The FF session was started at the end of the pass; FF and the shift mode
-have no flat figures in this record.
+The FF session ran at the end of the pass in 45 minutes
+(``build/clock_reports_flat/flat.ff.func.rpt``); the shift mode has no
+flat figures in this record.
 
 Pictures
 --------

@@ -76,8 +76,8 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 - The top's power and IR are not measured: the run's workload programmed
   the slice on a 2 ns ring_clk, which the power check does not allow; the
   workload now programs at 8 ns for the power check, not run again yet.
-- Flat timing ran at SS in func mode only (hierarchy skew 736.9 ps, core_clk
-  hold -821 ps, path not read); the top's scan shift simulation did not
+- Flat timing ran in func mode at SS and FF (hierarchy skew 736.9 ps at SS,
+  core_clk hold -821 ps at SS, path not read); the top's scan shift simulation did not
   finish; the top's sign-off run was stopped for memory (36 GB) and some of
   the partition's checks had not finished when the pass landed (see
   signoff/pending).
@@ -102,7 +102,7 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 | Tap spread | at most 20 ps | 48.1 ps at SS, 77.4 ps at FF | clock report on the final database |
 | Insertion, core_clk | at most 595 ps | 1,472.1 ps through a partition at SS (844.2 ps inside it), 1,232.6 ps to the top's registers and SRAM pins | clock reports on the final databases |
 | Skew inside a partition | at most 80 ps | 359.2 ps at SS, 296.2 ps at FF | clock report on the final database |
-| Skew across the hierarchy, enable slack | 100 ps, met | hierarchy 736.9 ps at SS (flat timing, SS func only); partition enables -173.8 ps, top enables +23.8 ps at SS | flat timing and clock reports on the final databases |
+| Skew across the hierarchy, enable slack | 100 ps, met | hierarchy 736.9 ps at SS, 573.1 ps at FF (flat timing, func mode); partition enables -173.8 ps, top enables +23.8 ps at SS | flat timing and clock reports on the final databases |
 | Partition starting utilization | 58% | 58.2%, 58% after placement, 67% after the tree, 68% final | runs/third-full-pass.rst |
 | Top channels | at most 10 um | 9.4 to 9.9 um | top floorplan script and check |
 | Outline | about 1 to 3.5 | 348.19 x 1,218.78 um (3.50) | top floorplan |
