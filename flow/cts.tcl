@@ -50,6 +50,8 @@ if {[file exists flow/$level/cts.tcl]} {
   clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load \
     -repair_clock_nets -apply_ndr none
+  # Collapse the small gated trees and pad the early gates (CH-9)
+  source flow/balance_gates.tcl
 }
 
 # Read the constraints again against the built tree

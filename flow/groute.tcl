@@ -12,6 +12,13 @@ read_sdc $sdc
 # Ordering the chains by clock branch lengthens some scan links, and links
 # on a reset register's wide net took it to 820 ps of slew against the
 # limit of 320 (the partition's ring-node and counter synchronizers).
+# One tie cell a load, ahead of that repair
+# Synthesis leaves one TIEHI and one TIELO a level, and in the third pass
+# their nets reached 102 loads in the partition (1.17 ns of slew on the
+# ring node's reset synchronizers) and 149 across the top (5.4 ns).
+foreach port {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  repair_tie_fanout -separation 1 $port
+}
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
