@@ -142,6 +142,58 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 
+# Pad each SRAM clock pin to the register target (CH-11)
+# The bank SRAMs' clock pins hang on leaves of their tap's own tree, above
+# the pad chains that the gates below the tap take for their registers, and
+# in the third pass they reached the final database about 170 ps before the
+# band registers (886 against 1,055 ps at SS), so that the map registers'
+# paths into the bank addresses missed setup by up to 226 ps. Each SRAM
+# clock pin now gets a chain of its own at its leaf buffer, in the same two
+# rounds as the gates.
+proc pad_pin {iterm count} {
+  set leaf_net [$iterm getNet]
+  lassign [[[$leaf_net getFirstOutput] getInst] getLocation] x y
+  set name [string map {[ _ ] _ . _ \\ {}} [[$iterm getInst] getName]]_clk
+  set existing [llength [lsearch -all [lmap inst [$::block getInsts] {$inst getName}] ${name}_pad_*]]
+  $iterm disconnect
+  set net $leaf_net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set index [expr {$existing + $stage}]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::pad_cell] ${name}_pad_$index]
+    $buffer setLocation [expr {$x + [um 1.0]}] [expr {$y + [um 0.27] * ($stage % 8)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::block ${name}_pad_${index}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+}
+set sram_pins [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [$inst findITerm clk] : ""}
+}] {}]
+for {set round 0} {$round < 2} {incr round} {
+  set pad_fraction [expr {$round == 0 ? 0.7 : 1.0}]
+  set pad_buffers 0
+  foreach iterm $sram_pins {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set short [expr {$register_target - [pin_arrival $iterm]}]
+    set count [expr {int(floor($pad_fraction * $short / $pad_stage_ps))}]
+    if {$count > 0} {
+      pad_pin $iterm $count
+      incr pad_buffers $count
+    }
+  }
+  puts [format "SRAM clock padding round %d: %d buffers of %.1f ps" $round $pad_buffers $pad_stage_ps]
+  estimate_parasitics -placement
+}
+foreach iterm $sram_pins {
+  puts [format "SRAM %-60s clock %7.1f ps, target %7.1f ps" [[$iterm getInst] getName] \
+    [pin_arrival $iterm] $register_target]
+}
+
 # Report the register groups against the target
 proc report_groups {entry depth} {
   lassign $entry gate groups below
