@@ -6,6 +6,34 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
+# Buffer the pass-through ports at their pins
+# The place stage leaves a port that meets only a partition pin without a
+# buffer of its own, so that global placement can't spread such buffers
+# into the band. The sign-off electrical check wants a buffer at every
+# port that switches, and the third pass had 2,328 ports without one. Each
+# such port now gets a buffer inserted at its pin here, after placement,
+# where legalization keeps it in the edge channel beside the pin.
+set pass_through_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  $net setDoNotTouch 0
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+    -buffer_name port_$name -net_name port_${name}_net
+  incr pass_through_buffers
+}
+puts "Pass-through ports buffered at their pins: $pass_through_buffers"
+detailed_placement
+
 # Merge clones of the tap gates back into their gates
 # Setup repair in the place stage may clone a gate, and a tap has one gate.
 set clock_net [[$block findBTerm core_clk] getNet]
