@@ -115,18 +115,21 @@ CH-8    The band's register trees ended 100 to 350 ps      high     The band's r
         path carried that skew: the ``wr_`` words missed            registers of partitions 0 to 3 and 6 to 7 late by 42 to 350
         setup by 316 ps in the second pass.                         ps, through enable logic that placement leaves in the band,
                                                                     and the insertion itself is over its 595 ps limit.
-CH-9    The partition's register clock arrivals spread     high     Open. The square held 475 clock buffers of the reassembly    the project's clock report of the
-        over 359 ps at SS on its routed wires (insertion            lanes' gated trees (87% cell area). Next: spread the gated   partition on its final database
-        844 ps): two clock nets in one crowded 25 um                trees' buffers at the tree stage, judged on the routed       (runs/third-full-pass.rst)
-        square carried about 150 ps of wire each, and the           clock.
-        square held 5,355 of the 11,990 routing
-        violations.
+CH-9    The partition's register clock arrivals spread     high     The tree builder gave each of the 2,020 gates with at most   the project's clock report of the
+        over 359 ps at SS on its routed wires (insertion            16 registers a root and one or two leaf buffers (6,060 in    partition on its tree stage database
+        844 ps): two clock nets in one crowded 25 um                all), and fed the 77 large gated trees about 120 ps early.   and on its final database
+        square carried about 150 ps of wire each, and the           ``flow/balance_gates.tcl`` takes those buffers out, sizes    (runs/fourth-full-pass.rst)
+        square held 5,355 of the 11,990 routing                     the gates with more than four registers up to ICGx2, and
+        violations.                                                 pads every early gate at its clock pin (1,671 buffers).
+                                                                    Tree stage of the fourth pass: skew 74.4 ps, insertion
+                                                                    567.3 ps. Open until judged on the routed clock.
 CH-10   The nets driven by the global route stage's hold   high     Incremental global routing now starts ahead of the hold      ``scripts/check_routed.tcl``, run by the
         buffers had no wires after detailed routing: 5,523          repair, and the route stage fails on a net without wires.    route stage (fails on both third-pass
         in the partition and 14,382 at the top, found as            Open until both levels are routed again.                     databases)
         opens by sign-off LVS.
-CH-11   The band's SRAM clock pins arrive about 170 ps     high     Open. The SRAM clock pins are to be padded with the band's   the top's final timing report
-        before the padded map registers (886 against 1,055          register trees (CH-8), so that they sit on the register      (runs/third-full-pass.rst); flat clock
-        ps at SS), and the map-to-bank address paths miss           tree's latency.                                              report
-        setup by up to 226 ps (DR-7).
+CH-11   The band's SRAM clock pins arrive about 170 ps     high     Each SRAM clock pin gets a chain of pad buffers of its own   the top's tree stage log (SRAM clock
+        before the padded map registers (886 against 1,055          at its leaf buffer, padded to the band register target in    against target) and final timing
+        ps at SS), and the map-to-bank address paths miss           the same two rounds as the band's gates                      report (runs/fourth-full-pass.rst)
+        setup by up to 226 ps (DR-7).                               (``flow/oduxc/pad_registers.tcl``). Open until the top is
+                                                                    routed again.
 ======= ================================================== ======== ============================================================ ==========================================

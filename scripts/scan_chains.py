@@ -690,16 +690,23 @@ def expression_text(node):
     return "{" + ", ".join(expression_text(item) for item in node[1]) + "}"
 
 
-def write_cone(design, keep, path):
-    """Write the netlists with only the cells of the shift cone, other inputs of kept cells at X"""
+RANDOM_PORT = "scan_shift_random"
+RANDOM_WIDTH = 1024
+
+
+def write_cone(design, keep, path, random=False):
+    """Write the netlists with only the cells of the shift cone, other inputs of kept cells at X or random"""
     counts = {}
     with open(path, "w") as handle:
         for module in design.modules.values():
             kept = total = 0
-            handle.write(f"module {module.name} ({', '.join(identifier(port) for port in module.ports)});\n")
+            ports = [identifier(port) for port in module.ports] + ([RANDOM_PORT] if random else [])
+            handle.write(f"module {module.name} ({', '.join(ports)});\n")
             for port in module.ports:
                 bounds = " [{}:{}]".format(*module.ranges[port]) if port in module.ranges else ""
                 handle.write(f"  {module.direction[port]}{bounds} {identifier(port)};\n")
+            if random:
+                handle.write(f"  input [{RANDOM_WIDTH - 1}:0] {RANDOM_PORT};\n")
             for name, bounds in module.ranges.items():
                 if name not in module.direction:
                     handle.write(f"  wire [{bounds[0]}:{bounds[1]}] {identifier(name)};\n")
@@ -711,6 +718,8 @@ def write_cone(design, keep, path):
                         scalars.add(name)
                 lines.append(f"  assign {expression_text(left)} = {expression_text(right)};")
             chosen = keep.get(module.name, {})
+            random_bit = 0
+            children = 0
             for number, (cell, instance, connections) in enumerate(module.instances):
                 if cell not in design.modules and cell not in design.cells:
                     continue
@@ -726,12 +735,30 @@ def write_cone(design, keep, path):
                         continue
                     if cell not in design.modules and direction == "input" and pin not in chosen[number]:
                         width = len(design.pin_bits(cell, pin))
-                        pins.append(f".{pin}({width}'b{'x' * width})")
+                        if not random:
+                            pins.append(f".{pin}({width}'b{'x' * width})")
+                            continue
+                        bits = []
+                        for _ in range(width):
+                            bits.append(f"{RANDOM_PORT}[{random_bit % RANDOM_WIDTH}]")
+                            random_bit += 1
+                        pins.append(f".{pin}({bits[0] if width == 1 else '{' + ', '.join(bits) + '}'})")
                         continue
                     for name, index in expand(module, node):
                         if index is None and name != "'" and name not in module.direction:
                             scalars.add(name)
                     pins.append(f".{pin}({expression_text(node)})")
+
+                # Rotate the random bits into each instance of a module, so
+                # that the partitions see different values
+                if random and cell in design.modules:
+                    shift = children * 131 % RANDOM_WIDTH
+                    children += 1
+                    rotated = RANDOM_PORT
+                    if shift:
+                        rotated = (f"{{{RANDOM_PORT}[{shift - 1}:0], "
+                                   f"{RANDOM_PORT}[{RANDOM_WIDTH - 1}:{shift}]}}")
+                    pins.append(f".{RANDOM_PORT}({rotated})")
                 lines.append(f"  {cell} {identifier(instance)} ({', '.join(pins)});")
             for name in sorted(scalars):
                 handle.write(f"  wire {identifier(name)};\n")
@@ -866,9 +893,11 @@ def prepare(arguments):
 
     # Keep only the cells that the shift can see
     if arguments.cone:
-        counts = write_cone(design, shift_cone(design), f"{arguments.out}/cone.v")
+        random = arguments.inputs == "random"
+        counts = write_cone(design, shift_cone(design), f"{arguments.out}/cone.v", random)
+        cut = "random values" if random else "X"
         for name, (kept, total) in counts.items():
-            progress(f"shift cone holds {kept} of {total} cells of {name}, the rest are cut to X")
+            progress(f"shift cone holds {kept} of {total} cells of {name}, the rest are cut to {cut}")
 
     # Shift each clock domain in turn, every chain of it at once
     phases = []
@@ -950,14 +979,33 @@ def write_models(arguments, cells, used, physical):
 
 
 def write_testbench(arguments, root, clock_ports, chains):
+    random = arguments.inputs == "random"
+    free_inputs = [port for port in root.ports if root.direction.get(port) == "input"
+                   and port not in clock_ports and port not in ("scan_en", "scan_in")]
+    random_words = max((sum(len(root.bits(port)) for port in free_inputs) + 31) // 32, 1)
     lines = ["module scan_shift_tb;", "",
              f"  reg [{max(len(clock_ports), 1) - 1}:0] clocks;",
              f"  reg [{chains - 1}:0] scan_in;",
              f"  reg [{max(len(clock_ports), 1) - 1}:0] clocks_on;",
              f"  wire [{chains - 1}:0] scan_out;",
-             "  integer stimulus;", "  integer response;", "  integer status;", "  integer cycles;", "",
-             f"  {root.name} dut ("]
+             "  integer stimulus;", "  integer response;", "  integer status;", "  integer cycles;", ""]
+    if random:
+        lines += [f"  reg [{random_words * 32 - 1}:0] random_inputs;"]
+        if arguments.cone:
+            lines += [f"  reg [{RANDOM_WIDTH - 1}:0] random_cut;"]
+        lines += ["  integer word;", "",
+                  "  // Draw new values for the free inputs and the cut inputs of the cone",
+                  "  task draw_random;",
+                  "    begin",
+                  f"      for (word = 0; word < {random_words}; word = word + 1)",
+                  "        random_inputs[word * 32 +: 32] = $urandom;"]
+        if arguments.cone:
+            lines += [f"      for (word = 0; word < {RANDOM_WIDTH // 32}; word = word + 1)",
+                      "        random_cut[word * 32 +: 32] = $urandom;"]
+        lines += ["    end", "  endtask", ""]
+    lines += [f"  {root.name} dut ("]
     connections = []
+    offset = 0
     for port in root.ports:
         width = len(root.bits(port))
         if port in clock_ports:
@@ -966,23 +1014,37 @@ def write_testbench(arguments, root, clock_ports, chains):
             connections.append(f"    .{port}(1'b1)")
         elif port in ("scan_in", "scan_out"):
             connections.append(f"    .{port}({port})")
+        elif root.direction.get(port) == "input" and random:
+            bits = f"{offset}" if width == 1 else f"{offset + width - 1}:{offset}"
+            connections.append(f"    .{port}(random_inputs[{bits}])")
+            offset += width
         elif root.direction.get(port) == "input":
             connections.append(f"    .{port}({{{width}{{1'b{arguments.inputs}}}}})")
         else:
             connections.append(f"    .{port}()")
+    if random and arguments.cone:
+        connections.append(f"    .{RANDOM_PORT}(random_cut)")
     lines.append(",\n".join(connections))
     lines += ["  );", "",
               "  initial begin",
               "    clocks = 0;",
               "    scan_in = 0;",
-              "    cycles = 0;",
-              f"    stimulus = $fopen(\"{arguments.out}/stimulus.txt\", \"r\");",
+              "    cycles = 0;"]
+    if random:
+        lines += ["    draw_random;"]
+    lines += [f"    stimulus = $fopen(\"{arguments.out}/stimulus.txt\", \"r\");",
               f"    response = $fopen(\"{arguments.out}/response.txt\", \"w\");",
               "    #10;",
               "    status = $fscanf(stimulus, \"%b %b\\n\", clocks_on, scan_in);",
-              "    while (status == 2) begin",
-              "      #5 clocks = clocks_on;",
-              "      #5 clocks = 0;",
+              "    while (status == 2) begin"]
+
+    # Draw new values in the low phase, away from both clock edges
+    if random:
+        lines += ["      #2 draw_random;",
+                  "      #3 clocks = clocks_on;"]
+    else:
+        lines += ["      #5 clocks = clocks_on;"]
+    lines += ["      #5 clocks = 0;",
               "      $fdisplay(response, \"%b\", scan_out);",
               "      cycles = cycles + 1;",
               "      if (cycles % 1000 == 0) begin",
@@ -1161,7 +1223,7 @@ def main():
     setup.add_argument("--share", action="append", required=True)
     setup.add_argument("--gate-model", required=True)
     setup.add_argument("--margin", type=int, default=64)
-    setup.add_argument("--inputs", choices=("x", "0"), default="x")
+    setup.add_argument("--inputs", choices=("x", "0", "random"), default="x")
     setup.add_argument("--cone", action="store_true")
     setup.add_argument("--out", required=True)
     verdict = commands.add_parser("check")

@@ -39,14 +39,6 @@ copy=$out/broken.v
 python3 scripts/scan_chains.py plant --netlist "$netlist" --chain 0 16 17 --copy "$copy" \
   "${liberty_args[@]}" || fail "could not plant the faults"
 
-# Run the check on the copy
-echo "scan_shift selftest: running the scan shift check on the copy"
-if scripts/scan_shift.sh --out "$out/run" oduxc_port "$copy" > "$out/run.log" 2>&1; then
-  fail "the check passed on the planted faults"
-fi
-report=$out/run/chains.rpt
-[[ -s $report ]] || { tail -20 "$out/run.log"; fail "the check did not run to a verdict"; }
-
 # Expect each fault to be seen for its own reason, and every other chain to pass
 verdict() {
   awk -v chain="$1" '
@@ -57,19 +49,34 @@ expect() {
   local chain=$1 pattern=$2 reason=$3 lines
   lines=$(verdict "$chain")
   if [[ $(head -1 <<< "$lines") == FAIL ]] && grep -q "$pattern" <<< "$lines"; then
-    echo "scan_shift selftest: chain $chain fails, $reason"
+    echo "scan_shift selftest: chain $chain fails in $simulator, $reason"
   else
     echo "$lines"
-    fail "chain $chain does not fail with '$pattern'"
+    fail "chain $chain does not fail with '$pattern' in $simulator"
   fi
 }
-expect 0 "bits wrong" "the tied scan enable is seen in simulation"
-if verdict 0 | grep -q "broken\|clocked by\|hangs off"; then
-  fail "chain 0 fails on its wiring, so the simulation was not what caught it"
-fi
-expect 16 "broken after .* constant" "the tied scan input breaks the trace"
-expect 16 "bits wrong" "the tied scan input is seen in simulation"
-expect 17 "hangs off this chain" "the flop left out is found hanging off it"
-grep -q "scan_shift: FAIL (16 of 19 chains pass)" "$report" ||
-  fail "expected exactly chains 0, 16 and 17 to fail: $(tail -1 "$report")"
-echo "scan_shift selftest: PASS, the planted faults were caught"
+
+# Run the check on the copy in each simulator
+# Icarus drives the cut inputs with X and Verilator with random values, so
+# each path has to catch the faults by itself.
+simulators=(${SCAN_SHIFT_SIM:-icarus verilator})
+for simulator in "${simulators[@]}"; do
+  echo "scan_shift selftest: running the scan shift check on the copy with $simulator"
+  run=$out/$simulator
+  if SCAN_SHIFT_SIM=$simulator scripts/scan_shift.sh --out "$run" oduxc_port "$copy" > "$run.log" 2>&1; then
+    fail "the check passed on the planted faults with $simulator"
+  fi
+  report=$run/chains.rpt
+  [[ -s $report ]] || { tail -20 "$run.log"; fail "the check did not run to a verdict with $simulator"; }
+
+  expect 0 "bits wrong" "the tied scan enable is seen in simulation"
+  if verdict 0 | grep -q "broken\|clocked by\|hangs off"; then
+    fail "chain 0 fails on its wiring, so the $simulator simulation was not what caught it"
+  fi
+  expect 16 "broken after .* constant" "the tied scan input breaks the trace"
+  expect 16 "bits wrong" "the tied scan input is seen in simulation"
+  expect 17 "hangs off this chain" "the flop left out is found hanging off it"
+  grep -q "scan_shift: FAIL (16 of 19 chains pass)" "$report" ||
+    fail "expected exactly chains 0, 16 and 17 to fail in $simulator: $(tail -1 "$report")"
+done
+echo "scan_shift selftest: PASS, the planted faults were caught in ${simulators[*]}"
