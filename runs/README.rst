@@ -29,6 +29,11 @@ third-full-pass                      oduxc        clock tree      -346.7    -43.
 third-full-pass                      oduxc        global route    -130.7    -0.78     -112   0          n/a     not counted
 third-full-pass                      oduxc_port   final           -183.0    -130.4    -190.1 0          11,990  23,579 um2, 68%
 third-full-pass                      oduxc        final           -248.8    -38.7     -63.7  0          12,516  316,757 um2 with macros
+fourth-full-pass                     oduxc_port   clock tree      -15.4     -0.21     -0.03  n/a        n/a     122,196 cells, 21,294
+fourth-full-pass                     oduxc_port   global route    +0.004    0         +10.0  0          n/a     not counted
+fourth-full-pass                     oduxc_port   final           -188.7    -21.3     -91.9  0          2,773   21,691 um2, 63%
+fourth-full-pass                     oduxc        clock tree      -452.0    -51.6     -83.7  n/a        n/a     316,328 um2 with macros
+fourth-full-pass                     oduxc        global route    -136.6    -1.53     -72.1  0          n/a     not counted
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -60,3 +65,12 @@ Records:
   timing on extracted parasitics (hold at FF) and the routing violations
   after the capped detailed route. Both final databases still have open
   nets (5,523 and 14,382, CH-10).
+- fourth-full-pass.rst: the partition again from its tree stage with its
+  small gated trees collapsed and its early gates padded (CH-9), routed
+  with the global route stage that routes its hold buffers (CH-10), to its
+  final database, views and GDS; the top again from its scan stage on the
+  new early views, with its SRAM clock pins padded (CH-11) and its
+  pass-through ports buffered, to global routing. Its global-route rows
+  give the timing after repair on the routed estimate (TNS over the
+  failing end points, as the resizer reports it); its final row gives the timing on
+  extracted parasitics and the violations after the capped detailed route.

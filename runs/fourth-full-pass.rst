@@ -1,0 +1,181 @@
+Fourth full pass
+================
+
+The fourth pass keeps the RTL and both placements' scripts and rebuilds the
+partition from its tree stage and the top from its scan stage (the
+partition's early views changed with its tree). It carries four changes
+that the third pass's reports called for: the partition's small gated trees
+are collapsed and its early gates padded (CH-9), the global route stage
+starts incremental routing ahead of its hold repair (CH-10) and separates
+the shared tie cells, the top pads each SRAM clock pin to the band register
+target (CH-11), and the top buffers its pass-through ports at their pins.
+The partition reached its final database, views and GDS; the top reached
+global routing, and its detailed routing is left for the next session,
+since it needs 25 GB beside the partition's 24 GB and about 140 minutes.
+Timing is at SS on placement parasitics unless a section says otherwise.
+Flow commits d5ed418 to the commit of this record.
+
+Gated trees of the partition
+----------------------------
+
+On the third pass's tree database, 2,020 of the partition's 2,104 clock
+gates drive at most 16 registers (960 drive four and 1,056 drive eight),
+and the tree builder gave each a root buffer of the largest kind and one or
+two leaf buffers: 6,060 clock buffers, 521 of them in the 25 um square at
+x 275 to 300 um and y 50 to 75 um (CH-9). By the register arrivals at SS on
+that database, the 77 gates with 250 registers or more fed their registers
+about 120 ps before the free and small-gated ones (segmenter median 286 ps
+against 405 ps).
+
+Two trials, each on a copy of the third pass's placement:
+
+=================================================== =========== ==========
+Tree                                                Skew (ps)   Insertion
+=================================================== =========== ==========
+stock tree, third pass                              113.0       577.1
+trees only on the root and the 87 larger nets       395.6       563.2
+(``-clk_nets``; ``report_clock_latency``, both
+corners mixed, so only a direction)
+stock tree, small trees collapsed, early gates      76.2        572.5
+padded (``flow/balance_gates.tcl``, adopted)
+=================================================== =========== ==========
+
+Skew and insertion are the project's clock report at SS on the tree stage
+database (placement parasitics), but for the second row, which stopped
+before its database was written. ``flow/balance_gates.tcl`` takes the small
+trees' buffers out, sizes the 1,060 gates with more than four registers up
+to ICGx2, and pads every gate whose registers arrive more than 10 ps before
+the median of the free and collapsed registers with BUFx2 stages at its
+clock pin, in two rounds (the second with the stage delay measured on the
+first round's stages: 31.3 ps).
+
+Partition stages
+----------------
+
+From ``build/oduxc_port/reports/cts_timing.rpt``, ``cts_cells.rpt``,
+``global_route_timing.rpt``, ``final_timing.rpt``, the stage logs and the
+clock reports:
+
+======================================== ================ ================
+Partition                                third pass       fourth pass
+======================================== ================ ================
+tree stage: cells, area                  126,715, 23,112  122,196, 21,294
+                                         um2              um2 (62%)
+tree stage: setup WNS, TNS               -39.8 ps,        -15.4 ps,
+                                         -3.98 ns         -0.21 ns
+tree stage: hold WNS, hold buffers       -2.6 ps, 4,337   -0.03 ps, 4,216
+tree stage: clock buffers                8,244            2,184 and 1,671
+                                                          pad stages
+tree stage: skew, insertion (SS)         113.0, 577.1 ps  74.4, 567.3 ps
+global route: setup before, after repair not kept, -105   -170.1, +0.004
+global route: hold buffers               not kept         4,876 (+10 ps)
+global route: overflow, minutes          0, 49.8          0, 34.7
+detailed route: violations after         11,990           2,773
+iterations 0 to 3                                         (76,516, 22,017,
+                                                          19,733 before)
+detailed route: minutes, open nets       104.3, 5,523     87.9, 0
+final: area                              23,579 um2, 68%  21,691 um2, 63%
+final: setup WNS, TNS (SS)               -183.0 ps,       -188.7 ps,
+                                         -130.4 ns        -21.3 ns
+final: hold WNS, TNS                     -190.1 ps,       -91.9 ps,
+                                         -48.8 ns         -24.3 ns
+final: skew SS, FF                       359.2, 296.2 ps  224.3, 189.8 ps
+final: insertion SS, FF                  844.2, 587.7 ps  712.9, 472.8 ps
+final: enable setup SS (below zero)      -173.8 ps (425)  -31.6 ps (62)
+final: enable hold FF (below zero)       -4.0 ps (1)      -7.2 ps (1)
+final: rx_clk skew, insertion SS         not kept         64.6, 305.6 ps
+======================================== ================ ================
+
+The crowded square now holds 52 tree buffers, 56 pad stages and 178 gates
+(``build/oduxc_port/groute.odb``). The route stage's check of open nets
+(``scripts/check_routed.tcl``) passes: every signal net with two or more
+pins has wires. The global route stage's tie repair put in 101 TIEHI and
+9 TIELO cells.
+
+The 2,773 violations are end-of-line keep-outs (912), shorts (679), metal
+spacing (475), rechecks (296), cut spacing (208), end-of-line spacing
+(187) and cut shorts (16). By 25 um squares, 975 lie at x 75 to 100 um and
+y 0 to 50 um and 677 at x 275 to 300 um and y 50 to 100 um.
+
+What the routed clock shows
+---------------------------
+
+The tree stage's estimate put the partition's skew at 74.4 ps; the
+extracted clock reads 224.3 ps at SS, with the earliest register under a
+collapsed gate in the reassembly lanes and the latest under a large
+segmenter gate. Insertion grew by 146 ps from the estimate to the routed
+clock, and more on the large trees, whose wires are longer. The padding was
+sized on the estimate, so the next step is to size it on the routed clock:
+either a second balancing round at the global route stage on its routed
+estimate, or a correction of the tree stage's clock wire estimate, judged
+against the clock report on the final database.
+
+The worst setup path of the final database (-188.7 ps) runs from
+``u_segmenter.s4_offset[1]`` to ``u_segmenter.s5_lanes[119]`` through two
+gates that drive 39.9 fF and 11.1 fF of wire (230 ps and 185 ps), where the
+global route stage's repair had left the path at +0.004 ps on its estimate:
+detailed routing lengthened those nets. The ring-to-core crossings'
+``set_max_delay`` paths from ``u_rx_calendar.g_counts.new_valid`` miss by
+up to 26.8 ps through a buffer tree of 77 loads. The change stage on the
+routed database (``flow/eco.tcl``) repairs exactly these on extracted
+parasitics, and did not finish in the third pass.
+
+Top stages
+----------
+
+From ``build/oduxc/reports/cts_timing.rpt``, the stage logs and
+``global_route_timing.rpt``:
+
+======================================== ================ ================
+Top                                      third pass       fourth pass
+======================================== ================ ================
+tree stage: setup WNS, TNS               -346.7 ps,       -452.0 ps,
+                                         -43.4 ns         -51.6 ns
+tree stage: hold WNS                     -80.8 ps         -83.7 ps
+tree stage: hold buffers                 16,707 (limit)   17,813 (limit)
+tree stage: tap arrivals (SS estimate)   not kept         524.8 to 552.3
+                                                          ps, spread 27.5
+pass-through port buffers                0                4,806
+global route: setup after repair         -130.7 ps        -136.6 ps (42
+                                                          endpoints)
+global route: hold after repair          -112 ps          -72.1 ps
+======================================== ================ ================
+
+The worst tree stage paths are resets: ``rst_ring_n`` into the ring reset
+pins of partitions 0 and 1 (-388 ps) and the raw ``rst_core_n`` into the
+taps' pending synchronizers (-342 ps); after repair at global route,
+``rst_ring_n`` into partition 0 is still the worst endpoint. The register
+target of the band's trees is 1,040.6 ps (partition taps plus 505.8 ps of
+partition insertion). On the placement estimate the SRAM clock pins arrive
+at 1,051.7 to 1,265.4 ps, after the target, so the new SRAM padding
+(CH-11) added only 4 stages; the third pass found them 170 ps early on the
+routed clock, so CH-11 is judged once the top is routed.
+
+Sign-off runs on the partition
+------------------------------
+
+Two runs of the sign-off command with ``--only`` on the final database,
+each in its own folder (``build/signoff_run4``); neither is a sign-off.
+See the section's table below for what they reported when this record was
+written.
+
+Pictures
+--------
+
+``runs/oduxc_port_groute.png`` shows the partition's global routing
+database of this pass (``scripts/layout_picture.py``, cells coloured by
+unit), and ``runs/oduxc_port_final.png`` its GDS on M2 to M7
+(``scripts/gds_picture.py``). The top's pictures are still the third
+pass's.
+
+Next
+----
+
+- Route the top from this pass's global route database (about 140 minutes
+  and 25 GB on 8 threads, alone on the machine), then its final stage on
+  the partition's views of this pass.
+- Size the partition's gate padding on the routed clock, and run the
+  change stage on the routed partition with a bounded incremental global
+  route.
+- The full sign-off runs of both levels, each alone on the machine, and
+  flat timing on both final netlists.

@@ -22,17 +22,22 @@ in [doc/design_review.rst](doc/design_review.rst), and the run records in
 
 ## Status
 
-This is the third full pass. It keeps the RTL (frozen, see below) and the
-placements of the second pass, rebuilds both levels from their tree stages,
-routes both with capped detailed routing, writes both final databases,
-SPEFs and GDS (the top's merged with the partition's) and the partition's
-views, and runs the sign-off command on both levels for the first time.
-Figures name the run record that gave them
-([runs/third-full-pass.rst](runs/third-full-pass.rst)). They come from the
-databases that the flow built from commit 72891e5 up to the commit before
-d362045, whose global route fix (CH-10) has not been rerouted yet, and from
-the runs on those databases up to this README's commit. `make ci` last
-passed on a clean clone at the end of the second pass.
+This is the fourth full pass. It keeps the frozen RTL and the placement
+scripts, rebuilds the partition from its tree stage with its small gated
+trees collapsed and its early gates padded (CH-9), routes it again with the
+global route stage that routes its hold buffers (CH-10) and separates the
+shared tie cells, and writes its final database, SPEF, GDS and views. The
+top is rebuilt from its scan stage on the partition's new early views, with
+its SRAM clock pins padded (CH-11) and a buffer at each pass-through port,
+up to global routing; its detailed routing, final stage and sign-off run
+are left for the next session. Figures name the run record that gave them
+([runs/fourth-full-pass.rst](runs/fourth-full-pass.rst) for the partition
+and the top up to global routing,
+[runs/third-full-pass.rst](runs/third-full-pass.rst) for the top's routed
+and final figures). The partition's figures come from the databases that
+the flow built at commit c7eee21 (flow unchanged since), the top's final
+figures from the third pass's databases. `make ci` last passed on a clean
+clone at the end of the second pass, and in CI at the end of the third.
 
 RTL freeze: the RTL is frozen at commit 836e2ad (CH-5 and CH-7), the last
 RTL change. The die outline that the partitions' 58% starting utilization
@@ -45,42 +50,38 @@ Closed so far:
   and at the partition, and the sign-off command's coverage and mutant checks
   pass at both levels on the frozen RTL.
 - `CHANNELS` is 16, set from the first synthesis at 32 and 16 channels.
-- Both levels have a routed database, a final database, SPEF and GDS.
-- In the sign-off runs on the final databases, these checks pass at both
-  levels: lock, design, bench, coverage, structure, crossings, equiv, rtl,
-  placement, grid, antenna, corners; at the partition also macros, sdc,
-  constrained and exceptions; at the top also size and gatesim.
-- The partition's 19 scan chains shift on its final netlist.
+- The partition has a routed database without open nets, a final database,
+  SPEF, GDS and views of this pass; the top has the third pass's routed and
+  final databases and GDS, and this pass's global route database.
+- In the third pass's sign-off runs on the final databases, these checks
+  pass at both levels: lock, design, bench, coverage, structure, crossings,
+  equiv, rtl, placement, grid, antenna, corners; at the partition also
+  macros, sdc, constrained and exceptions; at the top also size and gatesim.
+- The scan chains shift: the top's 155 (Verilator, two seeds) on the third
+  pass's final netlists, the partition's 19 on its final netlists of the
+  third pass and of this pass (see the run record for this pass's run).
 - Gated share of core_clk registers 89.1% in the partition and 98.8% at the
-  top (at least 80%), SLVT share 0%, rx_clk insertion and skew within limits,
-  and the top's 19 gate enables meet setup and hold in func mode, on the
-  final databases.
+  top (at least 80%), SLVT share 0%, rx_clk insertion and skew within
+  limits in the partition.
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
-- Open nets: the global route stage's hold buffers drive 5,523 nets in the
-  partition and 14,382 at the top that detailed routing never routed,
-  because incremental global routing was started after the repair. The
-  stage is fixed (CH-10), and both levels are to be routed again from it.
-- Detailed routing is capped and leaves 11,990 violations in the partition
-  (5,355 in one crowded square of clock buffers, CH-9) and 12,516 at the top.
-- Partition timing on extracted parasitics: setup -183.0 ps, hold -192.2 ps,
-  partition skew 359 ps, from clock wires that detour in the crowded square
-  (CH-9).
-- Top timing: setup -248.8 ps, with the SRAM clock pins 170 ps before the
-  padded register tree (CH-11); hold -62.8 ps; insertion through a
-  partition 1,472 ps against 595 ps; tap spread 48.1 ps against 20 ps.
-- Shared tie cells drive up to 149 loads (5.4 ns of slew). The change stage
-  (`make eco-port`, `eco-top`) separates them and repaired setup and hold on
-  extracted parasitics, but did not finish at either level.
-- The top's power and IR are not measured: the run's workload programmed
-  the slice on a 2 ns ring_clk, which the power check does not allow; the
-  workload now programs at 8 ns for the power check, not run again yet.
-- Flat timing ran in func mode at SS and FF (hierarchy skew 736.9 ps at SS,
-  core_clk hold -821 ps at SS, path not read); the top's scan shift simulation did not
-  finish; the top's sign-off run was stopped for memory (36 GB) and some of
-  the partition's checks had not finished when the pass landed (see
-  signoff/pending).
+- The partition's detailed routing is capped after iteration 3 and leaves
+  2,773 violations (11,990 in the third pass).
+- Partition timing on extracted parasitics: setup -188.7 ps (TNS -21.3 ns,
+  against -130.4 ns in the third pass), hold -91.9 ps, skew 224.3 ps at SS
+  and insertion 712.9 ps. The gate padding was sized on the tree stage's
+  clock estimate, and the routed clock added 146 ps of insertion, more on
+  the large trees; the worst setup path runs through nets that detailed
+  routing lengthened. The change stage that repairs on extracted parasitics
+  (`make eco-port`) has not finished at either level.
+- The top is not yet routed in this pass. Its third-pass figures: setup
+  -248.8 ps, hold -62.8 ps, insertion through a partition 1,472 ps against
+  595 ps, tap spread 48.1 ps against 20 ps. At this pass's global route
+  stage: setup -136.6 ps (resets into the partitions), hold -72.1 ps.
+- Power and IR are not measured at either level in a finished run.
+- Flat timing ran in func mode at SS and FF on the third pass's final
+  netlists (hierarchy skew 736.9 ps at SS); shift mode not run.
 - The partition is 100,290 cells in synthesis, buffers and ties aside,
   above the 72,000 that the size check allows for its planned 48,000,
   because its storage is all flip-flops (runs/first-synthesis.rst).
@@ -91,25 +92,25 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 |---|---|---|---|
 | Throughput a port | 127.5 Gb/s | 127.5 Gb/s (client data 102.8 Gb/s) | bench `workload`, signoff bench check |
 | Read side, map read to egress input register | 5 cycles | 5 cycles | bench, every run |
-| Setup at SS, partition | met at sign-off | -183.0 ps at sign-off (2,887 endpoints); -39.8 ps after the tree | sign-off run, runs/third-full-pass.rst |
-| Setup at SS, top | met at sign-off | -248.8 ps at sign-off (836 endpoints); -130.7 ps after repair at global route | sign-off run, runs/third-full-pass.rst |
-| Hold at FF | met at sign-off | partition -192.2 ps, top -62.8 ps at sign-off | sign-off runs, runs/third-full-pass.rst |
+| Setup at SS, partition | met at sign-off | -188.7 ps on the final database (TNS -21.3 ns), fourth pass; -183.0 ps at the third pass's sign-off | final timing report, runs/fourth-full-pass.rst |
+| Setup at SS, top | met at sign-off | -248.8 ps at the third pass's sign-off (836 endpoints); -136.6 ps after repair at this pass's global route | sign-off run, runs/third-full-pass.rst; runs/fourth-full-pass.rst |
+| Hold at FF | met at sign-off | partition -91.9 ps on its final database (fourth pass); top -62.8 ps at the third pass's sign-off | runs/fourth-full-pass.rst, runs/third-full-pass.rst |
 | Setup uncertainty | 3% of each period | 28.24, 60, 240 ps in the SDCs | constraints/ |
 | Hold uncertainty | 8 ps | 8 ps in the SDCs | constraints/ |
 | Ports: rx input, tx output, ring | 900 ps, 470 ps, 4 ns | as in the SDCs, from the mean clock arrival | early sign-off runs |
 | core_clk flops behind a gate | at least 80% | 89.1% partition, 98.8% top | clock reports on the final databases |
 | SLVT share | at most 28% | 0% at both levels (LVT 11.8% partition, 10.3% top) | clock reports on the final databases |
-| Tap spread | at most 20 ps | 48.1 ps at SS, 77.4 ps at FF | clock report on the final database |
-| Insertion, core_clk | at most 595 ps | 1,472.1 ps through a partition at SS (844.2 ps inside it), 1,232.6 ps to the top's registers and SRAM pins | clock reports on the final databases |
-| Skew inside a partition | at most 80 ps | 359.2 ps at SS, 296.2 ps at FF | clock report on the final database |
-| Skew across the hierarchy, enable slack | 100 ps, met | hierarchy 736.9 ps at SS, 573.1 ps at FF (flat timing, func mode); partition enables -173.8 ps, top enables +23.8 ps at SS | flat timing and clock reports on the final databases |
-| Partition starting utilization | 58% | 58.2%, 58% after placement, 67% after the tree, 68% final | runs/third-full-pass.rst |
+| Tap spread | at most 20 ps | 48.1 ps at SS, 77.4 ps at FF on the third pass's final database; 27.5 ps on this pass's tree stage estimate | clock report, runs/third-full-pass.rst; top tree stage log, runs/fourth-full-pass.rst |
+| Insertion, core_clk | at most 595 ps | partition 712.9 ps at SS, 472.8 ps at FF (fourth pass); through a partition at the top 1,472.1 ps at SS, 1,232.6 ps to the top's registers and SRAM pins (third pass) | clock reports on the final databases, runs/fourth-full-pass.rst, runs/third-full-pass.rst |
+| Skew inside a partition | at most 80 ps | 224.3 ps at SS, 189.8 ps at FF (fourth pass; 74.4 ps on the tree stage's estimate) | clock reports, runs/fourth-full-pass.rst |
+| Skew across the hierarchy, enable slack | 100 ps, met | hierarchy 736.9 ps at SS, 573.1 ps at FF (flat timing, func mode, third pass); partition enables -31.6 ps at SS (62 of 2,104, fourth pass), top enables +23.8 ps at SS (third pass) | flat timing and clock reports on the final databases |
+| Partition starting utilization | 58% | 58.2%, 58% after placement, 62% after the tree, 63% final (fourth pass) | runs/fourth-full-pass.rst |
 | Top channels | at most 10 um | 9.4 to 9.9 um | top floorplan script and check |
 | Outline | about 1 to 3.5 | 348.19 x 1,218.78 um (3.50) | top floorplan |
-| Partition cells | 48,000 planned, 72,000 allowed | 100,290 synthesised, buffers and ties aside (sign-off size check); 126,715 after the tree | sign-off run, runs/third-full-pass.rst |
+| Partition cells | 48,000 planned, 72,000 allowed | 100,290 synthesised, buffers and ties aside (sign-off size check); 122,196 after the tree (fourth pass) | sign-off run, runs/third-full-pass.rst, runs/fourth-full-pass.rst |
 | Top's own cells | 17,000 planned, 51,000 allowed | 18,557 | runs/first-synthesis.rst |
 | Static IR drop | 3% per rail (2% top, 1% partition) | not measured: the top's power check has no workload power (ring_clk period), and the partition's had not finished | sign-off runs |
-| Scan chains | every chain shifts | 19 of 19 on the partition's final netlist; the top's 155 on the second pass's placed netlists (its final run did not finish) | runs/third-full-pass.rst, runs/second-full-pass.rst |
+| Scan chains | every chain shifts | the top's 155 on the third pass's final netlists (Verilator, seeds 1 and 2); the partition's 19 on its final netlists | runs/fourth-full-pass.rst |
 
 ## Building and testing
 
