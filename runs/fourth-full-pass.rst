@@ -155,9 +155,33 @@ Sign-off runs on the partition
 ------------------------------
 
 Two runs of the sign-off command with ``--only`` on the final database,
-each in its own folder (``build/signoff_run4``); neither is a sign-off.
-See the section's table below for what they reported when this record was
-written.
+each in its own folder (``build/signoff_run4/port_a`` and ``port_b``);
+neither is a sign-off. What they reported:
+
+============= ================================================================
+Check         Fourth pass (final database)
+============= ================================================================
+lvs           225 shorts (VDD to VSS among them) and no open net (third pass:
+              314 shorts and 5,523 opens)
+parasitics    pass: every loaded net has parasitics (third pass: 5,523
+              without)
+electrical    2,176 pins over the 320 ps slew limit at SS (worst 627 ps),
+              1,183 at TT and 1,127 at FF; one pin over its load limit
+              (25.0 fF against 23.0)
+slack         setup -188.7 ps at SS (767 of 71,091 endpoints, 21.4 ns);
+              scan_out[10] -34.2 ps against its output budget; the
+              ring-to-core crossing bound -26.8 ps in mode shift; hold -58.2
+              ps at SS, -78.7 ps at TT, -92.2 ps at FF (1,623 endpoints,
+              22.7 ns), worst from ``head_data[245]`` into a segmenter store
+              register
+============= ================================================================
+
+The clocks, routing and drc checks had not reported when this record was
+written; the README and signoff/pending say which of them reported before
+the pass landed.
+
+The partition's 19 scan chains shift on this pass's final netlist
+(``scripts/scan_shift.sh``, Icarus, 6,904 cycles).
 
 Pictures
 --------
