@@ -183,6 +183,26 @@ the pass landed.
 The partition's 19 scan chains shift on this pass's final netlist
 (``scripts/scan_shift.sh``, Icarus, 6,904 cycles).
 
+Scan shift at the top
+---------------------
+
+``scripts/scan_shift.sh`` now runs the top in Verilator
+(``SCAN_SHIFT_SIM``, Verilator by default at the top, Icarus at the
+partition). On the third pass's final netlists the top's 155 chains
+(279,553 flops, 24,450 shift cycles) pass with seeds 1 and 2, in 12
+minutes with the build (4.8 GB); Icarus had run 1,000 cycles in 25
+minutes. On the partition's third-pass netlist both simulators pass its 19
+chains, and the 83,897 bits that Icarus shows as 0 or 1 equal Verilator's.
+The self-test breaks chains 0, 16 and 17 and sees both simulators fail on
+them. Weaknesses of the Verilator path: it is two-state, so the inputs
+that Icarus holds at X take random values drawn every cycle, which samples
+the values rather than covering them all; the 1,024 random bits are shared,
+so about 36 cut pins of a partition move together; an undriven net or an
+unknown output that happens to match passes unseen; and the SRAM stub's
+outputs are one random constant a seed (no SRAM is in the top's cone). The
+top's chains have not yet run on this pass's netlists, since the top is not
+routed.
+
 Pictures
 --------
 
