@@ -174,11 +174,25 @@ slack         setup -188.7 ps at SS (767 of 71,091 endpoints, 21.4 ns);
               ps at SS, -78.7 ps at TT, -92.2 ps at FF (1,623 endpoints,
               22.7 ns), worst from ``head_data[245]`` into a segmenter store
               register
+clocks        core_clk reaches 9 of the 589 port registers up to 65.9 ps
+              from their mean at SS (47 ps allowed; 110 ps in the third
+              pass); 6,574 of 34,544 register clock pins over the 60 ps slew
+              limit at TT, worst 196.8 ps (487 ps in the third pass)
+routing       no open net, nothing outside the die or above M5; 2,479
+              violations in 22 rules (end-of-line keep-outs on M2 to M4 the
+              most)
+drc           7 of the deck's rules fail with 224 marks in the 73 of 363
+              windows sampled (633 in the third pass): M4 bends 110, M4
+              spacing 82 and 10, V3 spacing 5 and 14, M3 width 2, V3 width 1,
+              most at x 283 to 288 um and y 67 to 77 um
 ============= ================================================================
 
-The clocks, routing and drc checks had not reported when this record was
-written; the README and signoff/pending say which of them reported before
-the pass landed.
+The clock pin slew misses are new with this pass: a collapsed gate (ICGx2)
+now drives its four or eight registers over routed wire directly (as an
+ICGx1 or ICGx2), and the
+reassembly lanes' clock pins reach 196.8 ps at TT. The next balancing
+should size those gates for the 60 ps limit, or leave one leaf buffer
+under the gates whose registers lie far apart.
 
 The partition's 19 scan chains shift on this pass's final netlist
 (``scripts/scan_shift.sh``, Icarus, 6,904 cycles).

@@ -67,7 +67,11 @@ Closed so far:
 Open, each with its reason in [signoff/pending](signoff/pending):
 
 - The partition's detailed routing is capped after iteration 3 and leaves
-  2,773 violations (11,990 in the third pass).
+  2,773 violations (11,990 in the third pass); sign-off finds 225 shorts in
+  its lvs check and 224 deck marks in the sampled windows (633 before).
+- Partition clock pins: 6,574 over the 60 ps slew limit at TT (worst
+  196.8 ps), on the nets that the collapsed gates drive directly, and port
+  registers up to 65.9 ps from their mean (47 ps allowed).
 - Partition timing on extracted parasitics: setup -188.7 ps (TNS -21.3 ns,
   against -130.4 ns in the third pass), hold -91.9 ps, skew 224.3 ps at SS
   and insertion 712.9 ps. The gate padding was sized on the tree stage's
