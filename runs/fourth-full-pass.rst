@@ -187,10 +187,9 @@ drc           7 of the deck's rules fail with 224 marks in the 73 of 363
               most at x 283 to 288 um and y 67 to 77 um
 ============= ================================================================
 
-The clock pin slew misses are new with this pass: a collapsed gate (ICGx2)
-now drives its four or eight registers over routed wire directly (as an
-ICGx1 or ICGx2), and the
-reassembly lanes' clock pins reach 196.8 ps at TT. The next balancing
+The clock pin slew misses are new with this pass: a collapsed gate (ICGx1
+or ICGx2) now drives its four or eight registers over routed wire directly,
+and the reassembly lanes' clock pins reach 196.8 ps at TT. The next balancing
 should size those gates for the 60 ps limit, or leave one leaf buffer
 under the gates whose registers lie far apart.
 
