@@ -141,6 +141,14 @@ global route: setup after repair         -130.7 ps        -136.6 ps (42
 global route: hold after repair          -112 ps          -72.1 ps
 ======================================== ================ ================
 
+The top's global route stage took 130 minutes on 6 threads, 75 of them
+single-threaded in the closing incremental global route (34 minutes for
+the whole stage in the third pass, whose incremental routing saw no
+change). The incremental route now starts after the setup repair but
+before the detailed placement that legalizes the setup repair's cells
+(3% of wire length moved), so those cells' nets are rerouted too; placing
+that legalization ahead of the start would bound it.
+
 The worst tree stage paths are resets: ``rst_ring_n`` into the ring reset
 pins of partitions 0 and 1 (-388 ps) and the raw ``rst_core_n`` into the
 taps' pending synchronizers (-342 ps); after repair at global route,
@@ -222,8 +230,9 @@ Pictures
 ``runs/oduxc_port_groute.png`` shows the partition's global routing
 database of this pass (``scripts/layout_picture.py``, cells coloured by
 unit), and ``runs/oduxc_port_final.png`` its GDS on M2 to M7
-(``scripts/gds_picture.py``). The top's pictures are still the third
-pass's.
+(``scripts/gds_picture.py``). ``runs/oduxc_groute.png`` shows the top's
+global routing database of this pass; the top's GDS picture
+(``runs/oduxc_final.png``) is still the third pass's.
 
 Next
 ----

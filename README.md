@@ -11,7 +11,7 @@ the GMP counts Cm and Cn. It is built on ASAP7 for a 1.0625 GHz `core_clk`,
 as one hardened partition placed eight times under a top level with 18 SRAM
 macros.
 
-![Top level after global routing, third pass: partitions and SRAMs grey, band cells by unit](runs/oduxc_groute.png)
+![Top level after global routing, fourth pass: partitions and SRAMs grey, band cells by unit](runs/oduxc_groute.png)
 
 The GDS of both levels, M2 to M7: [top](runs/oduxc_final.png), [partition](runs/oduxc_port_final.png).
 
@@ -29,8 +29,9 @@ global route stage that routes its hold buffers (CH-10) and separates the
 shared tie cells, and writes its final database, SPEF, GDS and views. The
 top is rebuilt from its scan stage on the partition's new early views, with
 its SRAM clock pins padded (CH-11) and a buffer at each pass-through port,
-up to global routing; its detailed routing, final stage and sign-off run
-are left for the next session. Figures name the run record that gave them
+up to global routing (130 minutes, 75 of them in the closing incremental
+global route); its detailed routing, final stage and sign-off run are left
+for the next session. Figures name the run record that gave them
 ([runs/fourth-full-pass.rst](runs/fourth-full-pass.rst) for the partition
 and the top up to global routing,
 [runs/third-full-pass.rst](runs/third-full-pass.rst) for the top's routed
