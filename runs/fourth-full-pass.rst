@@ -146,7 +146,7 @@ single-threaded in the closing incremental global route (34 minutes for
 the whole stage in the third pass, whose incremental routing saw no
 change). The incremental route now starts after the setup repair but
 before the detailed placement that legalizes the setup repair's cells
-(3% of wire length moved), so those cells' nets are rerouted too; placing
+(placement wire length grew 3%), so those cells' nets are rerouted too; placing
 that legalization ahead of the start would bound it.
 
 The worst tree stage paths are resets: ``rst_ring_n`` into the ring reset
