@@ -36,8 +36,9 @@ for the next session. Figures name the run record that gave them
 and the top up to global routing,
 [runs/third-full-pass.rst](runs/third-full-pass.rst) for the top's routed
 and final figures). The partition's figures come from the databases that
-the flow built at commit c7eee21 (flow unchanged since), the top's final
-figures from the third pass's databases. `make ci` last passed on a clean
+the flow built at commit d5ed418, the top's up to global routing from the
+flow at 6e1ed2a (the flow is unchanged since), and the top's final figures
+from the third pass's databases. `make ci` last passed on a clean
 clone at the end of the second pass, and in CI at the end of the third.
 
 RTL freeze: the RTL is frozen at commit 836e2ad (CH-5 and CH-7), the last
