@@ -50,9 +50,13 @@ ROUTE_ITERATIONS_TOP := 1
 ECO_ITERATIONS := 0
 THREADS_ECO := 6
 
-# The top's stages up to routing take early views of the partition's tree
-# stage, so that they run while the partition is routed. The top's final
-# stage and sign-off take the views of the partition's routed database.
+# The top's stages up to global routing take early views of the partition's
+# tree stage, so that they run while the partition is routed. The views
+# stage then moves the top's partition instances onto the routed
+# partition's abstract (flow/oduxc/port_views.tcl), whose obstructions reach
+# the partition's highest wire, and the top's detailed route, change stage,
+# final stage and sign-off take the views of the partition's routed
+# database.
 PORT_EARLY := $(BUILD)/$(PORT)/early
 
 # Hash of file names and contents, chained with a settings string
@@ -79,7 +83,8 @@ top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl,$(top_floorplan))
 top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
 top_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py flow/$(TOP)/cts.tcl flow/$(TOP)/pad_registers.tcl flow/$(TOP)/pad_enables.tcl,$(top_place))
 top_groute := $(call hash,flow/groute.tcl,$(top_cts))
-top_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(top_groute) $(ROUTE_ITERATIONS_TOP))
+top_views := $(call hash,flow/$(TOP)/port_views.tcl,$(top_groute) $(port_abstract))
+top_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(top_views) $(ROUTE_ITERATIONS_TOP))
 top_eco := $(call hash,flow/eco.tcl,$(top_route) $(ECO_ITERATIONS))
 top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_abstract))
 
@@ -104,7 +109,7 @@ endef
 openroad_stage = $(call stage_env,$(1),$(PLACE_VTS),$(3)) $(4) $(OPENROAD) -threads $(3) flow/$(2).tcl
 
 .PHONY: place synth-port scan-port floorplan-port pdn-port place-port abstract-port early-port \
-	cts-port groute-port route-port eco-port final-port cts-top groute-top route-top eco-top final-top \
+	cts-port groute-port route-port eco-port final-port cts-top groute-top views-top route-top eco-top final-top \
 	synth-top scan-top floorplan-top pdn-top place-top ci-flow clean-port clean-top
 
 place: place-port place-top
@@ -187,6 +192,7 @@ $(BUILD)/$(TOP)/stamps/place.$(top_place): | $(BUILD)/$(TOP)/stamps/pdn.$(top_pd
 
 cts-top: $(BUILD)/$(TOP)/stamps/cts.$(top_cts)
 groute-top: $(BUILD)/$(TOP)/stamps/groute.$(top_groute)
+views-top: $(BUILD)/$(TOP)/stamps/views.$(top_views)
 route-top: $(BUILD)/$(TOP)/stamps/route.$(top_route)
 eco-top: $(BUILD)/$(TOP)/stamps/eco.$(top_eco)
 final-top: $(BUILD)/$(TOP)/stamps/final.$(top_final)
@@ -197,11 +203,14 @@ $(BUILD)/$(TOP)/stamps/cts.$(top_cts): | $(BUILD)/$(TOP)/stamps/place.$(top_plac
 $(BUILD)/$(TOP)/stamps/groute.$(top_groute): | $(BUILD)/$(TOP)/stamps/cts.$(top_cts)
 	$(call run_stage,$(TOP),groute,$(THREADS_BIG),$(call openroad_stage,$(TOP),groute,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY)))
 
-$(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/groute.$(top_groute)
-	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_TOP)))
+$(BUILD)/$(TOP)/stamps/views.$(top_views): | $(BUILD)/$(TOP)/stamps/groute.$(top_groute) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
+	$(call run_stage,$(TOP),views,$(THREADS_SMALL),$(call stage_env,$(TOP),$(PLACE_VTS),$(THREADS_SMALL)) $(OPENROAD) -threads $(THREADS_SMALL) flow/$(TOP)/port_views.tcl)
+
+$(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/views.$(top_views)
+	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG),FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_TOP)))
 
 $(BUILD)/$(TOP)/stamps/eco.$(top_eco): | $(BUILD)/$(TOP)/stamps/route.$(top_route)
-	$(call run_stage,$(TOP),eco,$(THREADS_ECO),$(call openroad_stage,$(TOP),eco,$(THREADS_ECO),FLOW_PORT_VIEWS=$(PORT_EARLY) FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
+	$(call run_stage,$(TOP),eco,$(THREADS_ECO),$(call openroad_stage,$(TOP),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
 $(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/route.$(top_route) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
 	$(call run_stage,$(TOP),final,$(THREADS_SMALL),{ $(call openroad_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=route) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds; })
