@@ -134,7 +134,7 @@ Other targets:
 | Target | What it builds |
 |---|---|
 | `make place-port`, `cts-port`, `route-port`, `final-port` | the partition through each stage, to its GDS |
-| `make place-top`, `cts-top`, `route-top`, `final-top` | the top level: up to routing on the early views of the partition's tree stage (`make early-port`), its final stage on the views of the routed partition |
+| `make place-top`, `cts-top`, `route-top`, `final-top` | the top level: up to global routing on the early views of the partition's tree stage (`make early-port`); `views-top` then moves the partition instances onto the routed partition's abstract, and detailed routing and the final stage take the routed partition's views |
 | `make eco-port`, `eco-top` | the change stage on a routed database: one tie cell a load, slew, setup and hold repair on extracted parasitics, the changed nets routed again (not in the chain to the final stages yet) |
 | `make signoff` | both levels to GDS, the sign-off command on each, the scan shift simulation and the clock reports with flat timing |
 | `make reset-x` | the four-state reset simulation in Icarus and its self-test |
