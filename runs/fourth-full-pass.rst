@@ -159,6 +159,25 @@ at 1,051.7 to 1,265.4 ps, after the target, so the new SRAM padding
 (CH-11) added only 4 stages; the third pass found them 170 ps early on the
 routed clock, so CH-11 is judged once the top is routed.
 
+Routed abstract at the top
+--------------------------
+
+The top's stages up to global routing hold the partition's early abstract
+from its tree stage, whose obstructions on M1 to M5 end at y = 105.863 um,
+and the routed partition's abstract ends them at 106.349 um (its highest
+wire) in a 106.38 um tall block. The top's router could therefore use a
+0.49 um strip along each partition's edge that the partition's own wires
+occupy, and in the third pass sign-off's macros check found the two
+abstracts 9 obstruction layers apart. OpenDB cannot remove a master's
+obstruction, and extra boxes beside the early ones still count as
+differences in the check (tried on a copy of the global-routed top: 9
+differences). The new views stage (``flow/oduxc/port_views.tcl``, ``make
+views-top``) reads the routed abstract into a library of its own, moves
+the eight partition instances onto its master, and removes the early
+master; the macros check then passed 11 of 11 items on the copy
+(``signoff run --only macros``, 257 s). The top's detailed route of this
+pass starts from that database.
+
 Sign-off runs on the partition
 ------------------------------
 
@@ -200,6 +219,35 @@ or ICGx2) now drives its four or eight registers over routed wire directly,
 and the reassembly lanes' clock pins reach 196.8 ps at TT. The next balancing
 should size those gates for the 60 ps limit, or leave one leaf buffer
 under the gates whose registers lie far apart.
+
+``scripts/clock_pin_slew_whatif.tcl`` reads the final database and SPEF at
+TT and resizes the drivers in place, with the extracted wires kept:
+
+========================== ====================================== =========
+Leaf drivers               Drivers over 60 ps                     Worst
+========================== ====================================== =========
+ICGx2 as placed            631 of the 1,060 eight-register gates  196.8 ps
+as ICGx3, x4, x5           247, 91, 60                            158.6,
+                                                                  141.5,
+                                                                  132.7 ps
+as ICGx6p67DC, ICGx8DC     37, 30                                 122.7,
+                                                                  118.7 ps
+BUFx8 leaf buffers as      202 of 1,665                           111.0 ps
+placed
+as BUFx10, x12f, x16f, x24 135, 92, 74, 67                        94.4 ps at
+                                                                  x24
+========================== ====================================== =========
+
+The rest is wire. By the half-perimeter of each driver's registers in the
+final DEF (``scripts/clock_leaf_spread.py`` on the slews that the what-if
+script writes as placed): no gate whose eight
+registers span less than 20 um misses, 34 of 235 between 20 and 30 um,
+373 of 427 between 30 and 50 um and all 224 above 50 um. The leaf buffers
+miss only where their 16 to 20 registers span 30 um or more (202 of 731
+such nets). The registers of one enable are spread along the lanes by the
+placer, so the next pass collapses only gates whose registers span under
+20 um, keeps a leaf buffer at the centre of the others, and bounds the
+tree builder's leaf clusters to a smaller diameter.
 
 The partition's 19 scan chains shift on this pass's final netlist
 (``scripts/scan_shift.sh``, Icarus, 6,904 cycles).

@@ -4,9 +4,10 @@
 # Reads the partition's final database and SPEF at TT (the corner of the
 # sign-off clock pin slew check), then resizes every ICGx2 gate, and after
 # that every BUFx8 leaf buffer, through larger sizes, and counts the drivers
-# whose registers' clock pins exceed 60 ps after each size. The wires keep
+# whose registers' clock pins exceed 60 ps after each size, and writes each
+# register clock pin's slew as placed to FLOW_OUT. The wires keep
 # their extracted parasitics, so the figures show how much of each miss is
-# drive strength and how much is wire. Nothing is written back.
+# drive strength and how much is wire. The database is not written.
 #
 # Run as: FLOW_LEVEL=oduxc_port FLOW_OUT=DIR FLOW_VTS='R L' FLOW_THREADS=1
 #   FLOW_CORNER=tt openroad -exit scripts/clock_pin_slew_whatif.tcl
@@ -68,6 +69,29 @@ foreach inst [$block getInsts] {
 if {[llength $gates] == 0 || [llength $buffers] == 0} {
   error "no ICGx2 gate or BUFx8 leaf buffer found"
 }
+
+# Write every register clock pin's slew as placed, with its net and driver,
+# for scripts/clock_leaf_spread.py
+set handle [open $out/clock_pin_slew.txt w]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || ![string match *DF* [[$inst getMaster] getName]] || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
+    }
+  }
+  if {$driver eq ""} {
+    error "no driver on [$net getName]"
+  }
+  set slew [get_property [get_pins [$inst getName]/CLK] slew_max_rise]
+  puts $handle "$slew [$net getName] $driver"
+}
+close $handle
 puts "whatif: ICGx2 as placed: [count_over $gates GCLK]"
 foreach size {ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC} {
   foreach inst $gates {
