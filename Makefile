@@ -205,6 +205,10 @@ $(BUILD)/$(TOP)/stamps/groute.$(top_groute): | $(BUILD)/$(TOP)/stamps/cts.$(top_
 
 $(BUILD)/$(TOP)/stamps/views.$(top_views): | $(BUILD)/$(TOP)/stamps/groute.$(top_groute) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
 	$(call run_stage,$(TOP),views,$(THREADS_SMALL),$(call stage_env,$(TOP),$(PLACE_VTS),$(THREADS_SMALL)) $(OPENROAD) -threads $(THREADS_SMALL) flow/$(TOP)/port_views.tcl)
+	@# The stage's copy of the abstract, once read, must not stay beside the
+	@# top's DEF: KLayout's DEF reader reads every LEF in that folder, and the
+	@# GDS merge then meets the partition macro twice.
+	rm -f $(BUILD)/$(TOP)/oduxc_port_routed_*.lef
 
 $(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/views.$(top_views)
 	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG),FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_TOP)))
