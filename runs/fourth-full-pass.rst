@@ -178,6 +178,42 @@ master; the macros check then passed 11 of 11 items on the copy
 (``signoff run --only macros``, 257 s). The top's detailed route of this
 pass starts from that database.
 
+Top detailed route and final stage
+----------------------------------
+
+``make route-top`` ran the views stage (0.2 minutes) and detailed routing
+from this pass's global route database in 110.9 minutes on 8 threads
+(peak 25.1 GB), through iterations 0 and 1 as set
+(``ROUTE_ITERATIONS_TOP``): 53,924 violations after iteration 0 and 26,881
+after iteration 1 (12,516 in the third pass). The route stage's check of
+open nets passes. ``make final-top`` wrote the final database, SPEF and the
+GDS merged with the partition's (2.7 minutes).
+
+From ``build/oduxc/reports/route_drc.rpt`` (25,070 listed): end-of-line
+keep-outs 10,000, shorts 5,841, metal spacing 3,311, end-of-line spacing
+2,718, cut spacing 2,334; on M3 8,203, M4 4,975, M2 4,721, M5 3,809. By
+100 um squares, about 17,000 lie at x 0 to 100 um along the whole height
+and 6,185 at x 300 to 400 um and y 500 to 700 um, on the band's east
+side. The final DEF holds 22,523 hold buffers and 2,128 port buffers in
+the west channel at x below 12 um, which is 9.5 um wide between the die
+edge and the partitions: the top's hold repair delays each rx data input
+on its way to the partition's pin by up to about 120 ps (the partition's
+view asks 62 ps of hold at its rx_clk pin, and the top's rx clock reaches
+the pin 46.5 ps after the port), and places those buffers beside the pins
+in the channel. The next pass gives the partition the rx inputs' hold
+budget, so that its own repair puts the delay inside the partition, where
+there is room.
+
+From ``build/oduxc/reports/final_timing.rpt`` (SS on the extracted
+parasitics, the partition's routed views): setup -444.2 ps, TNS -57.6 ns,
+hold -52.7 ps, TNS -3.6 ns. The worst setup path runs from
+``u_port0/wr_data[83]`` to the bank pair's write register through ten
+buffers and about 1 ns of wire, where the global route stage had left -136.6
+ps: detailed routing detoured the nets through the crowded band. The
+partitions' ring reset from ``rst_ring_n`` misses by up to 200 ps, and the
+scan enable reaches the taps' gates and enable registers with slews of up
+to 3.2 ns.
+
 Sign-off runs on the partition
 ------------------------------
 
