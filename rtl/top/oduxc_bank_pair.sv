@@ -27,6 +27,18 @@ module oduxc_bank_pair (
     reset <= reset_in;
   end
 
+  // Arm the bank check at the first reset
+  // Until the reset has acted, the registers hold their power-up values and
+  // may show a read and a write of one bank. Only the check reads this
+  // register, so synthesis removes it.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Register the partition's write
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -64,7 +76,7 @@ module oduxc_bank_pair (
     );
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && checking) begin
         assert (!(write_hit[bank] && read_hit[bank]));
       end
     end
