@@ -214,8 +214,136 @@ partitions' ring reset from ``rst_ring_n`` misses by up to 200 ps, and the
 scan enable reaches the taps' gates and enable registers with slews of up
 to 3.2 ns.
 
+Top clock reports
+-----------------
+
+``scripts/clock_reports.sh build/clock_reports top`` on the top's final
+database and SPEF, with the partition's fourth-pass reports copied in for
+its own latency (``build/clock_reports/oduxc.*.rpt``):
+
+========================================== ================= =================
+Figure                                     SS                FF
+========================================== ================= =================
+tap arrivals                               547.3 to 593.2 ps 437.2 to 509.6 ps
+tap spread (at most 20 ps)                 45.9 ps           72.3 ps
+insertion through a partition (at most     1,348.8 ps (635.9 1,009.2 ps
+595 ps)                                    to the pin, 712.9
+                                           inside)
+insertion to the top's registers and SRAM  1,286.7 ps        978.8 ps
+clock pins
+rx clock insertion through a partition     430.9 ps          260.9 ps
+gated share of core_clk flops              98.8%             98.8%
+enable slack, 19 tap gates, func mode      setup 57.0 ps,    setup 433.2 ps,
+                                           hold 266.3 ps     hold 156.0 ps
+SLVT share                                 0%                0%
+========================================== ================= =================
+
+The band's taps (band and both map taps) arrive at 547 ps and the pair
+taps of ports 4 to 7 at 562 ps, while the partition taps and the pair taps
+of ports 0 to 3 arrive at 583 to 593 ps: the spread is between the trunk's
+branches, not inside a branch. In shift mode the report again finds no
+arrival at the registers behind a gate, since OpenSTA passes no edge through
+an ICG whose test enable is held at 1; the enables' slack in shift mode is
+positive (setup 8,844 ps, hold 266.3 ps at SS).
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the top's final netlist over the
+partition's, reads the top's SPEF and the partition's for each copy, and
+times each corner and mode alone in ``sta`` on 2 threads (about 16 minutes
+and 19 GB a session; ``build/clock_reports/flat.*.rpt``). The first session
+at SS in func mode read core_clk hold -806.4 ps at 17,677 endpoints and the
+rx clocks' setup -1.15 ns at seven endpoints a port, as in the third pass.
+The script now names the three worst paths of each failing clock, and they
+were the partitions' own synchronizers (for example ``on_q`` into the rx
+side's ``u_on_sync.meta``, and the dropped-word counters into the core
+side): the partition's SDC bounds its crossings between rx_clk and core_clk
+by one core cycle with no hold check, and the top's SDC has no such bound,
+since no path of the top's own crosses between the two. The script now
+applies the partition's bounds to each copy's rx<p>_clk and core_clk, with
+that reason beside them. Sessions with the bounds:
+
+============================== ===================== =====================
+Figure (func mode)             SS                    FF
+============================== ===================== =====================
+core_clk setup                 -385.1 ps, 6,421      -24.5 ps, 1 endpoint
+                               endpoints
+core_clk hold                  -58.2 ps, 429         -92.2 ps, 13,394
+                               endpoints             endpoints
+rx clock setup                 -97.8 ps (rx1_data    met
+                               [217]), -56.7 ps
+                               (rx3); others met
+ring_clk hold                  met                   -17.6 ps (scan path)
+boundary setup, hold           -385.1, -10.1 ps      -24.5, -82.3 ps
+partition skew (each copy)     224.5 ps              189.9 ps
+core_clk insertion             1,286.7 ps            978.8 ps
+hierarchy skew (SRAM pins in)  611.7 ps              448.8 ps
+rx clock insertion, skew       326.5 ps, 62.9 ps     212.6 ps, 70.2 ps
+============================== ===================== =====================
+
+The worst core_clk hold paths are the partition's own (``head_data`` into
+the segmenter's store, as at the partition's sign-off), and the worst
+setup paths cross from the partitions' ``wr_data`` outputs into the bank
+pairs' write registers over the detoured wires. The hierarchy skew runs
+from the top's reset registers, clocked early, to the bank pairs' write
+registers and SRAM clock pins, clocked late.
+
 Sign-off runs on the partition
 ------------------------------
+
+``signoff run signoff/oduxc_port.toml -j 5 --record`` ran on the final
+database in 89 minutes (``build/signoff/oduxc_port``), beside the top's
+detailed route. SIGNOFF FAIL, not signed off. Sixteen checks pass: lock,
+design, structure, placement, grid, crossings, bench, coverage, equiv,
+parasitics, corners, rtl, exceptions, constrained, sdc and mutants. The
+goals and record checks failed only on their pending rows, which are now
+removed; the run wrote 16 figures to ``runs/signoff.csv``. Open:
+
+============= ================================================================
+Check         Full run, fourth pass
+============= ================================================================
+size          100,290 cells against 72,000 (unchanged)
+lvs           225 shorts, no open net (as in the ``--only`` run below)
+electrical    2,176 slew pins at SS, one load pin (as below)
+slack         as below: setup -188.7 ps at SS, hold -92.2 ps at FF
+clocks        as below: port registers 65.9 ps from their mean, 6,574 clock
+              pins over 60 ps at TT
+drc           as below: 7 rules, 224 marks in 73 sampled windows
+routing       646 shorts; the rules item stopped, since one tile's session
+              was stopped by the kernel for memory (9 GB) beside the top's
+              detailed route
+gatesim       0 of 24 items: every run fails from the third random start
+              (seed 3) on both netlists and passes from the other two and
+              from all ones (section below)
+power, ir     the activity bench did not build: Verilator was stopped by the
+              kernel for memory twice, beside the top's detailed route and
+              then beside the top's sign-off run; not run again
+============= ================================================================
+
+Gate-level simulation from the third random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every failing run stops at 1 ns, on the first clock edge, with the bank
+pair's assertion that no bank is read and written in one cycle
+(``rtl/top/oduxc_bank_pair.sv``). The assertion is checked whenever the
+pair's reset register reads 0, and from the third start the power-up
+values give a reset register at 0 and a write and a read on one bank
+before the core reset has reached the pair. The sign-off command's own
+description of the check asks that nothing be judged before reset has
+acted, so the assertion is at fault, not the design: a read and a write
+of one bank before reset have no effect that the reset does not clear. The
+change arms the assertion at the first reset, through a register that only
+the assertion reads. Run on a copy of the repository with the change
+(``signoff run signoff/oduxc_port.toml --only gatesim -j 3``, 67 minutes,
+on this pass's netlists), 24 of 24 items pass; the run failed only on its
+pending row. The top's design and bench checks pass with the change (24 of
+24 runs). It changes the top's RTL, which would send the top back to
+synthesis, so it is committed after this pass's top runs, and the top's
+databases of this pass come from the RTL before it.
+
+Earlier runs with ``--only``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two runs of the sign-off command with ``--only`` on the final database,
 each in its own folder (``build/signoff_run4/port_a`` and ``port_b``);
@@ -288,6 +416,52 @@ tree builder's leaf clusters to a smaller diameter.
 The partition's 19 scan chains shift on this pass's final netlist
 (``scripts/scan_shift.sh``, Icarus, 6,904 cycles).
 
+Sign-off run on the top
+-----------------------
+
+``signoff run signoff/oduxc.toml -j 4 --record --only`` with every check but
+drc ran on the final database in 57 minutes (``build/signoff/oduxc``), its
+process at up to 28 GB. The drc check runs alone after it
+(``build/signoff/oduxc_drc``), since at the top the deck takes the most time.
+SIGNOFF FAIL, not signed off. Fourteen checks pass: lock, size, structure,
+crossings, design, equiv, grid, placement, bench, coverage, corners, rtl,
+gatesim and mutants. Eight more failed only on their pending rows, which
+are now removed: macros (the views stage, above), power (240.2 mW on the
+workload with the 8 ns ring clock), parasitics (no net without parasitics),
+sdc, constrained, exceptions, goals and record (17 figures written to
+``runs/signoff.csv``). Open:
+
+============= ================================================================
+Check         Top, fourth pass
+============= ================================================================
+lvs           1,639 shorts (VDD to VSS among them), no open net (14,382 in
+              the third pass)
+routing       26,644 violations in 40 rules, 5,292 shorts, no open net
+slack         setup -444.2 ps at SS (914 of 14,128 endpoints, 56.9 ns; -207.7
+              ps at TT, -60.4 ps at FF); recovery -7.7 ps at two tap pending
+              synchronizers from the raw ``rst_core_n``; ``tx1_valid`` -72.0
+              ps against its output budget; hold -26.7 ps at SS, -17.4 ps at
+              TT and -52.6 ps at FF (248 endpoints), on scan paths between
+              the bank pairs' write registers; in mode shift ``rst_ring_n``
+              into partition 0 -200.0 ps
+clocks        210 of 4,015 clock pins over 60 ps at TT, worst 257.3 ps at a
+              bank pair's write register
+electrical    1,886 pins over the 320 ps slew limit at SS, the worst 3.18 ns on
+              the scan enable at the tap gates' and enable registers' SE pins;
+              one pin at 55.3 fF against 46.1
+ir            13.1% on VDD (91.8 mV at a bank SRAM of pair 6) and 12.3% on VSS,
+              against 2%
+levels        the partition's run is not a pass
+============= ================================================================
+
+The drop is the band's: by 100 um squares of the VDD voltage file, the
+band at y 400 to 800 um falls 58 to 92 mV, the partitions' rows 1 to 24
+mV, at an average drop of 38.1 mV over 240 mW. The bumps
+(``power.sources``, from ``scripts/bump_sources.py``) are spread evenly
+over the die, so the band, which holds the crossbar, the read pipeline and
+the 18 SRAMs, draws more than its share through the same straps; the next
+grid needs denser straps or bumps over the band.
+
 Scan shift at the top
 ---------------------
 
@@ -304,9 +478,9 @@ that Icarus holds at X take random values drawn every cycle, which samples
 the values rather than covering them all; the 1,024 random bits are shared,
 so about 36 cut pins of a partition move together; an undriven net or an
 unknown output that happens to match passes unseen; and the SRAM stub's
-outputs are one random constant a seed (no SRAM is in the top's cone). The
-top's chains have not yet run on this pass's netlists, since the top is not
-routed.
+outputs are one random constant a seed (no SRAM is in the top's cone). On this
+pass's final netlists (``make scan-shift-top``) the top's 155 chains, 279,553
+flops in 24,450 shift cycles, pass with seeds 1 and 2.
 
 Pictures
 --------

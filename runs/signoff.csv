@@ -1,4 +1,21 @@
 name,figure,value
+oduxc,bench_client_gbps,102.775
+oduxc,bench_port_gbps,127.5
+oduxc,bench_traffic_end_ns,40935.3
+oduxc,bench_traffic_start_ns,36120.7
+oduxc,cell_area_um2,11053.1
+oduxc,core_area_um2,421889
+oduxc,die_area_um2,424369
+oduxc,excepted_endpoints,954
+oduxc,exceptions,18
+oduxc,hold_slack_ns,-0.052618
+oduxc,max_delays_ns,1.54
+oduxc,period_ns,0.94118
+oduxc,power_mw,240.146
+oduxc,setup_slack_ns,-0.44423
+oduxc,synth_cells,18692
+oduxc,timed_endpoints,33396
+oduxc,wire_length_um,2.89752e+06
 oduxc_port,bench_client_gbps,102.775
 oduxc_port,bench_port_gbps,127.5
 oduxc_port,bench_traffic_end_ns,40935.3

@@ -187,6 +187,26 @@ read_sdc $sdc
 trace remove execution source leave cache_clock_arrival
 set_propagated_clock [all_clocks]
 
+# Take the partition's crossing bounds for each copy's clocks
+# The partition's SDC bounds its crossings between rx_clk and core_clk by
+# one core cycle with no hold check, since the Gray pointers and the FIFO
+# words they qualify cross through two-flop synchronizers (proved by the
+# sign-off crossings check). The top's SDC has no such bound, since no path
+# of the top's own crosses between the two, so flat timing would time the
+# partitions' synchronizers as synchronous paths. Each copy's rx_clk is the
+# top's rx<p>_clk.
+for {set port 0} {$port < 8} {incr port} {
+  set rx_clock [get_clocks rx${port}_clk]
+  if {![llength $rx_clock]} {
+    failure crossing_bounds "no clock rx${port}_clk in $mode mode"
+    finish
+  }
+  set_max_delay 940 -ignore_clock_latency -from $rx_clock -to [get_clocks core_clk]
+  set_false_path -hold -from $rx_clock -to [get_clocks core_clk]
+  set_max_delay 940 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_clock
+  set_false_path -hold -from [get_clocks core_clk] -to $rx_clock
+}
+
 # Read the top's parasitics again
 # OpenSTA times a port load set after the SPEF wrongly until the SPEF is read
 # again, and the SDC sets the loads of the top's ports.
@@ -207,13 +227,19 @@ foreach line [split $annotation \n] {
 # Sum setup and hold by capture clock
 # Each endpoint counts once, with its worst path. Path ends are read at once,
 # because a later report frees them.
+set worst {}
 foreach {side delay} {setup max hold min} {
   set groups {}
   foreach end [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint] {
     set clock [get_property $end endpoint_clock]
     set group [expr {$clock eq "" || $clock eq "NULL" ? "unclocked" : [get_name $clock]}]
-    dict lappend groups $group [get_property $end slack]
+    set slack [get_property $end slack]
+    dict lappend groups $group $slack
+    if {$slack < 0} {
+      dict lappend worst $side,$group [list $slack [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+    }
   }
   if {![dict size $groups]} {
     failure ${side}_groups "no $side path in $mode mode"
@@ -226,6 +252,12 @@ foreach {side delay} {setup max hold min} {
     set total [expr {[llength $negative] ? [tcl::mathop::+ {*}$negative] : 0.0}]
     figure ${side}_wns_$group [lindex $slacks 0] min [dict get $limits slack] ps \
       [format "TNS %.1f ps, %d of %d endpoints failing" $total [llength $negative] [llength $slacks]]
+    # Name the worst failing paths of the group
+    if {[dict exists $worst $side,$group]} {
+      foreach entry [lrange [lsort -real -index 0 [dict get $worst $side,$group]] 0 2] {
+        note [format "  %8.1f ps  %s -> %s" {*}$entry]
+      }
+    }
   }
 }
 
