@@ -115,21 +115,46 @@ CH-8    The band's register trees ended 100 to 350 ps      high     The band's r
         path carried that skew: the ``wr_`` words missed            registers of partitions 0 to 3 and 6 to 7 late by 42 to 350
         setup by 316 ps in the second pass.                         ps, through enable logic that placement leaves in the band,
                                                                     and the insertion itself is over its 595 ps limit.
-CH-9    The partition's register clock arrivals spread     high     The tree builder gave each of the 2,020 gates with at most   the project's clock report of the
-        over 359 ps at SS on its routed wires (insertion            16 registers a root and one or two leaf buffers (6,060 in    partition on its tree stage database
-        844 ps): two clock nets in one crowded 25 um                all), and fed the 77 large gated trees about 120 ps early.   and on its final database
-        square carried about 150 ps of wire each, and the           ``flow/balance_gates.tcl`` takes those buffers out, sizes    (runs/fourth-full-pass.rst)
-        square held 5,355 of the 11,990 routing                     the gates with more than four registers up to ICGx2, and
-        violations.                                                 pads every early gate at its clock pin (1,671 buffers).
-                                                                    Tree stage of the fourth pass: skew 74.4 ps, insertion
-                                                                    567.3 ps. Open until judged on the routed clock.
-CH-10   The nets driven by the global route stage's hold   high     Incremental global routing now starts ahead of the hold      ``scripts/check_routed.tcl``, run by the
-        buffers had no wires after detailed routing: 5,523          repair, and the route stage fails on a net without wires.    route stage (fails on both third-pass
-        in the partition and 14,382 at the top, found as            Open until both levels are routed again.                     databases)
+CH-9    The partition's register clock arrivals spread     high     ``flow/balance_gates.tcl`` takes out the 6,060 buffers under the project's clock report of the
+        over 359 ps at SS on its routed wires (insertion            the 2,020 gates with at most 16 registers, sizes the gates   partition on its tree stage and final
+        844 ps): two clock nets in one crowded 25 um                with more than four up to ICGx2, and pads every early gate   databases;
+        square carried about 150 ps of wire each, and the           at its clock pin (1,671 buffers): skew 74.4 ps on the tree   ``scripts/clock_pin_slew_whatif.tcl`` and
+        square held 5,355 of the 11,990 routing                     stage's estimate, 224.3 ps on the routed clock, and 6,574    ``scripts/clock_leaf_spread.py``
+        violations.                                                 clock pins over the 60 ps slew limit at TT, where a          (runs/fourth-full-pass.rst)
+                                                                    collapsed gate drives registers spread over 20 um or more.
+                                                                    Open: the padding is to be sized on the routed clock, and
+                                                                    only compact gates collapsed.
+CH-10   The nets driven by the global route stage's hold   high     Incremental global routing starts ahead of the hold repair,  ``scripts/check_routed.tcl``, run by the
+        buffers had no wires after detailed routing: 5,523          and the route stage fails on a net without wires. Closed in  route stage; the lvs checks of both
+        in the partition and 14,382 at the top, found as            the fourth pass: no open net at either level.                sign-off runs (runs/fourth-full-pass.rst)
         opens by sign-off LVS.
-CH-11   The band's SRAM clock pins arrive about 170 ps     high     Each SRAM clock pin gets a chain of pad buffers of its own   the top's tree stage log (SRAM clock
-        before the padded map registers (886 against 1,055          at its leaf buffer, padded to the band register target in    against target) and final timing
-        ps at SS), and the map-to-bank address paths miss           the same two rounds as the band's gates                      report (runs/fourth-full-pass.rst)
-        setup by up to 226 ps (DR-7).                               (``flow/oduxc/pad_registers.tcl``). Open until the top is
-                                                                    routed again.
+CH-11   The band's SRAM clock pins arrive about 170 ps     high     Each SRAM clock pin gets a chain of pad buffers of its own   the top's tree stage log and final timing
+        before the padded map registers (886 against 1,055          at its leaf buffer, padded to the band register target in    report; flat timing
+        ps at SS), and the map-to-bank address paths miss           the same two rounds as the band's gates                      (runs/fourth-full-pass.rst)
+        setup by up to 226 ps (DR-7).                               (``flow/oduxc/pad_registers.tcl``). On the fourth pass's
+                                                                    routed top the latest clock pins are the bank pairs' write
+                                                                    registers and SRAMs (hierarchy skew 611.7 ps at SS). Open
+                                                                    with CH-8.
+CH-12   From the third random start of gate-level          medium   The first reset arms the check, through a register that only the partition's sign-off gatesim check on
+        simulation, every run stopped at 1 ns on the bank           the check reads (commit 307e16d). No design change: a read   a copy with the change (24 of 24 items)
+        pair's check that no bank is read and written in            and a write before reset leave nothing that the reset does   (runs/fourth-full-pass.rst)
+        one cycle: the check read power-up register values          not clear.
+        before the core reset reached the pair.
+CH-13   The top's hold repair delays each rx data input by high     Open. The partition is to take the rx inputs' hold budget,   the top's route report and final DEF;
+        up to about 120 ps on its way to the partition pin          so that its own repair puts the delay inside the partition,  sign-off routing and lvs checks
+        and places the buffers in the 9.5 um west channel:          where there is room.                                         (runs/fourth-full-pass.rst)
+        22,523 hold buffers and 2,128 port buffers there,
+        and about 17,000 of the top's 26,881 routing
+        violations.
+CH-14   The top's static drop is 13.1% on VDD and 12.3% on high     Open. The band needs denser straps or more bumps above it.   the top's sign-off ir check
+        VSS against 2%, at 240 mW fed from the evenly                                                                            (runs/fourth-full-pass.rst)
+        spread bumps: the band, with the crossbar, the
+        read pipeline and the SRAMs, drops 58 to 92 mV,
+        the partitions 1 to 24 mV.
+CH-15   The top's stages up to global routing hold the     medium   The views stage moves the partition instances onto the       the top's sign-off macros check (every
+        partition's early abstract, whose obstructions end          routed partition's abstract before detailed routing          item passes in the fourth pass's run)
+        0.49 um below the routed partition's, so the top's          (``flow/oduxc/port_views.tcl``).                             (runs/fourth-full-pass.rst)
+        router could use a strip along each partition's
+        edge that the partition's own wires occupy, and
+        sign-off's macros check failed.
 ======= ================================================== ======== ============================================================ ==========================================
