@@ -9,11 +9,13 @@ are collapsed and its early gates padded (CH-9), the global route stage
 starts incremental routing ahead of its hold repair (CH-10) and separates
 the shared tie cells, the top pads each SRAM clock pin to the band register
 target (CH-11), and the top buffers its pass-through ports at their pins.
-The partition reached its final database, views and GDS; the top reached
-global routing, and its detailed routing is left for the next session,
-since it needs 25 GB beside the partition's 24 GB and about 140 minutes.
-Timing is at SS on placement parasitics unless a section says otherwise.
-Flow commits d5ed418 to the commit of this record.
+Both levels reached their final databases and GDS: the partition in one
+session, and the top, after its global route there, in the next, through a
+new views stage onto the routed partition's abstract (CH-15) and a detailed
+route capped after iteration 1. Both levels then ran the sign-off command
+(the top's drc on its own), the clock reports, flat timing and the scan
+shift. Timing is at SS on placement parasitics unless a section says
+otherwise. Flow commits d5ed418 to 235daeb.
 
 Gated trees of the partition
 ----------------------------
@@ -489,17 +491,21 @@ Pictures
 database of this pass (``scripts/layout_picture.py``, cells coloured by
 unit), and ``runs/oduxc_port_final.png`` its GDS on M2 to M7
 (``scripts/gds_picture.py``). ``runs/oduxc_groute.png`` shows the top's
-global routing database of this pass; the top's GDS picture
-(``runs/oduxc_final.png``) is still the third pass's.
+global routing database of this pass, and ``runs/oduxc_final.png`` the
+top's GDS of this pass, merged with the partition's, on M2 to M7.
 
 Next
 ----
 
-- Route the top from this pass's global route database (about 140 minutes
-  and 25 GB on 8 threads, alone on the machine), then its final stage on
-  the partition's views of this pass.
-- Size the partition's gate padding on the routed clock, and run the
-  change stage on the routed partition with a bounded incremental global
-  route.
-- The full sign-off runs of both levels, each alone on the machine, and
-  flat timing on both final netlists.
+- The partition's clock: collapse only the gates whose registers span
+  under 20 um, keep a leaf buffer at the centre of the others, bound the
+  tree builder's leaf clusters, and size the gate padding on the routed
+  clock (CH-9).
+- The rx inputs' hold: let the partition's own repair take the delay that
+  the top now puts in the west channel (CH-13).
+- The top's grid over the band: denser straps or more bumps (CH-14).
+- The top's stages from synthesis again, on the RTL with the CH-12 change.
+- The change stage on both routed databases, with a bounded incremental
+  global route.
+- The partition's power and IR checks and its routing check's rules item,
+  each alone on the machine.
