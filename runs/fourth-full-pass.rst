@@ -15,7 +15,8 @@ new views stage onto the routed partition's abstract (CH-15) and a detailed
 route capped after iteration 1. Both levels then ran the sign-off command
 (the top's drc on its own), the clock reports, flat timing and the scan
 shift. Timing is at SS on placement parasitics unless a section says
-otherwise. Flow commits d5ed418 to 235daeb.
+otherwise. Flow commits d5ed418 to 235daeb; flat timing with the script
+of 2586e86.
 
 Gated trees of the partition
 ----------------------------
@@ -283,6 +284,15 @@ core_clk insertion             1,286.7 ps            978.8 ps
 hierarchy skew (SRAM pins in)  611.7 ps              448.8 ps
 rx clock insertion, skew       326.5 ps, 62.9 ps     212.6 ps, 70.2 ps
 ============================== ===================== =====================
+
+In shift mode (SS and FF sessions) the only misses are setup -7.7 ps at SS
+from the raw ``rst_core_n`` into two tap pending synchronizers, hold -8.7
+ps at FF at three endpoints of the map tap (from ``u_reset.core_sync_n``
+and the reset hold counter), and ring_clk hold -6.7 ps at FF on one scan
+path. The registers behind the gates have no clock arrival in shift mode
+in OpenSTA (278,984 clock pins), since it passes no edge through an ICG
+whose test enable is held at 1, so shift paths through them are timed only
+by the sign-off command.
 
 The worst core_clk hold paths are the partition's own (``head_data`` into
 the segmenter's store, as at the partition's sign-off), and the worst

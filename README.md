@@ -37,9 +37,8 @@ flat timing ran on them. Figures come from
 built by the flow at commit 3965455 for the top's views and route stages and
 235daeb for its final stage, d5ed418 for the partition and 6e1ed2a for the
 top's stages up to global routing (the flow files those stages read are
-unchanged since), all on the RTL of commit 836e2ad. `make ci` last passed on
-a clean clone at the end of the second pass, and in CI at the end of the
-previous session.
+unchanged since), all on the RTL of commit 836e2ad. `make ci` passed on a clean
+clone of commit 307e16d in this session (33 minutes).
 
 RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). One change
 since, with a failing test as its reason: commit 307e16d arms the bank
