@@ -324,7 +324,9 @@ clocks        as below: port registers 65.9 ps from their mean, 6,574 clock
 drc           as below: 7 rules, 224 marks in 73 sampled windows
 routing       646 shorts; the rules item stopped, since one tile's session
               was stopped by the kernel for memory (9 GB) beside the top's
-              detailed route
+              detailed route; run again alone with ``--only routing``
+              (``build/signoff/oduxc_port_routing``, 20 minutes): 2,479
+              violations in 22 rules, 646 shorts, no open net
 gatesim       0 of 24 items: every run fails from the third random start
               (seed 3) on both netlists and passes from the other two and
               from all ones (section below)
