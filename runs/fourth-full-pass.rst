@@ -496,6 +496,54 @@ outputs are one random constant a seed (no SRAM is in the top's cone). On this
 pass's final netlists (``make scan-shift-top``) the top's 155 chains, 279,553
 flops in 24,450 shift cycles, pass with seeds 1 and 2.
 
+Mutant survivors
+----------------
+
+The mutant checks pass their bars at both levels, but left survivors: 7 at
+the top and 5 at the partition in the clean-clone run of ``make ci``. The
+testbench (``tb/oduxc_runs_pkg.sv``) now answers six of them from the
+specification's behaviour: ``dr9_ceiling`` carries three Cm-checked
+channels on each of ports 0 to 5 with burst patterns that make a channel
+wait, so a channel's Cm is compared in the periods where the blocked rule
+(14 x S) and the divider's carries matter; ``dr4_map_swap`` puts port 6's
+second checked channel on a burst that follows a wait; the workload's
+egress channel numbers are offset by egress port. Each mutant was run
+alone on the new bench before the full checks.
+
+================ ============================================ ==================
+Survivor         What the mutant changes                      Now
+================ ============================================ ==================
+top 105          Cm counts every word since the clear         killed (dr9_ceiling)
+top 22           a channel stays blocked for good             killed (dr9_ceiling)
+top 27           a waiting word no longer blocks its channel  killed (dr4_map_swap)
+top 91           the next period's quotient is never stored   killed (dr9_ceiling)
+partition 16     a channel blocks when another word waits     killed (dr9_ceiling)
+partition 20     extra carries in the sigma-delta remainder   killed (dr9_ceiling)
+top 0            one held egress byte inverts each cycle      survives
+top 97,          ``e1_word_valid`` not cleared: differs only  survives, no output
+partition 91     on slot 255, where ``rd_valid`` is always 0  changes
+top 102          partition 7's gate stays open after an odd   survives, power
+                 number of ring accesses                      only
+partition 8      an acknowledge with no access in progress    survives, no output
+                                                              changes (reasoned)
+partition 26     a payload byte beyond the cell's count       survives: the
+                 written as 0x10                              specification leaves
+                                                              those bytes free
+================ ============================================ ==================
+
+``signoff run --only bench,mutants`` on the new bench: the top 29 of 30 and
+18 of 20 in control logic, the partition 28 of 30 and 19 of 20 (one
+equivalent mutant replaced in each draw), the twelve runs together about
+17 s. Weaknesses that the work showed, and which stay open: the bench's
+traffic is whole 32-byte words with Cm near multiples of 32, so the
+egress byte ring's hold path (top 0) is only reached at the cell
+boundaries that the traffic happens to make; the Cm check requires only
+half of the expected values to appear and does not fail on one that never
+shows; and, by reasoning only and not simulated, a calendar read that a
+ring reset drops while it waits for its page may still be acknowledged
+later, and a late acknowledge in the first cycle of the next request would
+complete that request with the old data.
+
 Pictures
 --------
 

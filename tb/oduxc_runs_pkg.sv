@@ -389,12 +389,13 @@ package oduxc_runs_pkg;
       note("reset done");
     endtask
     // channel plans
-    // egress channel numbers differ from the ingress ones: a step coprime with CHANNELS
+    // Egress channel numbers differ from the ingress ones by a step coprime with CHANNELS, and
+    // start from an offset by egress port, so that the ports between them use every number
     function int next_out(ref int count[PORTS], input int port);
       int step;
       int id;
       step = (CHANNELS % 7 != 0) ? 7 : 11;
-      id = (step * count[port] + 3) % CHANNELS;
+      id = (step * count[port] + 3 + port) % CHANNELS;
       count[port]++;
       return id;
     endfunction
@@ -909,10 +910,10 @@ package oduxc_runs_pkg;
       void'(plan.add_odu(2, 9, ODU2, 0, 3, 4, 7, 3));
       void'(plan.add_odu(5, 0, ODU2, 0, 3, 4, 6, 6));
       schedule.delete();
-      schedule.push_back(add_schedule_channel(plan, 6, 12, 11, 0, 6, 1, 120, '{3, 1, 3, 1, 2, 1, 3, 1, 0, 1, 3, 1}));
-      schedule.push_back(add_schedule_channel(plan, 6, 14, 7, 1, 6, 2, 150, '{3, 1, 5, 1, 0, 1, 3, 1, 2, 4, 1, 3}));
+      schedule.push_back(add_schedule_channel(plan, 6, 12, 7, 0, 6, 1, 120, '{3, 1, 3, 1, 2, 1, 3, 1, 0, 1, 3, 1}));
+      schedule.push_back(add_schedule_channel(plan, 6, 4, 11, 1, 6, 2, 150, '{3, 1, 5, 1, 4, 1, 3, 1, 2, 4, 1, 3}));
       schedule.push_back(add_schedule_channel(plan, 7, 13, 12, 0, 7, 1, 120, '{3, 1, 3, 1, 2, 1, 3, 1, 0, 1, 3, 1}));
-      schedule.push_back(add_schedule_channel(plan, 7, 15, 9, 1, 7, 2, 150, '{3, 1, 5, 1, 0, 1, 3, 1, 2, 4, 1, 3}));
+      schedule.push_back(add_schedule_channel(plan, 7, 15, 9, 1, 7, 2, 150, '{3, 1, 5, 1, 4, 1, 3, 1, 2, 4, 1, 3}));
       void'(plan.add(6, 0, 0.3, 4, 1, 6, 4));
       void'(plan.add(7, 0, 0.3, 4, 1, 7, 4));
       if (!plan.build() || !plan.check_routes(8'he4)) begin
@@ -1069,16 +1070,16 @@ package oduxc_runs_pkg;
       check_port_counters(8'hc2);
     endtask
 
-    // A channel whose Cm the bench predicts. Its ingress slots lie between 40 and 180, ahead of
-    // every channel's sample, on even slots or on odd ones so that two can share a port, and its
-    // reads are consecutive egress slots from first_slot on.
-    function schedule_channel add_schedule_channel(slice_plan plan, int port, int chan, int slot_count, bit odd,
+    // A channel whose Cm the bench predicts. Its ingress slots lie between 40 and 183, ahead of
+    // every channel's sample, on slots of one phase modulo 3 so that three can share a port, and
+    // its reads are consecutive egress slots from first_slot on.
+    function schedule_channel add_schedule_channel(slice_plan plan, int port, int chan, int slot_count, int phase,
                                                    int egress_port, int out_chan, int first_slot, int bursts[$]);
       schedule_channel channel;
       int source_slots[$];
       int egress_slots[$];
       for (int k = 0; k < slot_count; k++) begin
-        source_slots.push_back(40 + 2 * ((70 * k) / (slot_count - 1)) + int'(odd));
+        source_slots.push_back(40 + 3 * ((47 * k) / (slot_count - 1)) + phase);
         egress_slots.push_back(first_slot + k);
       end
       void'(fixed_channel(plan, port, chan, 1.0, 2, source_slots, egress_port, out_chan, egress_slots));
@@ -1211,6 +1212,21 @@ package oduxc_runs_pkg;
       schedule_channel schedule[$];
       int probes[PORTS];
       bit schedule_done;
+      int schedule_chans[6][3];
+      int schedule_slots[6][3];
+      int schedule_first[3];
+      int schedule_bursts[6][12];
+
+      // burst patterns of the first, second and third channel of a port, then port 0's own three
+      schedule_bursts = '{'{2, 1, 2, 2, 0, 1, 2, 1, 2, 2, 1, 2},
+                          '{3, 1, 3, 1, 2, 1, 3, 1, 0, 1, 3, 1},
+                          '{3, 1, 5, 1, 0, 1, 3, 1, 2, 4, 1, 3},
+                          '{3, 5, 1, 0, 1, 3, 0, 2, 1, 3, 5, 1},
+                          '{4, 0, 1, 2, 1, 1, 3, 2, 2, 4, 0, 2},
+                          '{0, 0, 1, 1, 5, 1, 3, 5, 3, 0, 0, 2}};
+      schedule_chans = '{'{15, 12, 8}, '{0, 13, 9}, '{1, 14, 10}, '{2, 15, 11}, '{3, 0, 12}, '{1, 4, 13}};
+      schedule_slots = '{'{13, 10, 13}, '{13, 6, 12}, '{12, 7, 11}, '{11, 8, 10}, '{10, 9, 9}, '{9, 10, 8}};
+      schedule_first = '{180, 120, 150};
 
       bus.ring_period_ns = 2.0;
       reset_slice();
@@ -1219,13 +1235,28 @@ package oduxc_runs_pkg;
       void'(plan.add(6, 0, 111.4, CELL_SLOTS, 8, 7, 0));
       void'(plan.add(7, 5, 111.4, CELL_SLOTS, 8, 6, 15));
 
-      // Ports 0 to 5 each carry two channels whose Cm the bench predicts, with slot counts that
-      // give different quotients and remainders, and a probe channel
+      // Ports 0 to 5 each carry three channels whose Cm the bench predicts and a probe channel.
+      // Slot counts give different quotients and remainders, and channel numbers differ from
+      // port to port, each egress channel taking its ingress number. On each framer the channel
+      // whose bursts never wait for room goes first and the one whose bursts wait goes last, so
+      // no burst waits behind another channel's word. Port 0 has patterns of its own. Its first
+      // channel gets a burst that fills the residue without waiting and then one above its Cm,
+      // and in every period in which one of its channels waits, the channels behind it on the
+      // framer get no words.
       for (int p = 0; p < 6; p++) begin
-        schedule.push_back(add_schedule_channel(plan, p, p, 5 + p, 0, p, 1, 120, '{3, 1, 3, 1, 2, 1, 3, 1, 0, 1, 3, 1}));
-        schedule.push_back(add_schedule_channel(plan, p, p + 6, 13 - p, 1, p, 2, 150, '{3, 1, 5, 1, 0, 1, 3, 1, 2, 4, 1, 3}));
-        void'(plan.add(p, 15, 0.3, 4, 1, p, 3));
-        probes[p] = 15;
+        for (int i = 0; i < 3; i++) begin
+          int bursts[$];
+          int pattern;
+          pattern = p == 0 ? 3 + i : i;
+          bursts.delete();
+          for (int n = 0; n < 12; n++) begin
+            bursts.push_back(schedule_bursts[pattern][n]);
+          end
+          schedule.push_back(add_schedule_channel(plan, p, schedule_chans[p][i], schedule_slots[p][i], i, p,
+                                                  schedule_chans[p][i], schedule_first[i], bursts));
+        end
+        probes[p] = (p + 4) % CHANNELS;
+        void'(plan.add(p, probes[p], 0.3, 4, 1, p, probes[p]));
       end
       if (!plan.build() || !plan.check_routes(8'hff)) begin
         return;
