@@ -93,6 +93,10 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 - The partition's gatesim check failed in its full run from the third
   random start (CH-12, fixed since in the RTL); the partition's routing
   check's rules item was stopped for memory.
+- Mutant survivors: the bench now kills six of the twelve that the checks
+  left; top 0 (an egress byte held across an odd number of cycles)
+  survives, four change no output, and one possible ring-reset hazard
+  found by reasoning (CH-16) has no test yet.
 - The change stage that repairs on extracted parasitics (`make eco-port`,
   `eco-top`) has not finished at either level.
 - The partition is 100,290 cells in synthesis, buffers and ties aside,
