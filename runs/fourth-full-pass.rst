@@ -332,7 +332,10 @@ gatesim       0 of 24 items: every run fails from the third random start
               from all ones (section below)
 power, ir     the activity bench did not build: Verilator was stopped by the
               kernel for memory twice, beside the top's detailed route and
-              then beside the top's sign-off run; not run again
+              then beside the top's sign-off run; run again with ``--only
+              power,ir`` (``build/signoff/oduxc_port_power``), it was still
+              compiling the bench (one 16 GB compile of the flat netlist)
+              when the pass landed
 ============= ================================================================
 
 Gate-level simulation from the third random start
@@ -435,8 +438,10 @@ Sign-off run on the top
 
 ``signoff run signoff/oduxc.toml -j 4 --record --only`` with every check but
 drc ran on the final database in 57 minutes (``build/signoff/oduxc``), its
-process at up to 28 GB. The drc check runs alone after it
-(``build/signoff/oduxc_drc``), since at the top the deck takes the most time.
+process at up to 28 GB. The drc check ran alone after it
+(``build/signoff/oduxc_drc``, ``-j 3``), since at the top the deck takes the
+most time; it had finished the deck on 411 windows in 90 minutes and had
+not reported when the pass landed.
 SIGNOFF FAIL, not signed off. Fourteen checks pass: lock, size, structure,
 crossings, design, equiv, grid, placement, bench, coverage, corners, rtl,
 gatesim and mutants. Eight more failed only on their pending rows, which
