@@ -88,8 +88,11 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   clock pin slew over 60 ps at TT on 6,574 partition pins (collapsed gates
   whose registers spread over 20 um or more) and 210 top pins.
 - Static IR drop at the top 13.1% on VDD against 2%, in the band (CH-14).
-  The partition's power and IR checks did not run: its activity bench was
-  stopped by the kernel for memory beside the top's runs.
+  The partition's power and IR checks did not report: its activity bench
+  was stopped by the kernel for memory beside the top's runs, and its run
+  alone was still compiling when the pass landed.
+- The top's drc check, run on its own after the rest, had not reported
+  when the pass landed (411 windows checked in 90 minutes).
 - The partition's gatesim check failed in its full run from the third
   random start (CH-12, fixed since in the RTL); the partition's routing
   check's rules item was stopped for memory.
