@@ -501,6 +501,39 @@ outputs are one random constant a seed (no SRAM is in the top's cone). On this
 pass's final netlists (``make scan-shift-top``) the top's 155 chains, 279,553
 flops in 24,450 shift cycles, pass with seeds 1 and 2.
 
+Trial: collapse only compact gates
+----------------------------------
+
+On a copy of this pass's placement (``/var/cache/oduxc/trial_cts``, not
+adopted), the tree stage ran with two changes: ``flow/balance_gates.tcl``
+keeps the tree of a gate whose registers span more than 20 um (half
+perimeter), and the tree builder's leaf clusters are bounded to 16
+registers and 24 um (20 and 40 before). 1,130 gates were collapsed and 890
+kept their trees. Measured on the tree stage's estimate at TT with
+``scripts/clock_pin_slew_whatif.tcl`` (``WHATIF_SPEF=placement``) and at SS
+with the project's clock report:
+
+======================================== =============== ===============
+Tree stage, placement estimate           fourth pass     trial
+======================================== =============== ===============
+register clock pins over 60 ps at TT     3,550           2
+collapsed gates (ICGx2) over 60 ps       446 of 1,060    0 of 174
+leaf buffers (BUFx8) over 60 ps          0 of 1,660      0 of 2,387
+skew, insertion at SS                    74.4, 567.3 ps  113.2, 580.4 ps
+enable setup at SS (below zero)          not kept        -14.0 ps (6)
+setup WNS, TNS                           -15.4 ps,       -29.5 ps,
+                                         -0.21 ns        -1.99 ns
+area                                     21,294 um2      22,270 um2
+                                         (62%)           (65%)
+======================================== =============== ===============
+
+The estimate read 3,550 pins over the limit where the routed clock read
+6,574, so it under-counts, but the trial takes nearly all of them away.
+It costs skew: the kept trees arrive apart from the collapsed and padded
+ones, and the padding rounds, sized as before, leave 113.2 ps. The next
+pass takes the spread rule and the smaller clusters with padding that
+treats the kept trees as their own group, judged at global route.
+
 Mutant survivors
 ----------------
 

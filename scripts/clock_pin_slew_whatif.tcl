@@ -12,11 +12,29 @@
 # Run as: FLOW_LEVEL=oduxc_port FLOW_OUT=DIR FLOW_VTS='R L' FLOW_THREADS=1
 #   FLOW_CORNER=tt openroad -exit scripts/clock_pin_slew_whatif.tcl
 
-read_db build/oduxc_port/final.odb
+# WHATIF_DB and WHATIF_SPEF replace the final views; a WHATIF_SPEF of
+# "placement" takes the tree stage's estimate (clock wires on M5) instead,
+# and WHATIF_RESIZE=0 leaves out the resizing.
+set database build/oduxc_port/final.odb
+if {[info exists ::env(WHATIF_DB)]} {
+  set database $::env(WHATIF_DB)
+}
+set parasitics build/oduxc_port/final.spef
+if {[info exists ::env(WHATIF_SPEF)]} {
+  set parasitics $::env(WHATIF_SPEF)
+}
+read_db $database
 source flow/platform.tcl
-read_spef build/oduxc_port/final.spef
+apply_flow_settings
 set ::clock_tree_built 1
 read_sdc constraints/oduxc_port.func.sdc
+if {$parasitics eq "placement"} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $parasitics
+}
+puts "whatif: $database with parasitics from $parasitics"
 set block [ord::get_db_block]
 set limit 60.0
 
@@ -93,13 +111,16 @@ foreach inst [$block getInsts] {
 }
 close $handle
 puts "whatif: ICGx2 as placed: [count_over $gates GCLK]"
+puts "whatif: BUFx8 as placed: [count_over $buffers Y]"
+if {[info exists ::env(WHATIF_RESIZE)] && $::env(WHATIF_RESIZE) eq "0"} {
+  exit
+}
 foreach size {ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC} {
   foreach inst $gates {
     replace_cell [$inst getName] ${size}_ASAP7_75t_R
   }
   puts "whatif: gates as $size: [count_over $gates GCLK]"
 }
-puts "whatif: BUFx8 as placed: [count_over $buffers Y]"
 foreach size {BUFx10 BUFx12f BUFx16f BUFx24} {
   foreach inst $buffers {
     replace_cell [$inst getName] ${size}_ASAP7_75t_L
