@@ -61,10 +61,12 @@ Closed so far:
   partition's views.
 - In this pass's sign-off runs these checks pass at both levels: lock,
   design, structure, placement, grid, crossings, bench, coverage, equiv,
-  parasitics, corners, rtl, mutants, sdc, constrained, exceptions, goals and
-  record; at the top also size, gatesim, macros and power (240.2 mW). The
-  partition's gatesim passes 24 of 24 items with the CH-12 change, run on a
-  copy.
+  corners, rtl and mutants; at the partition also parasitics, sdc,
+  constrained and exceptions, and at the top also size and gatesim. At the
+  top parasitics, sdc, constrained, exceptions, macros and power (240.2 mW),
+  and at both levels goals and record, failed only on pending rows that no
+  longer had a miss; those rows are removed. The partition's gatesim passes
+  24 of 24 items with the CH-12 change, run on a copy.
 - The scan chains shift on this pass's final netlists: the top's 155
   (Verilator, two seeds) and the partition's 19.
 - Gated share of core_clk registers 89.1% in the partition and 98.8% at the
@@ -94,8 +96,7 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 - The top's drc check, run on its own after the rest, had not reported
   when the pass landed (411 windows checked in 90 minutes).
 - The partition's gatesim check failed in its full run from the third
-  random start (CH-12, fixed since in the RTL); the partition's routing
-  check's rules item was stopped for memory.
+  random start (CH-12, fixed since in the RTL).
 - Mutant survivors: the bench now kills six of the twelve that the checks
   left; top 0 (an egress byte held across an odd number of cycles)
   survives, four change no output, and one possible ring-reset hazard
