@@ -160,7 +160,11 @@ target of the band's trees is 1,040.6 ps (partition taps plus 505.8 ps of
 partition insertion). On the placement estimate the SRAM clock pins arrive
 at 1,051.7 to 1,265.4 ps, after the target, so the new SRAM padding
 (CH-11) added only 4 stages; the third pass found them 170 ps early on the
-routed clock, so CH-11 is judged once the top is routed.
+routed clock, so CH-11 is judged once the top is routed. On the routed
+top, flat timing finds the latest core_clk pins in the bank pairs: a write
+register at 1,286.7 ps at SS and an SRAM clock pin at 978.8 ps at FF,
+against the partitions' registers at 1,030 to 1,261 ps at SS, so the SRAM
+pins are no longer early.
 
 Routed abstract at the top
 --------------------------
