@@ -336,10 +336,12 @@ gatesim       0 of 24 items: every run fails from the third random start
               from all ones (section below)
 power, ir     the activity bench did not build: Verilator was stopped by the
               kernel for memory twice, beside the top's detailed route and
-              then beside the top's sign-off run; run again with ``--only
-              power,ir`` (``build/signoff/oduxc_port_power``), it was still
-              compiling the bench (one 16 GB compile of the flat netlist)
-              when the pass landed
+              then beside the top's sign-off run; run again alone with
+              ``--only power,ir`` (``build/signoff/oduxc_port_power``, 135
+              minutes, most of it one 16 GB compile of the flat netlist),
+              every item passes: 39.8 mW on the workload, static drop 0.31%
+              on VDD and 0.30% on VSS (1% allowed); the run failed only on
+              the two pending rows, now removed
 ============= ================================================================
 
 Gate-level simulation from the third random start

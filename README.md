@@ -90,9 +90,8 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   clock pin slew over 60 ps at TT on 6,574 partition pins (collapsed gates
   whose registers spread over 20 um or more) and 210 top pins.
 - Static IR drop at the top 13.1% on VDD against 2%, in the band (CH-14).
-  The partition's power and IR checks did not report: its activity bench
-  was stopped by the kernel for memory beside the top's runs, and its run
-  alone was still compiling when the pass landed.
+  The partition's power and IR checks, run alone after the full run, pass
+  every item: 39.8 mW, static drop 0.31% against 1%.
 - The top's drc check, run on its own after the rest, had not reported
   when the pass landed (411 windows checked in 90 minutes).
 - The partition's gatesim check failed in its full run from the third
@@ -130,7 +129,7 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 | Outline | about 1 to 3.5 | 348.19 x 1,218.78 um (3.50) | top floorplan |
 | Partition cells | 48,000 planned, 72,000 allowed | 100,290 synthesised, buffers and ties aside (sign-off size check); 122,196 after the tree (fourth pass) | sign-off run, runs/third-full-pass.rst, runs/fourth-full-pass.rst |
 | Top's own cells | 17,000 planned, 51,000 allowed | 18,557 | runs/first-synthesis.rst |
-| Static IR drop | 3% per rail (2% top, 1% partition) | top 13.1% on VDD, 12.3% on VSS at 240.2 mW (fourth pass); partition not measured (its activity bench was stopped for memory) | sign-off runs, runs/fourth-full-pass.rst |
+| Static IR drop | 3% per rail (2% top, 1% partition) | top 13.1% on VDD, 12.3% on VSS at 240.2 mW; partition 0.31% at 39.8 mW (fourth pass) | sign-off runs, runs/fourth-full-pass.rst |
 | Scan chains | every chain shifts | the top's 155 (Verilator, seeds 1 and 2) and the partition's 19 on the fourth pass's final netlists | runs/fourth-full-pass.rst |
 
 ## Building and testing
