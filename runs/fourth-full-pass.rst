@@ -446,8 +446,8 @@ Sign-off run on the top
 drc ran on the final database in 57 minutes (``build/signoff/oduxc``), its
 process at up to 28 GB. The drc check ran alone after it
 (``build/signoff/oduxc_drc``, ``-j 3``), since at the top the deck takes the
-most time; it had finished the deck on 411 windows in 90 minutes and had
-not reported when the pass landed.
+most time; it had finished the deck on 708 windows in about 150 minutes
+and had not reported when the pass landed.
 SIGNOFF FAIL, not signed off. Fourteen checks pass: lock, size, structure,
 crossings, design, equiv, grid, placement, bench, coverage, corners, rtl,
 gatesim and mutants. Eight more failed only on their pending rows, which

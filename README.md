@@ -93,7 +93,7 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   The partition's power and IR checks, run alone after the full run, pass
   every item: 39.8 mW, static drop 0.31% against 1%.
 - The top's drc check, run on its own after the rest, had not reported
-  when the pass landed (411 windows checked in 90 minutes).
+  when the pass landed (708 windows checked in about 150 minutes).
 - The partition's gatesim check failed in its full run from the third
   random start (CH-12, fixed since in the RTL).
 - Mutant survivors: the bench now kills six of the twelve that the checks
