@@ -68,3 +68,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_port_gbps"
 min = 127.5
+
+# outline from the partitions' 58% starting utilization at RTL freeze:
+# 348.19 um wide and 1,218.78 um tall
+[[goal]]
+figure = "die_area_um2"
+max = 424400

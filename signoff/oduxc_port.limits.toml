@@ -1,7 +1,9 @@
 # ODUXC port partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000
+# planned size corrected from the first synthesis: its storage is all
+# flip-flops, about 100,000 cells at 16 channels, the lowest accepted count
+cells = 200000
 
 [limits]
 ir_drop_pct = 1.0
