@@ -30,24 +30,18 @@ PORT_UTILIZATION := 0.58
 TOP_ASPECT := 3.5
 PLACE_DENSITY_PORT := 0.66
 PLACE_DENSITY_TOP := 0.62
-# Detailed routing stops after this many iterations and saves what it has,
-# so that a run that does not converge still reaches its reports. The
-# router runs iterations 0 to N. In the third pass the top's iteration 0
-# took over an hour on 8 threads, and the partition's iterations 10 and 11
-# took 21 and 29 minutes, so both stop early until their violations come
-# down: the partition after iteration 3, the top after iteration 1.
-ROUTE_ITERATIONS_PORT := 3
-ROUTE_ITERATIONS_TOP := 1
+# Detailed routing runs to convergence: the router's iterations 0 to 64,
+# its own default, from which it stops once no violation is left. A capped
+# route left shorts, VDD to VSS among them, at both levels in the fourth
+# and fifth passes.
+ROUTE_ITERATIONS_PORT := 64
+ROUTE_ITERATIONS_TOP := 64
 # The change stage on the routed database repairs ties, slew, setup and
 # hold on the extracted parasitics and routes the changed nets again, in
-# detailed iterations 0 to ECO_ITERATIONS, on 6 threads (make eco-port,
-# eco-top). It is not in the chain to the final stages yet: in the third
-# pass the top's change stage needed 25 GB in detailed routing and was
-# stopped for memory beside the partition's routing (the machine has
-# 48 GB), and the partition's incremental global route of 16,047 changed
-# nets ran 30 minutes without ending. Both final stages start from their
-# routed databases (FLOW_FINAL_FROM).
-ECO_ITERATIONS := 0
+# detailed iterations 0 to ECO_ITERATIONS, on 6 threads. Both final stages
+# start from its database. Its detailed route needs up to 27 GB, so it runs
+# with the machine to itself.
+ECO_ITERATIONS := 64
 THREADS_ECO := 6
 
 # The top's stages up to global routing take early views of the partition's
@@ -68,11 +62,11 @@ port_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(port
 port_floorplan := $(call hash,flow/floorplan.tcl flow/$(PORT)/floorplan.tcl,$(port_scan) $(PORT_UTILIZATION) $(TOP_ASPECT))
 port_pdn := $(call hash,flow/pdn.tcl flow/$(PORT)/pdn.tcl,$(port_floorplan))
 port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(PORT).func.sdc,$(port_pdn) $(PLACE_VTS) $(PLACE_DENSITY_PORT))
-port_cts := $(call hash,flow/cts.tcl flow/balance_gates.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py,$(port_place))
+port_cts := $(call hash,flow/cts.tcl flow/split_gates.tcl flow/balance_gates.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py,$(port_place))
 port_groute := $(call hash,flow/groute.tcl,$(port_cts))
 port_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
 port_eco := $(call hash,flow/eco.tcl,$(port_route) $(ECO_ITERATIONS))
-port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_route))
+port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_eco))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
 port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final)
 
@@ -86,7 +80,7 @@ top_groute := $(call hash,flow/groute.tcl,$(top_cts))
 top_views := $(call hash,flow/$(TOP)/port_views.tcl,$(top_groute) $(port_abstract))
 top_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(top_views) $(ROUTE_ITERATIONS_TOP))
 top_eco := $(call hash,flow/eco.tcl,$(top_route) $(ECO_ITERATIONS))
-top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_route) $(port_abstract))
+top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_eco) $(port_abstract))
 
 # Environment of every stage
 stage_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VTS='$(2)' FLOW_THREADS=$(3)
@@ -156,8 +150,8 @@ $(BUILD)/$(PORT)/stamps/route.$(port_route): | $(BUILD)/$(PORT)/stamps/groute.$(
 $(BUILD)/$(PORT)/stamps/eco.$(port_eco): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
 	$(call run_stage,$(PORT),eco,$(THREADS_ECO),$(call openroad_stage,$(PORT),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
-$(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
-	$(call run_stage,$(PORT),final,$(THREADS_SMALL),{ $(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=route) && flow/gds.sh $(PORT) $(BUILD)/$(PORT); })
+$(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
+	$(call run_stage,$(PORT),final,$(THREADS_SMALL),{ $(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=eco) && flow/gds.sh $(PORT) $(BUILD)/$(PORT); })
 
 # Timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output.
@@ -216,8 +210,22 @@ $(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/views.$(top_
 $(BUILD)/$(TOP)/stamps/eco.$(top_eco): | $(BUILD)/$(TOP)/stamps/route.$(top_route)
 	$(call run_stage,$(TOP),eco,$(THREADS_ECO),$(call openroad_stage,$(TOP),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
-$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/route.$(top_route) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
-	$(call run_stage,$(TOP),final,$(THREADS_SMALL),{ $(call openroad_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=route) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds; })
+$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/eco.$(top_eco) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
+	$(call run_stage,$(TOP),final,$(THREADS_SMALL),{ $(call openroad_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=eco) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds; })
+
+# Hand-off views of both levels, from the final databases
+# Each Liberty file is written in a session of its own corner, and
+# flow/views_check.py checks every view before the stage ends.
+handoff_views := $(call hash,flow/views.sh flow/views.tcl flow/views_check.py flow/abstract.tcl flow/platform.tcl constraints/*.sdc,$(port_final) $(port_abstract) $(top_final) $(PLACE_VTS))
+
+.PHONY: views clean-views
+views: $(BUILD)/views/stamps/views.$(handoff_views)
+
+$(BUILD)/views/stamps/views.$(handoff_views): | $(BUILD)/$(PORT)/stamps/final.$(port_final) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract) $(BUILD)/$(TOP)/stamps/final.$(top_final)
+	$(call run_stage,views,views,$(THREADS_SMALL),FLOW_VTS='$(PLACE_VTS)' flow/views.sh $(BUILD) $(THREADS_SMALL))
+
+clean-views:
+	rm -rf $(BUILD)/views
 
 # Partition through global placement, held to its constraints and supplies
 ci-flow: $(BUILD)/$(PORT)/stamps/ci.$(port_place)

@@ -84,6 +84,7 @@ set limits {
   tap_spread 20
   insertion 595
   partition_skew 80
+  hierarchy_skew 100
   gated_share 80
   enable_slack 0
   slvt_share 28
@@ -276,17 +277,6 @@ dict for {clock port} $clocks {
   }
 }
 
-# Check that the clock reaches every sink the netlist gives it
-# Case analysis on a gate's test enable stops the clock at the gate in
-# OpenSTA, which leaves every register behind it untimed.
-dict for {clock network} $networks {
-  set timed_sinks [lmap sink [dict get $network sinks] {expr {[lindex $sink 1] ne "other" ? [lindex $sink 0] : [continue]}}]
-  set lost [lmap pin $timed_sinks {expr {[arrival $pin] eq "" ? [get_full_name $pin] : [continue]}}]
-  if {[llength $lost]} {
-    failure clock_reach_$clock "[llength $lost] of [llength $timed_sinks] sinks have no $clock arrival in $mode mode, first [lrange $lost 0 2]"
-  }
-}
-
 # Find the tap gates at the top
 # The gate of each tap is found by its instance name, and exactly one is
 # expected per tap, so a cloned gate also fails.
@@ -322,31 +312,161 @@ if {$level eq "oduxc"} {
   }
 }
 
-# Measure the trees in functional mode only
-# Shift mode runs the same trees, and its case analysis stops the clock at
-# every gate.
-if {$mode ne "func"} {
-  note "tap arrivals, insertion, skew, gated share and threshold voltages are measured in func mode"
+# Time every gate enable, with the register that launches it
+# At the top these are the 19 tap gates, in the partition every gate on its
+# clocks. A tap's enable register must hang on the free trunk beside its
+# gate, so that the enable path starts at tap insertion: a launch from a
+# register behind a gate, or from anything but a core_clk register, fails.
+# An enable without a timing check fails. Enables are timed here with the
+# mode's own case value, before shift mode lifts it below.
+set clock_gated {}
+foreach sink [dict get $networks core_clk sinks] {
+  dict set clock_gated [get_full_name [lindex $sink 0]] [lindex $sink 2]
 }
 
-# Read the partition's own latencies for the top's sums
-set partition_latency {}
-if {$level eq "oduxc" && $mode eq "func" && [info exists ::env(CLOCK_PARTITION_REPORT)]} {
-  set file [open $::env(CLOCK_PARTITION_REPORT)]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(?:PASS|FAIL) insertion_(core_clk|rx_clk) ([-0-9.]+) ps} $line -> clock value]} {
-      dict set partition_latency $clock $value
+# Clock pin of the register that launches the worst path to a pin
+proc launch {pin delay} {
+  set ends [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  set start [get_property [lindex $ends 0] startpoint]
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $start]] {
+    if {[get_property $candidate is_register_clock]} {
+      return [get_full_name $candidate]
     }
   }
+  return [get_full_name $start]
+}
+
+proc launch_detail {tap gate setup_launch hold_launch} {
+  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
+  set gate_time [arrival $clock_pin]
+  set launch_time [expr {$setup_launch eq "" ? "" : [arrival [get_pins $setup_launch]]}]
+  set shown [format "launch %s at %s ps, gate clock at %s ps" \
+    [expr {$setup_launch eq "" ? "none" : $setup_launch}] \
+    [expr {$launch_time eq "" ? "untimed" : [format %.1f $launch_time]}] \
+    [expr {$gate_time eq "" ? "untimed" : [format %.1f $gate_time]}]]
+  if {$tap eq ""} {
+    return $shown
+  }
+  foreach start [lsort -unique [list $setup_launch $hold_launch]] {
+    if {$start eq "" || ![dict exists $::clock_gated $start]} {
+      failure enable_launch_$tap "[get_full_name $gate] is launched from [expr {$start eq "" ? "nothing" : $start}], not a core_clk register"
+    } elseif {[dict get $::clock_gated $start]} {
+      failure enable_launch_$tap "[get_full_name $gate] is launched from $start, which sits behind a clock gate"
+    }
+  }
+  return $shown
+}
+
+set gates {}
+if {$level eq "oduxc"} {
+  dict for {tap members} $taps {
+    foreach gate $members {
+      lappend gates [list $tap $gate]
+    }
+  }
+} else {
+  dict for {clock network} $networks {
+    foreach gate [dict get $network gates] {
+      lappend gates [list "" $gate]
+    }
+  }
+}
+set timed {}
+set untimed 0
+foreach entry $gates {
+  lassign $entry tap gate
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name==ENA"]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {$setup eq "" || $hold eq "" || abs($setup) > 1e20 || abs($hold) > 1e20} {
+    incr untimed
+    note "enable [get_full_name $pin] has no timing check"
+    continue
+  }
+  lappend timed [list [get_full_name $pin] $setup $hold $tap $gate]
+}
+if {$level eq "oduxc"} {
+  foreach entry $timed {
+    lassign $entry name setup hold tap gate
+    set detail [launch_detail $tap $gate [launch $name max] [launch $name min]]
+    note [format "enable %-13s setup %8.1f ps  hold %8.1f ps  %s" $tap $setup $hold $detail]
+  }
+} else {
+  foreach side {setup hold} index {1 2} delay {max min} {
+    foreach entry [lrange [lsort -real -index $index $timed] 0 4] {
+      set name [lindex $entry 0]
+      note [format "enable worst %-5s %8.1f ps  %s, %s" $side [lindex $entry $index] $name \
+        [launch_detail "" [lindex $entry 4] [launch $name $delay] ""]]
+    }
+  }
+}
+if {$untimed || ![llength $gates]} {
+  failure enable_timing "$untimed of [llength $gates] gate enables untimed"
+}
+foreach side {setup hold} index {1 2} {
+  set sorted [lsort -real -index $index $timed]
+  set worst [expr {[llength $sorted] ? [lindex $sorted 0 $index] : ""}]
+  set failing [llength [lmap entry $timed {expr {[lindex $entry $index] < [dict get $limits enable_slack] ? 1 : [continue]}}]]
+  figure enable_${side}_slack_$mode $worst min [dict get $limits enable_slack] ps \
+    "[llength $timed] enables, $failing below, worst [lindex $sorted 0 0]"
+}
+
+# Lift the test enable's case value for the arrivals of shift mode
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# leaves every register behind a gate without an arrival. The kit's ICG has
+# one rising arc from CLK to GCLK, with no condition, so with SE free a
+# rising edge through a gate takes the delay that it has in shift, on the
+# same cells and wires.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  report_worst_slack -max
+  note "arrivals below are read with the case value on scan_en lifted, enables above with it"
+}
+
+# Check that the clock reaches every sink the netlist gives it
+dict for {clock network} $networks {
+  set timed_sinks [lmap sink [dict get $network sinks] {expr {[lindex $sink 1] ne "other" ? [lindex $sink 0] : [continue]}}]
+  set lost [lmap pin $timed_sinks {expr {[arrival $pin] eq "" ? [get_full_name $pin] : [continue]}}]
+  if {[llength $lost]} {
+    failure clock_reach_$clock "[llength $lost] of [llength $timed_sinks] sinks have no $clock arrival in $mode mode, first [lrange $lost 0 2]"
+  }
+}
+
+# Read the partition's own figures for the top's sums
+# The partition's report of the same corner and mode gives the latest
+# arrival, the spread and the gated registers of its clocks.
+set partition {}
+if {$level eq "oduxc" && [info exists ::env(CLOCK_PARTITION_REPORT)]} {
+  set file [open $::env(CLOCK_PARTITION_REPORT)]
+  set lines [split [read $file] \n]
   close $file
-  if {[dict size $partition_latency] != 2} {
-    failure partition_latency "$::env(CLOCK_PARTITION_REPORT) has no insertion figures for core_clk and rx_clk"
+  if {![regexp {^clock report of oduxc_port at (\w+) in (\w+) mode} [lindex $lines 0] -> corner_read mode_read]
+      || $corner_read ne $report_corner || $mode_read ne $mode} {
+    failure partition_report "$::env(CLOCK_PARTITION_REPORT) is not the partition's report at $report_corner in $mode mode"
+  } else {
+    foreach line $lines {
+      if {[regexp {^(?:PASS|FAIL) insertion_(core_clk|rx_clk) ([-0-9.]+) ps} $line -> clock value]} {
+        dict set partition latest_$clock $value
+      } elseif {[regexp {^(?:PASS|FAIL) partition_skew_(core_clk|rx_clk) ([-0-9.]+) ps} $line -> clock value]} {
+        dict set partition spread_$clock $value
+      } elseif {[regexp {^(?:PASS|FAIL) gated_share_core_clk .* (\d+) of (\d+) core_clk flops} $line -> gated count]} {
+        dict set partition gated $gated
+        dict set partition flops $count
+      }
+    }
+    set missing [lmap key {latest_core_clk latest_rx_clk spread_core_clk gated flops} {expr {[dict exists $partition $key] ? [continue] : $key}}]
+    if {[llength $missing]} {
+      failure partition_report "$::env(CLOCK_PARTITION_REPORT) gives no [join $missing {, }]"
+    }
   }
 }
 
 # Measure tap arrivals at the top
 set insertion_limit [dict get $limits insertion]
-if {$level eq "oduxc" && $mode eq "func"} {
+if {$level eq "oduxc"} {
   set tap_pins {}
   foreach tap $expected {
     if {![dict exists $taps $tap]} {
@@ -369,9 +489,9 @@ if {$level eq "oduxc" && $mode eq "func"} {
   # partition's own latency is added when its report is given.
   set sinks [dict get $networks core_clk sinks]
   set own [lmap sink $sinks {expr {[lindex $sink 1] in {flop sram} ? [lindex $sink 0] : [continue]}}]
-  lassign [spread $own] count low high width low_pin high_pin
-  figure insertion_core_clk_top_registers [expr {$count ? $high : ""}] max $insertion_limit ps \
-    "$count flop and SRAM clock pins, latest $high_pin"
+  lassign [spread $own] own_count own_low own_high width low_pin high_pin
+  figure insertion_core_clk_top_registers [expr {$own_count ? $own_high : ""}] max $insertion_limit ps \
+    "$own_count flop and SRAM clock pins, latest $high_pin"
   set boundary {core_clk {} rx_clk {}}
   dict for {clock port} $clocks {
     if {$clock ne "core_clk" && ![regexp {^rx\d+_clk$} $clock]} {
@@ -389,8 +509,8 @@ if {$level eq "oduxc" && $mode eq "func"} {
       failure insertion_${clock}_partition_pins "$count of 8 partition $clock pins timed"
       continue
     }
-    if {[dict exists $partition_latency $clock]} {
-      set inside [dict get $partition_latency $clock]
+    if {[dict exists $partition latest_$clock]} {
+      set inside [dict get $partition latest_$clock]
       figure insertion_${clock}_through_partitions [expr {$high + $inside}] max $insertion_limit ps \
         [format "top part %.1f ps to %s and %.1f ps inside the partition" $high $high_pin $inside]
     } else {
@@ -398,11 +518,42 @@ if {$level eq "oduxc" && $mode eq "func"} {
         "top part only, to $high_pin, spread [format %.1f $width] ps; the flat timing report gives the whole"
     }
   }
-  note "skew across the hierarchy and inside the partitions is measured flat by scripts/flat_timing.tcl"
+
+  # Compose core_clk's insertion and skew across the hierarchy
+  # Each partition's registers arrive between its pin's arrival plus the
+  # partition's earliest and latest latency from its own report. That
+  # report counts the driving cell that the partition's SDC sets on its
+  # clock port, and flat timing gives the exact figures.
+  set low ""
+  set high ""
+  if {$own_count && [dict exists $partition latest_core_clk] && [dict exists $partition spread_core_clk]
+      && [llength [dict get $boundary core_clk]] == 8} {
+    set latest [dict get $partition latest_core_clk]
+    set earliest [expr {$latest - [dict get $partition spread_core_clk]}]
+    set low $own_low
+    set high $own_high
+    foreach pin [dict get $boundary core_clk] {
+      set time [arrival $pin]
+      if {$time eq ""} {
+        set low ""
+        break
+      }
+      set low [expr {min($low, $time + $earliest)}]
+      set high [expr {max($high, $time + $latest)}]
+    }
+  }
+  set detail [expr {$low eq "" ? "needs the partition's report and every pin timed" : [format "%.1f to %.1f ps, composed from both levels" $low $high]}]
+  figure insertion_core_clk_hierarchy [expr {$low eq "" ? "" : $high}] max $insertion_limit ps $detail
+  figure hierarchy_skew_core_clk [expr {$low eq "" ? "" : $high - $low}] max [dict get $limits hierarchy_skew] ps \
+    "$detail, SRAM clock pins included"
+  if {[dict exists $partition spread_core_clk]} {
+    figure partition_skew_core_clk [dict get $partition spread_core_clk] max [dict get $limits partition_skew] ps \
+      "each copy, from the partition's report; flat timing gives each copy's own"
+  }
 }
 
 # Measure insertion delay and skew inside the partition
-if {$level eq "oduxc_port" && $mode eq "func"} {
+if {$level eq "oduxc_port"} {
   foreach clock {core_clk rx_clk} {
     if {![dict exists $networks $clock]} {
       failure insertion_$clock "no $clock on a port"
@@ -418,58 +569,30 @@ if {$level eq "oduxc_port" && $mode eq "func"} {
 }
 
 # Count core_clk flops behind a clock gate
-if {$mode eq "func"} {
-  set flops [lmap sink [dict get $networks core_clk sinks] {expr {[lindex $sink 1] eq "flop" ? $sink : [continue]}}]
-  set gated [llength [lsearch -all -index 2 -exact $flops 1]]
-  set share [expr {[llength $flops] ? 100.0 * $gated / [llength $flops] : ""}]
+# Every partition register sits behind its tap's gate at the top, so across
+# the hierarchy a partition whose clock pin is gated counts whole.
+set flops [lmap sink [dict get $networks core_clk sinks] {expr {[lindex $sink 1] eq "flop" ? $sink : [continue]}}]
+set gated [llength [lsearch -all -index 2 -exact $flops 1]]
+set share [expr {[llength $flops] ? 100.0 * $gated / [llength $flops] : ""}]
+if {$level eq "oduxc_port"} {
   figure gated_share_core_clk $share min [dict get $limits gated_share] % "$gated of [llength $flops] core_clk flops"
-}
-
-# Time every gate enable
-# At the top these are the 19 tap gates, in the partition every gate on its
-# clocks. An enable without a timing check fails.
-if {$level eq "oduxc"} {
-  set gates [concat {*}[dict values $taps]]
 } else {
-  set gates {}
-  dict for {clock network} $networks {
-    lappend gates {*}[dict get $network gates]
-  }
-}
-set timed {}
-set untimed 0
-foreach gate $gates {
-  set pin [get_pins -of_objects $gate -filter "lib_pin_name==ENA"]
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  if {$setup eq "" || $hold eq "" || abs($setup) > 1e20 || abs($hold) > 1e20} {
-    incr untimed
-    note "enable [get_full_name $pin] has no timing check"
-    continue
-  }
-  lappend timed [list [get_full_name $pin] $setup $hold]
-}
-if {$level eq "oduxc"} {
-  foreach entry $timed {
-    lassign $entry name setup hold
-    note [format "enable %-58s setup %8.1f ps  hold %8.1f ps" $name $setup $hold]
-  }
-} else {
-  foreach side {setup hold} index {1 2} {
-    foreach entry [lrange [lsort -real -index $index $timed] 0 4] {
-      note [format "enable worst %-5s %8.1f ps  %s" $side [lindex $entry $index] [lindex $entry 0]]
+  note [format "info gated_share_core_clk_top %.1f %% (no target), %d of %d of the top's own core_clk flops" \
+    [expr {$share eq "" ? 0 : $share}] $gated [llength $flops]]
+  set total ""
+  if {[dict exists $partition flops]} {
+    set total [llength $flops]
+    set behind $gated
+    foreach sink [dict get $networks core_clk sinks] {
+      if {[lindex $sink 1] eq "partition"} {
+        incr total [dict get $partition flops]
+        incr behind [expr {[lindex $sink 2] ? [dict get $partition flops] : [dict get $partition gated]}]
+      }
     }
   }
-}
-if {$untimed || ![llength $gates]} {
-  failure enable_timing "$untimed of [llength $gates] gate enables untimed"
-}
-foreach side {setup hold} index {1 2} {
-  set sorted [lsort -real -index $index $timed]
-  set worst [expr {[llength $sorted] ? [lindex $sorted 0 $index] : ""}]
-  set failing [llength [lmap entry $timed {expr {[lindex $entry $index] < [dict get $limits enable_slack] ? 1 : [continue]}}]]
-  figure enable_${side}_slack_$mode $worst min [dict get $limits enable_slack] ps \
-    "[llength $timed] enables, $failing below, worst [lindex $sorted 0 0]"
+  figure gated_share_core_clk_hierarchy [expr {$total eq "" || !$total ? "" : 100.0 * $behind / $total}] min \
+    [dict get $limits gated_share] % \
+    [expr {$total eq "" ? "needs the partition's report" : "$behind of $total core_clk flops, each gated partition counted whole"}]
 }
 
 # Count cells by threshold voltage

@@ -46,6 +46,13 @@ if ! (cd "$fixture" && FIXTURE_DB=build/oduxc/cts.odb FIXTURE_OUT=build/oduxc/no
   exit 1
 fi
 
+echo "clock_report selftest: enabling the band tap from a gated register in a copy of the top"
+if ! (cd "$fixture" && FIXTURE_DB=build/oduxc/cts.odb FIXTURE_OUT=build/oduxc/gated_enable.odb \
+      openroad -no_init -no_splash -exit tests/cases/clock_report/fixture_gated_enable.tcl) > "$out/gated_enable.log" 2>&1; then
+  echo "clock_report selftest: FAIL, the copy with a gated enable register was not written"
+  exit 1
+fi
+
 # Run one case and compare its exit and its result line
 # expect is pass or fail for the exit status, or any where the fixture itself
 # misses targets, and pattern is a line the report must hold. A crash never
@@ -97,14 +104,63 @@ run_case port_high_enable_slack fail "FAIL enable_setup_slack_func [0-9.]+ ps \(
 run_case port_missing_db fail "FAIL database: .* not found" openroad \
   CLOCK_LEVEL=oduxc_port CLOCK_CORNER=ss CLOCK_MODE=func CLOCK_DB=build/oduxc_port/none.odb
 
+# Partition in shift mode, whose registers behind gates must be reached
+run_case port_shift_good pass "summary oduxc_port ss shift cts.odb: [0-9]+ figures, 0 failed" openroad \
+  CLOCK_LEVEL=oduxc_port CLOCK_CORNER=ss CLOCK_MODE=shift CLOCK_REPORT="$out/port_shift.rpt"
+
 # Top with its 19 taps, then a copy without the band tap's gate
 run_case top_taps any "pass tap_gates: 19 taps, one gate each" openroad \
-  CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=func CLOCK_PARTITION_REPORT="$out/port_good.rpt"
+  CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=func CLOCK_PARTITION_REPORT="$out/port_good.rpt" \
+  CLOCK_REPORT="$out/top_func.rpt"
 run_case top_missing_tap fail "FAIL tap_gates: 18 of 19 taps found on core_clk, missing: band$" openroad \
   CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=func CLOCK_DB=build/oduxc/no_band_tap.odb
 
+# Top in shift mode: taps, the hierarchy's skew and gated share all measured
+run_case top_shift_taps any "(PASS|FAIL) tap_spread [0-9.]+ ps \(at most 20 ps\), 19 taps timed" openroad \
+  CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=shift CLOCK_PARTITION_REPORT="$out/port_shift.rpt"
+run_case top_shift_hierarchy any "(PASS|FAIL) hierarchy_skew_core_clk [0-9.]+ ps \(at most 100 ps\)" openroad \
+  CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=shift CLOCK_PARTITION_REPORT="$out/port_shift.rpt"
+run_case top_gated_share any "PASS gated_share_core_clk_hierarchy [0-9.]+ %" openroad \
+  CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=shift CLOCK_PARTITION_REPORT="$out/port_shift.rpt"
+
+# Top against a raised share, without the partition's report, with the
+# other mode's report, and with a tap enabled from behind a gate
+run_case top_high_gated_share fail "FAIL gated_share_core_clk_hierarchy [0-9.]+ % \(at least 95 %\)" openroad \
+  CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=func CLOCK_PARTITION_REPORT="$out/port_good.rpt" CLOCK_LIMIT_GATED_SHARE=95
+run_case top_no_partition_report fail "FAIL hierarchy_skew_core_clk not measured" openroad \
+  CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=func
+run_case top_wrong_partition_report fail "FAIL partition_report: .* is not the partition's report at ss in shift mode" openroad \
+  CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=shift CLOCK_PARTITION_REPORT="$out/port_good.rpt"
+run_case top_gated_enable fail "FAIL enable_launch_band: .* sits behind a clock gate" openroad \
+  CLOCK_LEVEL=oduxc CLOCK_CORNER=ss CLOCK_MODE=func CLOCK_DB=build/oduxc/gated_enable.odb \
+  CLOCK_PARTITION_REPORT="$out/port_good.rpt"
+
+# Tap table of four reports, then with one tap left out
+echo "clock_report selftest: case taps_table"
+mkdir -p "$out/taps" "$out/taps_missing"
+for session in ss.func ss.shift ff.func ff.shift; do
+  cp "$out/top_func.rpt" "$out/taps/oduxc.$session.rpt"
+  grep -v "^tap pair5 " "$out/top_func.rpt" > "$out/taps_missing/oduxc.$session.rpt"
+done
+if scripts/clock_reports.sh "$out/taps" taps > "$out/taps_table.log" 2>&1 && [ "$(grep -c '^pair5 ' "$out/taps/taps.rpt")" -eq 4 ]; then
+  echo "clock_report selftest: case taps_table ok"
+else
+  echo "clock_report selftest: FAIL case taps_table: the table of good reports was not written, see $out/taps_table.log"
+  failures=$((failures + 1))
+fi
+echo "clock_report selftest: case taps_missing"
+if ! scripts/clock_reports.sh "$out/taps_missing" taps > "$out/taps_missing.log" 2>&1 \
+    && grep -q "FAIL taps, .* does not give all 19 taps" "$out/taps_missing.log"; then
+  echo "clock_report selftest: case taps_missing ok"
+else
+  echo "clock_report selftest: FAIL case taps_missing: a report without tap pair5 was not caught, see $out/taps_missing.log"
+  failures=$((failures + 1))
+fi
+
 # Flat timing with every view, then with one missing or unlinked
 run_case flat_views any "pass link: .* no black box" sta FLAT_CORNER=ss FLAT_MODE=func
+run_case flat_shift any "(PASS|FAIL) hierarchy_skew_core_clk [0-9.]+ ps \(at most 100 ps\)" sta \
+  FLAT_CORNER=ss FLAT_MODE=shift
 run_case flat_partition_skew fail "FAIL partition_skew_core_clk_u_port0 [0-9.]+ ps \(at most 1 ps\)" sta \
   FLAT_CORNER=ss FLAT_MODE=func FLAT_LIMIT_PARTITION_SKEW=1
 run_case flat_missing_spef fail "FAIL views: build/oduxc_port/none.spef not found" sta \

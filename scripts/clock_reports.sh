@@ -6,9 +6,9 @@ cd "$(dirname "$0")/.."
 # Take the report folder and the parts to run, all three by default
 # CLOCK_PORT_DB and CLOCK_TOP_DB replace the clock tree databases, and
 # CLOCK_PORT_SPEF and CLOCK_TOP_SPEF give their parasitics.
-out=${1:?usage: scripts/clock_reports.sh OUT [port] [top] [flat]}
+out=${1:?usage: scripts/clock_reports.sh OUT [port] [top] [taps] [flat]}
 shift
-parts=${*:-port top flat}
+parts=${*:-port top taps flat}
 timeout_seconds=${CLOCK_TIMEOUT:-7200}
 threads=2
 mkdir -p "$out/logs"
@@ -50,7 +50,7 @@ for part in $parts; do
       for corner in ss ff; do
         for mode in func shift; do
           name=oduxc.$corner.$mode
-          partition_report=$out/oduxc_port.$corner.func.rpt
+          partition_report=$out/oduxc_port.$corner.$mode.rpt
           run_session "$name" env CLOCK_LEVEL=oduxc CLOCK_CORNER=$corner CLOCK_MODE=$mode \
             CLOCK_DB="${CLOCK_TOP_DB:-build/oduxc/cts.odb}" ${CLOCK_TOP_SPEF:+CLOCK_SPEF=$CLOCK_TOP_SPEF} \
             $([ -f "$partition_report" ] && echo "CLOCK_PARTITION_REPORT=$partition_report") \
@@ -58,6 +58,46 @@ for part in $parts; do
             openroad -no_init -no_splash -threads $threads -exit scripts/clock_report.tcl
         done
       done
+      ;;
+    taps)
+      # Collect each tap's arrival and enable from the four top reports
+      # A report without all 19 taps fails, whatever else it holds.
+      table=$out/taps.rpt
+      verdict=pass
+      printf '%-13s %-3s %-6s %9s %11s %11s  %s\n' tap at mode arrival "en. setup" "en. hold" "launch register, its clock" > "$table"
+      for corner in ss ff; do
+        for mode in func shift; do
+          report=$out/oduxc.$corner.$mode.rpt
+          if ! awk -v corner=$corner -v mode=$mode '
+              BEGIN {
+                count = split("band map0 map1", order, " ")
+                for (port = 0; port < 8; port++) {
+                  order[++count] = "partition" port
+                  order[++count] = "pair" port
+                }
+              }
+              /^tap [a-z]/ { arrival[$2] = $3 }
+              /^enable [a-z]+[0-9]* +setup / { setup[$2] = $4; hold[$2] = $7; launch[$2] = $10 " at " $12 " ps" }
+              /^(PASS|FAIL) tap_spread / { spread = $0 }
+              END {
+                for (position = 1; position <= count; position++) {
+                  tap = order[position]
+                  if ((tap in arrival) && (tap in setup)) {
+                    complete++
+                    printf "%-13s %-3s %-6s %9s %11s %11s  %s\n", tap, corner, mode, arrival[tap], setup[tap], hold[tap], launch[tap]
+                  }
+                }
+                print "  " corner " " mode ": " (spread == "" ? "no tap_spread figure" : spread)
+                exit complete == 19 && spread != "" ? 0 : 1
+              }' "$report" >> "$table"; then
+            echo "clock_reports: FAIL taps, $report does not give all 19 taps with their enables"
+            verdict="FAIL"
+            failed=1
+          fi
+        done
+      done
+      summary+=("$(printf '%-28s %-16s %s' taps "$verdict" "$table")")
+      echo "clock_reports: taps $verdict"
       ;;
     flat)
       for corner in ss ff; do
@@ -69,7 +109,7 @@ for part in $parts; do
       done
       ;;
     *)
-      echo "clock_reports: unknown part $part, expected port, top or flat"
+      echo "clock_reports: unknown part $part, expected port, top, taps or flat"
       exit 2
       ;;
   esac

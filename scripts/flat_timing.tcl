@@ -310,6 +310,16 @@ proc spread {times} {
   return [list [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end 1] - [lindex $sorted 0 1]}]]
 }
 
+# Lift the test enable's case value for the arrivals of shift mode
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
+# registers behind the gates would have no arrival. The kit's ICG has one
+# rising arc from CLK to GCLK, with no condition, so with SE free a rising
+# edge through a gate takes the delay that it has in shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  note "insertion and skew below are read with the case value on scan_en lifted, slack above with it"
+}
+
 array set sinks {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
@@ -331,10 +341,7 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $unclocked]} {
   failure clock_reach "[llength $unclocked] register clock pins without a clock arrival in $mode mode, first [lrange $unclocked 0 2]"
 }
-if {$mode ne "func"} {
-  note "insertion and skew are measured in func mode, because case analysis on the gates' test enable stops the clocks in $mode mode"
-}
-foreach clock [expr {$mode eq "func" ? {core_clk rx_clk} : {}}] {
+foreach clock {core_clk rx_clk} {
   set scopes [lsort -dictionary [lmap key [array names sinks $clock,*] {lindex [split $key ,] 1}]]
   if {![llength $scopes]} {
     failure insertion_$clock "no register clock pin on $clock"
