@@ -12,19 +12,16 @@
 # free registers, placement parasitics at SS), so that the partition's
 # registers spread over 160 ps before routing.
 #
-# A gate with at most balance_small_sinks registers below it here, all
-# within balance_spread_um (half perimeter), drives them directly: its
-# buffers are taken out, and it is sized up to ICGx2 when it drives more
-# than four. Then every gate whose registers arrive earlier than
+# The tree stage first makes every gate a leaf (flow/split_gates.tcl), so
+# the tree that the builder grows below each gate is taken out here and the
+# gate drives its registers directly. Then every leaf driver, a gate or a
+# buffer with only registers below it, whose registers arrive earlier than
 # the target by more than balance_tolerance_ps gets a chain of buffers ahead
-# of its clock pin, placed at the gate. The target of a clock is the median
-# arrival of its registers that are free or behind a collapsed gate.
+# of its clock pin, placed at the driver. The target of a clock is the
+# median arrival of its registers.
 
-set balance_small_sinks 16
-set balance_spread_um 20
 set balance_tolerance_ps 10
 set balance_pad_cell BUFx2_ASAP7_75t_R
-set balance_gate_cell ICGx2_ASAP7_75t_R
 
 # Walk a clock net through buffers to its loads
 # Returns the buffers and the load pins that are not buffers; a net with an
@@ -59,28 +56,13 @@ proc balance_gates {} {
   }] ?*]
 }
 
-# Collapse the small gated trees
+# Collapse the gated trees
 set collapsed 0
-set kept_spread 0
 set removed 0
-set upsized 0
 foreach gate [balance_gates] {
   set gated [[$gate findITerm GCLK] getNet]
   lassign [balance_walk $gated] buffers loads inverted
-  if {$inverted || ![llength $buffers] || [llength $loads] > $balance_small_sinks} {
-    continue
-  }
-  # Keep the tree of a gate whose registers spread wide
-  # A collapsed gate drives its registers over one net, and where they span
-  # 20 um or more (half perimeter) its wire broke the 60 ps clock pin slew
-  # limit at TT on the routed partition: 6,574 pins in the fourth pass, all
-  # on collapsed gates (CH-9).
-  set xs [lmap load $loads {set box [[$load getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2.0}}]
-  set ys [lmap load $loads {set box [[$load getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2.0}}]
-  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$spread > $balance_spread_um} {
-    incr kept_spread
+  if {$inverted || ![llength $buffers]} {
     continue
   }
   foreach load $loads {
@@ -97,13 +79,9 @@ foreach gate [balance_gates] {
       odb::dbNet_destroy $output
     }
   }
-  if {[llength $loads] > 4} {
-    $gate swapMaster [[ord::get_db] findMaster $balance_gate_cell]
-    incr upsized
-  }
   incr collapsed
 }
-puts "Gated trees collapsed: $collapsed, kept for their spread: $kept_spread, clock buffers removed: $removed, gates sized up: $upsized"
+puts "Gated trees collapsed: $collapsed, clock buffers removed: $removed"
 
 # Arrival of a register clock pin at the slow corner
 proc balance_arrival {iterm} {
@@ -111,8 +89,101 @@ proc balance_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-# Pad the early gates, in two rounds
-# The second round corrects the first round's estimate of a buffer's delay,
+# Give the rx input registers a branch of their own
+# The registers and gates that capture the framer's word take their clock
+# from a short tree at the rx_clk pin, so that the partition's timing view
+# asks the top for little hold delay on the rx inputs (CH-13). Padding then
+# keeps them within balance_rx_early_ps of the clock's median, inside the
+# port-register window of 100 ps (5% of the rx_clk period).
+set balance_rx_early_ps 70
+# Find the sequential cells within four logic levels of the rx inputs
+set rx_sinks {}
+set rx_found {}
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^rx_(valid|sof|chan|data)} [$bterm getName]]} {
+    lappend frontier [$bterm getNet]
+  }
+}
+for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        if {[[$iterm getMTerm] getName] ni {SI SE}} {
+          dict set rx_found [$inst getName] $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier [lsort -unique $next]
+}
+dict for {name inst} $rx_found {
+  set master [$inst getMaster]
+  set clock_pin [$inst findITerm CLK]
+  if {[string match ICG* [$master getName]]} {
+    dict set rx_sinks [$inst getName] $clock_pin
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    dict set rx_sinks [$gate getName] [$gate findITerm CLK]
+  } else {
+    dict set rx_sinks [$inst getName] $clock_pin
+  }
+}
+set rx_clock_net [[$block findBTerm rx_clk] getNet]
+set rx_branch_net [odb::dbNet_create $block rx_clk_input]
+set rx_dropped {}
+dict for {name sink} $rx_sinks {
+  lappend rx_dropped [$sink getNet]
+  $sink disconnect
+  $sink connect $rx_branch_net
+}
+set rx_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] rx_clk_input_root]
+[$rx_root findITerm A] connect $rx_clock_net
+[$rx_root findITerm Y] connect $rx_branch_net
+set rx_pin_box [[lindex [[$block findBTerm rx_clk] getBPins] 0] getBBox]
+$rx_root setLocation [$rx_pin_box xMax] [$rx_pin_box yMin]
+$rx_root setPlacementStatus PLACED
+buffer_tree $rx_branch_net BUFx8_ASAP7_75t_L 16
+$rx_branch_net setSigType CLOCK
+
+# Take out the tree buffers that the branch left without loads
+set rx_removed 0
+while {[llength $rx_dropped]} {
+  set net [lindex $rx_dropped 0]
+  set rx_dropped [lrange $rx_dropped 1 end]
+  if {[llength [$net getITerms]] != 1} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  lappend rx_dropped $input
+  incr rx_removed
+}
+puts "rx input branch: [dict size $rx_sinks] clock pins, $rx_removed idle tree buffers removed"
+
+# Pad the early leaf drivers, in two rounds
+# A leaf driver is a gate, or a buffer with only registers below it. The
+# second round corrects the first round's estimate of a buffer's delay,
 # measured on the buffers that the first round inserted. A trial with a
 # first estimate of 20 ps measured 29.7 ps, and the gates it padded then
 # overshot their target.
@@ -120,26 +191,9 @@ set pad_delay 28.0
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
   read_sdc $sdc
-  # Registers and their gates, by clock
+  # Registers by clock and by leaf driver
   set reference {}
-  set gate_loads {}
-  foreach gate [balance_gates] {
-    lassign [balance_walk [[$gate findITerm GCLK] getNet]] buffers loads inverted
-    set registers [lsearch -all -inline -not -glob [lmap load $loads {
-      expr {[string match ICG* [[[$load getInst] getMaster] getName]] ? "" : $load}
-    }] {}]
-    if {![llength $registers]} {
-      continue
-    }
-    set clock [get_full_name [lindex [get_property [sta::find_pin "[$gate getName]/CLK"] clocks] 0]]
-    set arrivals [lmap register $registers {balance_arrival $register}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {![llength $buffers]} {
-      dict lappend reference $clock {*}$arrivals
-    }
-    dict set gate_loads [$gate getName] [list $clock $mean]
-  }
-  # Free registers: driven from the root without a gate
+  set drivers {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} {
@@ -154,58 +208,59 @@ for {set round 1} {$round <= 2} {incr round} {
     if {![llength $clocks]} {
       continue
     }
-    # Behind a gate or not: walk up through buffers
-    set net [$clock_pin getNet]
-    set gated 0
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set master_name [[[$driver getInst] getMaster] getName]
-      if {[string match ICG* $master_name]} {
-        set gated 1
-        break
-      }
-      if {![string match BUF* $master_name]} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    if {!$gated} {
-      dict lappend reference [get_full_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+    set clock [get_full_name [lindex $clocks 0]]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend reference $clock $arrival
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend drivers [[$driver getInst] getName] [list $clock $arrival]
     }
   }
   set targets {}
   dict for {clock arrivals} $reference {
     set sorted [lsort -real $arrivals]
     dict set targets $clock [lindex $sorted [expr {[llength $sorted] / 2}]]
-    puts [format "Round %d, %s: target %.1f ps, the median of %d free or collapsed registers (%.1f to %.1f)" \
+    puts [format "Round %d, %s: target %.1f ps, the median of %d registers (%.1f to %.1f)" \
       $round $clock [dict get $targets $clock] [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
   }
   set padded 0
   set inserted 0
-  dict for {name info} $gate_loads {
-    lassign $info clock mean
-    if {![dict exists $targets $clock]} {
+  dict for {name registers} $drivers {
+    set driver [$block findInst $name]
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set input CLK
+    } elseif {[string match BUF* $master_name]} {
+      set input A
+    } else {
       continue
     }
-    set short [expr {[dict get $targets $clock] - $mean}]
+    set output [[$driver findITerm [expr {$input eq "CLK" ? "GCLK" : "Y"}]] getNet]
+    if {[llength [$output getITerms]] != [llength $registers] + 1} {
+      continue
+    }
+    set clock [lindex $registers 0 0]
+    set mean [expr {[tcl::mathop::+ {*}[lmap register $registers {lindex $register 1}]] / [llength $registers]}]
+    set target [dict get $targets $clock]
+    set upstream [[$driver findITerm $input] getNet]
+    if {[dict exists $rx_sinks $name] || [$upstream getName] eq "rx_clk_input" || [string match rx_clk_input_tree* [$upstream getName]]} {
+      set target [expr {$target - $balance_rx_early_ps}]
+    }
+    set short [expr {$target - $mean}]
     if {$short <= $balance_tolerance_ps} {
       continue
     }
     set count [expr {max(1, int(round($short / $pad_delay)))}]
-    set gate [$block findInst $name]
-    lassign [$gate getLocation] x y
+    lassign [$driver getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $balance_pad_cell -load_pins [sta::find_pin "$name/CLK"] -location $location \
+      insert_buffer -buffer_cell $balance_pad_cell -load_pins [sta::find_pin "$name/$input"] -location $location \
         -buffer_name clkpad_${name}_r${round}_$i -net_name clkpad_${name}_r${round}_${i}_net
     }
     incr padded
     incr inserted $count
   }
-  puts "Round $round: $padded gates padded with $inserted buffers of $pad_delay ps"
+  puts "Round $round: $padded leaf drivers padded with $inserted buffers of $pad_delay ps"
   if {$round == 1 && $inserted} {
     # Measure the buffer's delay on what was inserted
     estimate_parasitics -placement

@@ -9,6 +9,11 @@ set dbu [$block getDbUnitsPerMicron]
 set sdc constraints/$level.func.sdc
 read_sdc $sdc
 
+# Make every local gate a leaf of its tree
+if {![file exists flow/$level/cts.tcl]} {
+  source flow/split_gates.tcl
+}
+
 # Buffer the scan enable and the asynchronous resets
 # The slew repair of the place stage leaves the nets behind these ports'
 # buffers alone, so each gets a tree of its own here.
@@ -30,10 +35,10 @@ repair_design -slew_margin 10 -cap_margin 10
 read_sdc $sdc
 detailed_placement
 
-# Estimate clock wires on M5
+# Estimate clock wires on M5 in the partition and M7 at the top
 # The platform's default of 51 ohm/um is the M1-M3 figure. Clock nets are
-# routed on M5 (19 ohm/um) in the partition and on M6/M7 at the top.
-set_wire_rc -clock -layer M5
+# routed on M4/M5 in the partition and on M6/M7 at the top.
+set_wire_rc -clock -layer [dict get {oduxc_port M5 oduxc M7} $level]
 
 # Build the trees
 # The top builds its trunk and taps by script first and then grows a tree
@@ -44,17 +49,21 @@ if {[file exists flow/$level/cts.tcl]} {
   source flow/$level/cts.tcl
 } else {
   # Leave the partition's clock nets on default rules
-  # Each of its 2,100 local gates roots a tree of its own, and their wide
-  # root nets crowded global routing on M4 and M5.
+  # Wide rules on the root nets of the gated trees, which are taken out
+  # again below, crowded global routing on M4 and M5.
   # Leaf clusters hold at most 16 registers within 24 um: with 20 and 40,
   # leaf wires took register clock pins over the 60 ps slew limit at TT
   # (CH-9), and on a trial of the fourth pass's placement the bounds left
   # none of its leaf buffers over it.
+  # The builder is not told the gated trees' insertion delay: it delays the
+  # free registers' tree to match trees that are then taken out, which put
+  # five BUFx16f stages (127 ps) ahead of every free register.
   repair_clock_inverters
   clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 24 -dont_use_dummy_load \
-    -repair_clock_nets -apply_ndr none
-  # Collapse the small gated trees and pad the early gates (CH-9)
+    -repair_clock_nets -apply_ndr none -no_insertion_delay
+  write_db $out/cts_built.odb
+  # Collapse the gated trees, branch the rx inputs and pad early leaves
   source flow/balance_gates.tcl
 }
 

@@ -13,7 +13,7 @@ set sdc constraints/$level.func.sdc
 set ::clock_tree_built 1
 read_sdc $sdc
 set top_layer [dict get {oduxc_port M5 oduxc M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock [dict get {oduxc_port M4-M5 oduxc M6-M7} $level]
 set_global_routing_layer_adjustment M2-$top_layer 0.1
 set_global_routing_layer_adjustment M2 0.3
 

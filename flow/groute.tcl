@@ -25,9 +25,11 @@ detailed_placement
 
 # Route the partition on M1 to M5 and the top on M1 to M7
 # M1 carries only the cells' own pins, so signal routing starts at M2. The
-# clock takes M4 and up, where its wires are wide and short.
+# partition's clock takes M4 and M5. The top's clock takes only M6 and M7:
+# on M4 and up, its trunk took 636 ps from the south pin to a partition pin
+# over about 1,100 um, twice a repeated M7 wire at the trunk's double width.
 set top_layer [dict get {oduxc_port M5 oduxc M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock [dict get {oduxc_port M4-M5 oduxc M6-M7} $level]
 # The partition's horizontal layers run near full: with a reserve of 30%
 # above M2 and 50% on M2, global routing kept its overflow after 50 rounds,
 # and with 10% and 30% it converged.

@@ -5,7 +5,7 @@ source flow/platform.tcl
 apply_flow_settings
 set block [ord::get_db_block]
 set top_layer [dict get {oduxc_port M5 oduxc M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock [dict get {oduxc_port M4-M5 oduxc M6-M7} $level]
 
 # Fill the rows, then route in detail
 # Each threshold voltage's cells need fillers of their own implant.
