@@ -353,15 +353,36 @@ shorter and is padded so that all 19 tap arrivals agree within 20 ps at SS and
 FF. Trunk buffers stand only in channels, which lie about 116 um apart along
 the trunk, and its wires use M6 and M7 at double width and double spacing.
 
-The insertion budget at SS is 330 ps from the south pin to every tap, 40 ps
-for the tap's gate and 190 ps for the tree below it, 560 ps against the limit
-of 595 ps. Each gate's enable register and ring-pending synchronizer hang on
-an ungated branch at the tap, padded to the latency of the gated subtrees and
-placed beside the gate, so they do not add 230 ps of skew against the other
-``core_clk`` registers. The enable path then has one cycle less the
-subtree's latency difference, on-chip variation and the gate's setup, about
-680 ps. Every subtree below a gate is built to the partition tree's latency
-within 30 ps, and the SRAM clock pins hang on their tap's register tree.
+The insertion limit is 595 ps at SS from the south pin to every register,
+the partitions' registers included, and it divides as follows.
+
+=============================== ======= ==========================================
+Part                            Budget  Basis
+=============================== ======= ==========================================
+trunk, south pin to a tap       300 ps  1,098 um of M7 at double width (about 6.3
+                                        ohm and 0.20 fF a um) repeated by
+                                        ``CKINVDCx20`` every 90 um or so, about
+                                        25 ps a stage at SS, 12 stages
+tap gate to partition pin       40 ps   ``ICGx5`` driving the partition's clock
+                                        pin 2 um away
+partition tree, gate included   215 ps  a root at the pin, six buffer levels of
+                                        about 28 ps and a leaf gate of 45 ps
+margin                          40 ps   detours and on-chip variation on the
+                                        trunk
+total                           595 ps
+=============================== ======= ==========================================
+
+Every local gate of the partition is a leaf of its tree: the tree stage
+copies each gate once a cluster of at most 16 registers within 40 um, places
+each copy at its registers and sizes it for its load, so that no gate roots
+a tree of its own. A group of fewer than 8 registers keeps its enable as a
+multiplexer. Every partition register also sits behind its tap's gate, so the
+whole of the partition counts as gated across the hierarchy. The top's own
+registers and SRAM clock pins are padded to the partition taps' arrival plus
+the partition's insertion, so they meet the same limit. Each gate's enable
+register and ring-pending synchronizer hang on an ungated branch at the tap,
+placed beside the gate, and the enable path then has one cycle less the
+subtree's latency, on-chip variation and the gate's setup, about 680 ps.
 
 The flow builds the trunk from clock inverters (``CKINVDCx20``), one in each
 stack channel that the path crosses, because an inverter stage takes about

@@ -99,10 +99,21 @@ detailed_placement
 write_db $out/cts_setup.odb
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+# Free the delay cells for the top's hold repair
+# The top's rx inputs need about 100 ps each at FF, which took 16,316
+# buffers in the west channel in the sixth pass's tree stage; one HB4
+# cell gives about four buffers' delay.
+if {$level eq "oduxc"} {
+  unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+}
+
 # Hold repair that runs out of buffers leaves the rest of the misses for
 # the report, so that the stage still saves its database.
 if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 85} message]} {
   puts "Hold repair stopped: $message"
+}
+if {$level eq "oduxc"} {
+  set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 }
 read_sdc $sdc
 

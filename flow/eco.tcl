@@ -71,9 +71,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning \
   -max_utilization 90
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+# Free the delay cells for hold repair
+# One HB4 cell gives about four buffers' delay, so the change stage adds
+# fewer cells to a routed block.
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 90} message]} {
   puts "Hold repair stopped: $message"
 }
+set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 read_sdc $sdc
 
 # Place only the new and resized cells

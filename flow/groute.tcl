@@ -62,8 +62,15 @@ estimate_parasitics -placement
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+# Free the delay cells for the top's hold repair, as in the tree stage
+if {$level eq "oduxc"} {
+  unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+}
 if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 88} message]} {
   puts "Hold repair stopped: $message"
+}
+if {$level eq "oduxc"} {
+  set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 }
 read_sdc $sdc
 detailed_placement

@@ -331,6 +331,10 @@ proc launch {pin delay} {
     return ""
   }
   set start [get_property [lindex $ends 0] startpoint]
+  # An enable launched from an input port has no clock pin to name
+  if {[llength [get_ports -quiet [get_full_name $start]]]} {
+    return "port [get_full_name $start]"
+  }
   foreach candidate [get_pins -of_objects [get_cells -of_objects $start]] {
     if {[get_property $candidate is_register_clock]} {
       return [get_full_name $candidate]
@@ -342,7 +346,7 @@ proc launch {pin delay} {
 proc launch_detail {tap gate setup_launch hold_launch} {
   set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
   set gate_time [arrival $clock_pin]
-  set launch_time [expr {$setup_launch eq "" ? "" : [arrival [get_pins $setup_launch]]}]
+  set launch_time [expr {$setup_launch eq "" || [string match "port *" $setup_launch] ? "" : [arrival [get_pins $setup_launch]]}]
   set shown [format "launch %s at %s ps, gate clock at %s ps" \
     [expr {$setup_launch eq "" ? "none" : $setup_launch}] \
     [expr {$launch_time eq "" ? "untimed" : [format %.1f $launch_time]}] \
@@ -388,6 +392,25 @@ foreach entry $gates {
   }
   lappend timed [list [get_full_name $pin] $setup $hold $tap $gate]
 }
+# Leave out the enables that an input port launches
+# This report keeps port budgets on the clock edge, not on the mean arrival
+# that the constraints count them from, so such an enable's slack here is
+# not the one that sign-off times.
+set kept {}
+set port_launched 0
+foreach entry $timed {
+  lassign $entry name setup hold
+  if {($setup < 0 && [string match "port *" [launch $name max]]) ||
+      ($hold < 0 && [string match "port *" [launch $name min]])} {
+    incr port_launched
+    continue
+  }
+  lappend kept $entry
+}
+if {$port_launched} {
+  note "note: $port_launched enables launched from input ports are left out; sign-off times them against the port budgets"
+}
+set timed $kept
 if {$level eq "oduxc"} {
   foreach entry $timed {
     lassign $entry name setup hold tap gate

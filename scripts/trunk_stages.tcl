@@ -57,8 +57,9 @@ proc net_wire {net} {
   return $lengths
 }
 
-proc rise {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
+# Late arrival of the edge that the port's rising edge becomes at a pin
+proc edge_arrival {pin edge} {
+  return [get_property [get_pins $pin] arrival_max_$edge]
 }
 
 # Walk from the port to every partition pin
@@ -82,6 +83,7 @@ for {set port 0} {$port < 8} {incr port} {
     set net [[$inst findITerm $input] getNet]
   }
   puts $out "-- partition $port"
+  set edge rise
   foreach link $chain {
     lassign $link inst net
     set name [$inst getName]
@@ -89,10 +91,14 @@ for {set port 0} {$port < 8} {incr port} {
     set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
     set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
     lassign [$inst getLocation] x y
+    set input_time [edge_arrival $name/$input $edge]
+    if {[regexp {^(CKINV|INV)} $master]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
     puts $out [format "%-28s %-24s %10.1f %10.1f %10.1f %10.1f  %s" $name $master [expr {$x / double($dbu)}] \
-      [expr {$y / double($dbu)}] [rise $name/$input] [rise $name/$output] [net_wire $net]]
+      [expr {$y / double($dbu)}] $input_time [edge_arrival $name/$output $edge] [net_wire $net]]
   }
-  set arrival [rise u_port$port/core_clk]
+  set arrival [edge_arrival u_port$port/core_clk rise]
   set worst [expr {max($worst, $arrival)}]
   puts $out [format "%-28s %-24s %10s %10s %10.1f" u_port$port/core_clk pin "" "" $arrival]
 }

@@ -452,8 +452,10 @@ foreach entry $bank_clocks {
 }
 
 # Pad each band group to the partition taps' arrival
-# Each round adds a pair of inverters, about 23 ps, ahead of the first stage
-# of each group that is still more than half a pair short.
+# Each round adds one buffer ahead of the first stage of each group that is
+# still more than half a buffer's measured delay short. Pairs of trunk
+# inverters overshot by up to 24 ps in the sixth pass (tap spread 25.6 ps
+# on the tree stage's estimate).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc tap_arrival {tap} {
@@ -480,15 +482,23 @@ proc pad_stage {group master} {
   dict set ::group_heads $group [$stage getName]
 }
 set partition_taps [lmap tap [dict keys $taps] {expr {[string match partition* $tap] ? $tap : [continue]}}]
-for {set round 0} {$round < 12} {incr round} {
+set pad_buffer BUFx12f_ASAP7_75t_L
+set pad_step {}
+set last_short {}
+for {set round 0} {$round < 24} {incr round} {
   set target [mean [lmap tap $partition_taps {tap_arrival $tap}]]
   set padded 0
   dict for {group members} $groups {
     set short [expr {$target - [mean [lmap tap $members {tap_arrival $tap}]]}]
-    puts [format "Padding round %d: %s taps %.1f ps short of %.1f ps" $round $group $short $target]
-    if {$short > 12.0} {
-      pad_stage $group $branch_cell
-      pad_stage $group $branch_cell
+    if {[dict exists $last_short $group]} {
+      dict set pad_step $group [expr {max(5.0, [dict get $last_short $group] - $short)}]
+    }
+    set step [expr {[dict exists $pad_step $group] ? [dict get $pad_step $group] : 18.0}]
+    puts [format "Padding round %d: %s taps %.1f ps short of %.1f ps, step %.1f ps" $round $group $short $target $step]
+    dict unset last_short $group
+    if {$short > $step / 2} {
+      pad_stage $group $pad_buffer
+      dict set last_short $group $short
       set padded 1
     }
   }
