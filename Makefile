@@ -241,7 +241,7 @@ clean-top:
 
 # Sign-off and the project's own checks
 SIGNOFF := signoff
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci reset-x check-floorplan-port check-floorplan-top signoff signoff-port signoff-top \
 	scan-shift-port scan-shift-top clock-reports

@@ -10,6 +10,9 @@ package oduxc_runs_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // ring cycles from ring_in to ring_out of an access that meets no other
+  localparam int RING_ACCESS_BOUND = 16;
+
   // a channel whose Cm the bench predicts, and the words it is offered each period
   class schedule_channel;
     int port;
@@ -733,8 +736,62 @@ package oduxc_runs_pkg;
       core_cycles(64);
       overflow_words = int'(framers[3].offered - overflow_from);
       expect_counter_range(3, ADDR_RX_OVERFLOW, overflow_words - 21, overflow_words - 19, "RX_OVERFLOW of a channel without slots");
+      read_off_calendars();
       note($sformatf("worst ring access %0d cycles over %0d accesses", ring.worst_latency, ring.accesses));
     endtask
+
+    // one read of an active calendar page, measured against the bound
+    task measure_off_read(int node, logic [15:0] address, string setting, inout int worst);
+      ring_command command;
+      command = make(KIND_READ, node, address, '0);
+
+      // Let the master wait longer than the bound, so that a late answer is measured
+      command.bound = 8 * RING_ACCESS_BOUND;
+      access(command);
+      if (command.latency > worst) begin
+        worst = command.latency;
+      end
+      if (command.response != KIND_DONE) begin
+        fail($sformatf("%s, %s: not carried out within %0d ring cycles", setting, command.name(), command.bound));
+      end else if (command.latency > RING_ACCESS_BOUND) begin
+        fail($sformatf("%s, %s: %0d ring cycles, bound %0d", setting, command.name(), command.latency,
+                       RING_ACCESS_BOUND));
+      end
+    endtask
+
+    // Read the active calendar pages of ports that are off, with the ring otherwise idle. With the
+    // band stopped, every top node access runs it for a few cycles, so that it stops on another slot,
+    // odd ones included.
+    task read_off_calendars();
+      int worst_running;
+      int worst_stopped;
+      int nodes[3];
+      nodes = '{7, 5, 0};
+      worst_running = 0;
+      worst_stopped = 0;
+
+      // band running for port 3
+      for (int k = 0; k < 12; k++) begin
+        core_cycles(7 * k + 1);
+        foreach (nodes[i]) begin
+          measure_off_read(nodes[i], ADDR_RX_CAL_ACTIVE + 16'((11 * k + 3) % CELL_SLOTS), "band running", worst_running);
+          measure_off_read(nodes[i], ADDR_TX_CAL_ACTIVE + 16'((11 * k + 4) % CELL_SLOTS), "band running", worst_running);
+        end
+      end
+
+      // every port off and every gate closed
+      set_ports(8'h00);
+      periods(3);
+      for (int k = 0; k < 16; k++) begin
+        check(TOP_NODE, ADDR_STATUS);
+        ring_cycles(k % 3);
+        measure_off_read(nodes[k % 3], ADDR_RX_CAL_ACTIVE + 16'((11 * k + 3) % CELL_SLOTS), "band stopped", worst_stopped);
+        measure_off_read(nodes[(k + 1) % 3], ADDR_TX_CAL_ACTIVE + 16'((11 * k + 4) % CELL_SLOTS), "band stopped", worst_stopped);
+      end
+      note($sformatf("active calendar reads of ports that are off: worst %0d ring cycles with the band running, %0d with it stopped, bound %0d",
+                     worst_running, worst_stopped, RING_ACCESS_BOUND));
+    endtask
+
     // DR-2: port 4 off while it delivers and its framer runs flat out, then on again
     task test_dr2_port_off();
       slice_plan plan;
@@ -2041,6 +2098,65 @@ package oduxc_runs_pkg;
       wait_swap(1);
       check(0, ADDR_RX_CAL_ACTIVE + 16'd17);
       check(0, ADDR_RX_CAL_STANDBY + 16'd17);
+
+      // every egress channel of every port, in two settings swapped with every port off
+      run_block_setting(0);
+      run_block_setting(1);
+    endtask
+
+    // Ingress port q sends channel k (k + 8 when odd) to egress port (q + k + 1) mod 8 as egress
+    // channel 2k (2k + 1). Each channel has 23 ingress slots spread over the period and a block of
+    // 23 consecutive egress slots, and the rates differ along each egress port. Cell boundaries
+    // then fall on every byte of both word slots, often with the next cell one cycle later, so the
+    // bytes that wait in the egress ring for the rest of their word are held for odd and even
+    // numbers of cycles.
+    function slice_plan block_plan(bit odd);
+      slice_plan plan;
+      real rates[8];
+      plan = new();
+      rates = '{3.1, 4.4, 5.0, 6.2, 3.8, 7.0, 4.0, 5.6};
+      for (int q = 0; q < PORTS; q++) begin
+        for (int k = 0; k < 8; k++) begin
+          int source_slots[$];
+          int egress_slots[$];
+          real gbps;
+          for (int i = 0; i < 23; i++) begin
+            source_slots.push_back(10 * i + k);
+            egress_slots.push_back(30 * k + i);
+          end
+          gbps = rates[(2 * k + q) % 8];
+          void'(fixed_channel(plan, q, k + 8 * int'(odd), gbps, frame_length_for(gbps), source_slots,
+                              (q + k + 1) % PORTS, 2 * k + int'(odd), egress_slots));
+        end
+      end
+      return plan;
+    endfunction
+
+    task run_block_setting(bit odd);
+      slice_plan plan;
+      plan = block_plan(odd);
+      if (!plan.build() || !plan.check_routes(8'hff)) begin
+        return;
+      end
+      load_standby(plan.cfg);
+      arm_and_swap();
+      set_ports(8'hff);
+      periods(1.5);
+      start_traffic(plan, 8'hff);
+      settle(8'hff);
+      periods(10);
+      drain(6);
+      check_port_counters(8'hff);
+      set_ports(8'h00);
+      for (int p = 0; p < PORTS; p++) begin
+        framers[p].clear_channels();
+      end
+      periods(2);
+      if (odd) begin
+        note("block setting with odd egress channels done");
+      end else begin
+        note("block setting with even egress channels done");
+      end
     endtask
 
     // one run by name
