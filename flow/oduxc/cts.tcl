@@ -418,37 +418,24 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load \
   -clk_nets [concat $gated_nets $free_nets $port_clock_nets] -repair_clock_nets
 
-# Hang each bank's clock pin on the nearest leaf of its tap's tree
-proc tree_leaves {net} {
-  set leaves {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|CKINV|INV)} $master]} {
-      set leaves [concat $leaves [tree_leaves [[$inst findITerm Y] getNet]]]
-    } else {
-      lappend leaves $net
-    }
-  }
-  return [lsort -unique $leaves]
-}
+# Drive each bank's clock pin from its tap's gated net
+# Each pin gets a buffer of its own beside the pin, on the tree's root net,
+# and the padding below brings it to the register target. Hung on the
+# nearest leaf of the tree, the pins arrived 220 ps after the band
+# registers' mean in the sixth pass's tree stage (1,017 against 800 ps at
+# SS), later than any padding can take back.
 foreach entry $bank_clocks {
   lassign $entry iterm gated_net
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach leaf [tree_leaves $gated_net] {
-    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
+  set name [string map {[ _ ] _ . _ \\ {}} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${name}_clk_root]
+  $buffer setLocation [expr {$pin_x - [um 2.0]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
+  set net [odb::dbNet_create $block ${name}_clk_root_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
 }
 
 # Pad each band group to the partition taps' arrival
