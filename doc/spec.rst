@@ -312,11 +312,218 @@ south edge, with the ring, scan and ``rst_core_n`` pins around it on M5.
 partition's own synchronizers, and from the middle of the height its
 farthest load is about 600 um away, against 1,200 um from the south edge.
 
-The top's grid has rails on M1 and M2, straps on M5 and M6 every 10.8 um, on
-M7 every 21.6 um, and VSS and VDD pairs on M8 and M9 every 21.6 um. Bumps of
-16 um stand over every other M9 pair, in rows 50 um apart, with the rails
-alternating along a row and from row to row (``scripts/bump_sources.py``
-writes them as the sign-off's power sources).
+The top's grid has rails on M1 and M2 and straps on M5 to M9, and bumps of
+16 um feed it from above (``scripts/bump_sources.py`` writes them as the
+sign-off's power sources). The next section derives them.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid carries the current of the band and of the eight partitions
+from the bumps down to every cell rail, SRAM pin and partition pin. The
+static drop limit of 3% a rail is shared out as 2% for the top and 1% for
+each partition, so the top's grid may drop 14 mV of the typical corner's
+0.7 V on VDD, and 14 mV on VSS. A partition's own grid takes its 1% from its
+M5 straps inward.
+
+The sign-off counts each SRAM at 6 mW on top of its Liberty power (about
+1.5 mW at half activity) and each partition at the 40.2 mW of its own
+sign-off run (fifth pass). The top's own cells drew about 105 mW on the
+fourth pass's workload (its 240.2 mW less the SRAMs' 135 mW), and the placed
+database puts 58% of their power in the band, about 60 mW.
+
+=================== ========= ========= ==================== ===============
+Load                Power     Current   Area (um)            Current density
+=================== ========= ========= ==================== ===============
+one SRAM            7.5 mW    10.7 mA   16.72 x 84           7.6 uA/um2
+band (three rows    195 mW    279 mA    348.19 x 289.97      2.8 uA/um2
+and their channels)
+one partition       40.2 mW   57.4 mA   328.75 x 106.38      1.6 uA/um2
+=================== ========= ========= ==================== ===============
+
+Note that the fourth pass's top sign-off found no power figure in the
+partition's run, whose power check had not built, so its partitions drew
+nothing. The next sign-off counts them too, about 560 mW in all, and over
+the partitions the grid then carries more than half of the current.
+
+The 14 mV are shared out between the levels of the grid as follows. The
+partitions draw less current through the mesh, so their feed may take more
+than its share.
+
+=================================================== ======
+Level                                               Share
+=================================================== ======
+bump into its M9 straps and across the M8 and M9    6 mV
+mesh
+M8 down to each macro's pins (M7, M6, M5, V4 to V7) 5 mV
+M5 down to the cell rails (V2 to V4, M2, M1)        2 mV
+margin                                              1 mV
+=================================================== ======
+
+Resistances are the sign-off's: 0.463 ohm a square on M5, 0.380 on M6 and
+0.401 on M7 to M9, 17.2 ohm a cut on V2 and V3, 11.8 on V4 and V5, 8.2 on V6
+and V7 and 6.3 on V8. The sheet of a layer's straps is the resistance of one
+strap a micron times the pitch between straps of a rail.
+
+===== ================= ========= ============= ================= ========= =============
+Layer Fifth pass width  Pitch     Sheet         Required width    Pitch     Sheet
+      (um)              (um)      (ohm/sq)      (um)              (um)      (ohm/sq)
+===== ================= ========= ============= ================= ========= =============
+M5    0.12              10.8      41.7          0.216             5.4       11.6
+M6    0.288             10.8      14.3          0.544             10.8      7.5
+M7    0.544             21.6      15.9          0.544             10.8      8.0
+M8    1.6               21.6      5.4           1.6               10.8      2.7
+M9    1.6               21.6      5.4           1.6               5.4       1.35
+===== ================= ========= ============= ================= ========= =============
+
+Bumps
+.....
+
+Each rail's bumps stand 86.4 um apart along a row and the rows are 50 um
+apart with the rails alternating, so one bump of a rail feeds A = 4,320 um2.
+In the band that is I = 12.1 mA, and over the partitions 7.1 mA. Spreading
+from the pad across a mesh of sheet R (the geometric mean of the two
+directions) drops about::
+
+    dV = I R (ln(b / a) - 1/2) / (2 pi)
+
+where b = (A / pi)^(1/2) = 37.1 um is the radius of the bump's share and a
+is the radius of the pad's contact with its straps. On the fifth pass's
+grid, M8 with M6 across and M9 with M7 along give R = (3.93 x 4.04)^(1/2) =
+4.0 ohm, and the pad meets one 1.6 um strap (a = 0.8 um), so the band drops
+25.6 mV at this level alone. To keep to 6 mV, R (ln(b / a) - 1/2) must stay
+under 2 pi x 6 mV / 12.1 mA = 3.1 ohm. The deck allows M8 and M9 at most
+2 um wide (M8.W.5, M9.W.5), so the conductance comes from more straps. With
+M9 pairs every 5.4 um, each 16 um pad meets three straps of its rail
+(a = 3.2 um), and with M8 pairs every 10.8 um and the M6 and M7 of the table
+R = (1.99 x 1.15)^(1/2) = 1.5 ohm. That gives 3.0 ohm and 5.7 mV in the
+band, and 3.3 mV over the partitions.
+
+The pads keep their size and pitch. The first row stands 25 um, half a row,
+above the south edge: from 60 um it left the south partition fed from one
+side, and P7 dropped 37.9 mV (table below). The rows end where the straps
+end. The grid ends each M9 strap on the last M8 strap of its rail, which on
+the fifth pass's die of 1,218.78 um is at 1,197.3 um for VDD, so the row at
+1,210 um put its points off the straps and the sign-off could not feed
+there.
+
+Macro pins
+..........
+
+The sign-off's solver feeds each of a macro's pin shapes at its centre and
+joins those centres inside the macro. An SRAM's 110 M4 stripes on each rail
+therefore draw their current on the macro's vertical centre line, 97 uA
+each, and a partition's 61 M5 straps on each rail draw theirs on the
+partition's middle line, 0.94 mA each. The grid must bring straps to those
+lines.
+
+On the fifth pass's grid the nearest M6 strap of a rail can be 5.4 um from a
+partition's middle line, so each partition strap feeds through 20.8 ohm of
+its 0.12 um M5 and a V5 of two cuts (5.9 ohm) on either side, about 12 mV.
+An SRAM's nearest M5 strap can be 5.4 um from its centre line, and a single
+0.12 um strap then carries 10.7 mA between M6 straps 10.8 um apart, with two
+cuts into each M6, over 18 mV before the current reaches M6.
+
+The required grid adds a macro grid to each kind of macro.
+
+=================================== ======================================= ==========
+Path                                Required                                Drop (mV)
+=================================== ======================================= ==========
+partition strap centre to M6        an M6 pair along the middle line, V5 of 0.7
+                                    16 cuts
+M6 to M7                            0.174 mA/um, M7 straps 10.8 um apart    1.8
+M7 to M8                            1.88 mA, M8 pair at most 5.4 um away    up to 3.7
+SRAM stripe centre to M5            an M5 pair of 0.408 um on the centre    0.2
+                                    line, V4 of 7 cuts
+M5 along the SRAM                   0.127 mA/um, M6 straps 10.8 um apart    2.1
+M5 to M6                            V5 of 56 cuts, 1.37 mA                  0.3
+M6 to M7                            M7 straps at most 5.4 um away           up to 2.6
+=================================== ======================================= ==========
+
+A partition then drops up to 6.2 mV in its feed and 9.5 mV in all, and an
+SRAM up to 5.2 mV in its feed and 10.9 mV in all.
+
+Cell rails
+..........
+
+Band logic and the channels' repeaters sit on M1 and M2 rails (together
+about 28 ohm/um), fed through a V2 to V4 stack (about 20 ohm) at each M5
+strap. The densest cluster on the placed database, the bus repeaters in the
+pin channel between P2 and P3, draws 1.25 mW over 60 x 9.7 um, 3.1 uA/um2 at
+half activity, so the rails are sized for 6 uA/um2. Under M6 straps 10.8 um
+apart, the fifth pass's M5 straps of 0.12 um every 10.8 um drop 5.7 mV from
+M6 to such a cell. M5 straps of 0.216 um every 5.4 um drop 1.7 mV (1.0 in
+M5, 0.35 in the stacks and 0.33 in the rails).
+
+Measured drop
+.............
+
+``scripts/grid_drop.tcl`` measured both grids on the sixth pass's placed
+top database (die 351.65 x 1,231.74 um, 78,100 instances), the required one
+drawn on a copy of it with its feed points from the bumps above. Every input toggles in half its cycles (activity 0.5), and in the
+last row in every cycle (activity 1.0). The placed database has no clock
+tree and no hold buffers, so its top cells draw 34.9 mW (band 20.1 mW)
+against about 105 mW on the fourth pass's workload, and these figures are
+estimates until the sign-off's ir check runs on a final database.
+
+======================= ======== ============ ============ ============= ============ ==========
+Grid                    Activity VDD          VSS          Band          Partitions   Channels
+======================= ======== ============ ============ ============= ============ ==========
+fifth pass              0.5      46.0 mV      41.0 mV      46.0 mV (map  37.9 mV      25.8 mV
+                                 (6.57%)      (5.85%)      page SRAM)    (P7)
+required                0.5      11.5 mV      12.5 mV      12.5 mV (map  9.6 mV (P0)  6.6 mV
+                                 (1.64%)      (1.78%)      page SRAM)
+required                1.0      11.5 mV      12.5 mV      12.5 mV (map  9.7 mV (P0)  11.7 mV
+                                 (1.64%)      (1.79%)      page SRAM)
+======================= ======== ============ ============ ============= ============ ==========
+
+``flow/oduxc/pdn.tcl`` and ``scripts/bump_sources.py`` still draw the fifth
+pass's grid and bumps, which miss the limit by a factor of 3.3 at the
+placement. On the required grid the map pages' SRAMs, in the middle of the
+band, keep the least margin, 1.5 mV on VSS. The drop has not been measured
+on a final database of either grid, and the deck has run on the required
+grid only over a clipped fixture, where its one new rule (M4.W.3) marks the
+V4 landings on the SRAM pins, which the sign-off counts as the macro's own.
+
+Checking the grid
+.................
+
+Run ``scripts/grid_drop.tcl`` from the project root on a placed or later
+top database to see the drop that the sign-off's ir check would give::
+
+    GRID_DB=build/oduxc/place.odb GRID_OUT=build/grid_drop \
+      openroad -no_init -no_splash -exit scripts/grid_drop.tcl
+
+It gives M8, M9 and the vias the sign-off's resistances, feeds each rail at
+the points of ``power.sources`` in ``signoff/oduxc.toml``, adds 6 mW to each
+SRAM and the partition's figure to each partition, and solves VDD and VSS.
+It prints each rail's worst drop, with the instance and its place, and the
+worst in the band, the partitions and the channels. It exits with 1 when a
+rail drops more than the limit in ``signoff/oduxc.limits.toml``, and also
+when a file is missing, a line of the feed points does not read, the feed
+points were written for another die or lie off the straps, or the solver
+stops.
+
+================= ============================ =======================================
+Setting           Default                      Meaning
+================= ============================ =======================================
+GRID_DB           build/oduxc/place.odb        top database
+GRID_OUT          build/grid_drop              folder for the feed points and the
+                                               voltage files
+GRID_CONFIG       signoff/oduxc.toml           feed points (``power.sources``)
+GRID_SOURCES      config                       ``die`` takes the points that
+                                               ``scripts/bump_sources.py`` gives for
+                                               the database's die instead
+GRID_ACTIVITY     0.5                          toggles a cycle at every input, at most
+                                               1; inputs that the constraints tie off
+                                               and tie cells stay still
+GRID_PARTITION_MW 40.2                         power of each partition
+GRID_LIMITS       signoff/oduxc.limits.toml    limit and SRAM power
+GRID_SDC          constraints/oduxc.func.sdc   clocks for the power estimate
+================= ============================ =======================================
+
+A run takes about 8 minutes and 5 GB. ``scripts/grid_drop_selftest.sh``
+shows each way it fails on a fixture of its own (``tests/cases/grid_drop``).
 
 Clock plan
 ----------

@@ -4,17 +4,17 @@
 # M7 to M9 over everything
 # M5 straps also cross the SRAMs, whose supply pins run along M4, and M6
 # straps cross the partitions, whose supply pins are their own M5 straps.
+# Every pitch and width below is derived in the specification's power grid
+# section. M9 pairs stand every 5.4 um, so that each 16 um bump pad meets
+# three straps of its rail.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 3.0
-# M8 and M9 pairs stand 21.6 um apart, twice as dense as the bumps above
-# them: sign-off reads M9 at 0.4 ohm a square, and with pairs every 43.2 um
-# the band dropped 92 mV on VDD in the fourth pass (CH-14).
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 6.0
 
 # Join the layers
 # The stock via arrays between M6 and M7 and between M8 and M9 break the
@@ -26,8 +26,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the SRAMs' M4 pins and the partitions' M5 pins to the grid above
+# Feed each SRAM on its centre line
+# The sign-off's solver feeds each of a macro's pin shapes at its centre,
+# so every M4 supply stripe of an SRAM draws its current at the macro's
+# centre line, where this pair of M5 straps stands.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram [[ord::get_db] findMaster fakeram_256x128]
+set sram_centre [expr {[$sram getWidth] / 2.0 / $dbu}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 0.096 -pitch 40.0 -offset [expr {$sram_centre - 0.456}]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Feed each partition on its middle line
+# For the same reason a partition draws its current at the middle of each
+# of its M5 straps, so one M6 pair runs along the partition's middle line.
+set partition [[ord::get_db] findMaster oduxc_port]
+set partition_centre [expr {[$partition getHeight] / 2.0 / $dbu}]
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells oduxc_port
+add_pdn_stripe -grid partition -layer M6 -width 0.544 -spacing 0.096 -pitch 10.8 -offset [expr {fmod($partition_centre - 0.592, 10.8)}]
 add_pdn_connect -grid partition -layers {M5 M6}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
