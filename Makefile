@@ -42,6 +42,11 @@ ROUTE_ITERATIONS_TOP := 64
 # start from its database. Its detailed route needs up to 27 GB, so it runs
 # with the machine to itself.
 ECO_ITERATIONS := 64
+# Both final stages start from the routed database for now: in the sixth
+# pass the partition's change stage repaired setup to +0.1 ps and hold to
+# +5.0 ps, but its detailed route met 5,751,279 violations in iteration 0,
+# grew past 32 GB and stopped on a broken net (checkConnectivity, scan_in[3]).
+FINAL_FROM := route
 THREADS_ECO := 6
 
 # The top's stages up to global routing take early views of the partition's
@@ -66,7 +71,7 @@ port_cts := $(call hash,flow/cts.tcl flow/split_gates.tcl flow/balance_gates.tcl
 port_groute := $(call hash,flow/groute.tcl,$(port_cts))
 port_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
 port_eco := $(call hash,flow/eco.tcl,$(port_route) $(ECO_ITERATIONS))
-port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_eco))
+port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_$(FINAL_FROM)))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
 port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final)
 
@@ -80,7 +85,7 @@ top_groute := $(call hash,flow/groute.tcl,$(top_cts))
 top_views := $(call hash,flow/$(TOP)/port_views.tcl,$(top_groute) $(port_abstract))
 top_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(top_views) $(ROUTE_ITERATIONS_TOP))
 top_eco := $(call hash,flow/eco.tcl,$(top_route) $(ECO_ITERATIONS))
-top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_eco) $(port_abstract))
+top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_$(FINAL_FROM)) $(port_abstract))
 
 # Environment of every stage
 stage_env = FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_VTS='$(2)' FLOW_THREADS=$(3)
@@ -150,8 +155,8 @@ $(BUILD)/$(PORT)/stamps/route.$(port_route): | $(BUILD)/$(PORT)/stamps/groute.$(
 $(BUILD)/$(PORT)/stamps/eco.$(port_eco): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
 	$(call run_stage,$(PORT),eco,$(THREADS_ECO),$(call openroad_stage,$(PORT),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
-$(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
-	$(call run_stage,$(PORT),final,$(THREADS_SMALL),{ $(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=eco) && flow/gds.sh $(PORT) $(BUILD)/$(PORT); })
+$(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/$(FINAL_FROM).$(port_$(FINAL_FROM))
+	$(call run_stage,$(PORT),final,$(THREADS_SMALL),{ $(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=$(FINAL_FROM)) && flow/gds.sh $(PORT) $(BUILD)/$(PORT); })
 
 # Timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output.
@@ -210,8 +215,8 @@ $(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/views.$(top_
 $(BUILD)/$(TOP)/stamps/eco.$(top_eco): | $(BUILD)/$(TOP)/stamps/route.$(top_route)
 	$(call run_stage,$(TOP),eco,$(THREADS_ECO),$(call openroad_stage,$(TOP),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
-$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/eco.$(top_eco) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
-	$(call run_stage,$(TOP),final,$(THREADS_SMALL),{ $(call openroad_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=eco) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds; })
+$(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/$(FINAL_FROM).$(top_$(FINAL_FROM)) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
+	$(call run_stage,$(TOP),final,$(THREADS_SMALL),{ $(call openroad_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=$(FINAL_FROM)) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds; })
 
 # Hand-off views of both levels, from the final databases
 # Each Liberty file is written in a session of its own corner, and

@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below has the
-case that failed, its severity, the fix in the specification, and the bench run
-or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan's review findings (DR) and the findings of the closure runs (CH)
+are listed below. Each has the case that failed, its severity, the fix in the
+specification or the flow, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test=`` argument.
 
 Plan review
 -----------
@@ -166,3 +166,45 @@ CH-16   Found by reasoning while answering the mutant      medium   None needed:
         first cycle of the next request would complete                                                                           dropped value)
         that request with the old data.
 ======= ================================================== ======== ============================================================ ==========================================
+
+Closure findings
+----------------
+
+The findings of the closure issue, read from the fifth pass, and the run of
+the sixth pass that covers each (runs/sixth-full-pass.rst).
+
+====== ======================================== ================================================ ==========================================
+ID     Finding                                  State after the sixth pass                       Covered by
+====== ======================================== ================================================ ==========================================
+CL-1   Partition tree: gates that collapse,     Every local gate is a leaf, copied once a        the project's clock report of the
+       keep or pad their own trees (skew 413    cluster and sized for its load; skew 116.3 ps    partition on its tree stage and final
+       ps at SS, CH-9)                          at SS and 65.7 ps at FF on the tree stage's      databases
+                                                estimate. Open: skew above 80 ps and insertion
+                                                above its 215 ps share
+CL-2   Trunk: 636 ps from the south pin to a    Stage-by-stage report; clock routed and          ``scripts/trunk_stages.tcl`` on the
+       partition pin                            estimated on M6/M7; 471.4 ps on the estimate at  top's tree stage database
+                                                single width. Open: no routed trunk yet
+CL-3   Hierarchy: top registers and SRAM pins   SRAM clock pins on buffers of their own at the   the top's tree stage log; the project's
+       late, reset registers early              root net, within about 20 ps of the register     clock report of the top on its global
+                                                target. Open: hierarchy skew and insertion       route database
+CL-4   rx input hold at the top (CH-13)         Short rx branch in the partition and delay       hold buffer count by place on the top's
+                                                cells at the top: 6,576 hold buffers in the      tree stage and global route databases
+                                                west channel against 22,523 to 30,017. Open:
+                                                the bound of a few hundred
+CL-5   Power grid (CH-14)                       Derivation in the specification. Open: not       the top's sign-off ir check
+                                                measured on a placed or routed top this pass
+CL-6   Capped routes, hot spots, change stage   The partition routes to convergence (one M2      the partition's route log and sign-off
+       not in the chain                         short left); the change stage's repair passes    routing and lvs checks; the change
+                                                but its detailed route fails, so the final       stage's log
+                                                stage starts from the routed database
+CL-7   Top setup on the 128-bit buses           Not addressed in this pass                       none yet
+CL-8   Scan enable and reset slew               Trees on the scan enable and resets in both      the sign-off electrical check of the
+                                                levels' tree stages, repaired with the scan      partition
+                                                enable's case value lifted
+CL-9   Mutant survivor, unobservable mutants,   Survivor killed; reasons for the five left in    the sign-off mutants and coverage checks;
+       ring read with the port off, coverage    doc/verification.rst; ``dr1_gates`` reads with   ``dr1_gates``
+       in CI                                    ports off, 14 ring cycles against 16; coverage
+                                                in CI
+CL-10  Records                                  runs/signoff.csv from the partition's full run   the partition's sign-off run with
+                                                with ``--record``                                ``--record``
+====== ======================================== ================================================ ==========================================
