@@ -222,3 +222,113 @@ multiplexers in the scan netlist (20,431 against 19,969 um2), which takes
 the top's outline to 351.65 x 1,231.74 um, 433,139 um2, over the goal of
 424,400 um2. The split into leaf gates would serve groups of four as well,
 so the next pass goes back to a threshold of four.
+
+The top's clock at global route
+-------------------------------
+
+From the project's clock report on ``build/oduxc/groute.odb`` (placement
+parasitics, clock wires estimated on M5), composed with the partition's
+final report:
+
+======================================== ================ ================
+Top, global route database               SS               FF
+======================================== ================ ================
+tap spread (20 ps allowed)               35.4 ps          68.8 ps
+core_clk through a partition             978.4 ps (578.1  684.8 ps (449.7
+                                         + 400.3)         + 235.1)
+top registers and SRAM pins, latest      1,179.8 ps       853.9 ps
+hierarchy skew (100 ps allowed)          554.0 ps         411.6 ps
+tap enables, setup and hold              +70.3, +298.5 ps +450.1, +171.0 ps
+gated share across the hierarchy, SLVT   100.0%, 0%       100.0%, 0%
+rx_clk through a partition               426.6 ps         227.6 ps
+======================================== ================ ================
+
+The bank SRAMs' clock pins, now on buffers of their own at their taps'
+root nets, reach the register target within about 20 ps in the tree
+stage's log (796 to 820 ps against 800 ps). The pair trees below the taps
+still spread from about 700 to 1,050 ps, and the latest top register (a
+write register of pair 6) sets the hierarchy's insertion. The tree stage
+log reads the taps on M7 (tap spread 23.5 ps); the clock report still
+estimates clock wires on M5, which adds about 60 ps to the trunk.
+
+Tap and enable report at SS in func mode (``scripts/clock_reports.sh ... taps`` on the same
+reports; the whole report, with FF and shift mode, is written to
+``taps.rpt`` in the report folder)::
+
+    tap           at  mode     arrival   en. setup    en. hold  launch register, its clock
+    band          ss  func       506.2       532.8       298.5  u_tap_band.enable_q$_DFF_P_/CLK at 654.1 ps
+    map0          ss  func       505.9       209.0       587.2  gen_map_tap[0].u_tap_map.enable_q$_DFF_P_/CLK at 1023.7 ps
+    map1          ss  func       506.2       182.1       619.5  gen_map_tap[1].u_tap_map.enable_q$_DFF_P_/CLK at 1010.3 ps
+    partition0    ss  func       540.8       154.0       632.3  gen_port_tap[0].u_tap_partition.enable_q$_DFF_P_/CLK at 1084.6 ps
+    pair0         ss  func       527.4       396.1       426.0  gen_port_tap[0].u_tap_pair.enable_q$_DFF_P_/CLK at 840.7 ps
+    partition1    ss  func       540.8       140.5       644.4  gen_port_tap[1].u_tap_partition.enable_q$_DFF_P_/CLK at 1085.8 ps
+    pair1         ss  func       527.3       290.2       523.0  gen_port_tap[1].u_tap_pair.enable_q$_DFF_P_/CLK at 917.7 ps
+    partition2    ss  func       541.2       245.4       549.8  gen_port_tap[2].u_tap_partition.enable_q$_DFF_P_/CLK at 987.6 ps
+    pair2         ss  func       527.4       318.5       495.1  gen_port_tap[2].u_tap_pair.enable_q$_DFF_P_/CLK at 918.3 ps
+    partition3    ss  func       541.1       206.8       582.2  gen_port_tap[3].u_tap_partition.enable_q$_DFF_P_/CLK at 1044.8 ps
+    pair3         ss  func       527.4       230.2       572.1  gen_port_tap[3].u_tap_pair.enable_q$_DFF_P_/CLK at 1020.9 ps
+    partition4    ss  func       535.9       211.8       579.1  gen_port_tap[4].u_tap_partition.enable_q$_DFF_P_/CLK at 1003.1 ps
+    pair4         ss  func       522.7       329.8       473.6  gen_port_tap[4].u_tap_pair.enable_q$_DFF_P_/CLK at 916.1 ps
+    partition5    ss  func       535.9       225.2       569.6  gen_port_tap[5].u_tap_partition.enable_q$_DFF_P_/CLK at 1001.0 ps
+    pair5         ss  func       522.6       321.6       492.7  gen_port_tap[5].u_tap_pair.enable_q$_DFF_P_/CLK at 913.4 ps
+    partition6    ss  func       535.8        78.2       703.4  gen_port_tap[6].u_tap_partition.enable_q$_DFF_P_/CLK at 1086.9 ps
+    pair6         ss  func       522.7       293.3       518.2  gen_port_tap[6].u_tap_pair.enable_q$_DFF_P_/CLK at 939.2 ps
+    partition7    ss  func       535.9        70.3       708.5  gen_port_tap[7].u_tap_partition.enable_q$_DFF_P_/CLK at 1063.3 ps
+    pair7         ss  func       522.7       309.4       495.5  gen_port_tap[7].u_tap_pair.enable_q$_DFF_P_/CLK at 964.9 ps
+      ss func: FAIL tap_spread 35.4 ps (at most 20 ps), 19 taps timed, earliest 505.9 ps, latest 541.2 ps
+
+The partition's sign-off run
+----------------------------
+
+``signoff run signoff/oduxc_port.toml -j 8 --record`` on the final database,
+started at the end of the pass (its output is in
+``build/signoff/oduxc_port``). At the time of writing these checks had
+reported:
+
+============== ======== ====================================================
+Check          Result   Detail
+============== ======== ====================================================
+lock, size,    pass     size at 118,470 cells against the plan of 200,000
+placement,
+design,
+structure,
+grid, equiv,
+bench,
+coverage,
+crossings,
+parasitics,
+corners,
+constrained,
+exceptions,
+sdc
+lvs            pass     no short and no open; it fails only on its pending
+                        row, which is removed
+slack          open     setup -105.1 ps at SS (484 of 72,894 endpoints,
+                        12.0 ns), hold -7.2 ps at FF (11 endpoints); no
+                        shift-mode setup miss and no pulse-width miss
+                        (fifth pass: -435.9 ps, -209.5 ps, -121.0 ps in
+                        shift, -48.3 ps pulse width)
+clocks         open     55 of 586 port registers beyond 47 ps of the mean
+                        at SS (worst 81.9 ps; 430 in the fifth pass), 4
+                        register clock pins over 60 ps of slew at TT (198)
+electrical     open     812 pins over the slew limit at SS (3,223), the
+                        worst 460 ps
+============== ======== ====================================================
+
+Routing, drc, power, ir, gatesim, mutants, rtl, faults, levels, goals and
+record were still running; the README and signoff/pending give their
+results once the run ends, and runs/signoff.csv is written by it.
+
+The partition's scan chains shift on its final netlist: 19 chains, 34,446
+flops, 6,904 shift cycles (``scripts/scan_shift.sh``, pass). ``make ci``
+passed on a clean clone of commit 5c9424f, with coverage now among its
+sign-off checks.
+
+What was not run
+----------------
+
+The top's detailed route (stopped by the kernel for memory beside the
+partition's sign-off run), its change and final stages, its sign-off run,
+flat timing and its scan shift; the top's ir check, for which the drop
+script's estimate on the placed database stands in; the views on the new
+final databases (``make views``), which need the top's final database.

@@ -90,6 +90,17 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   8-register clock-gate threshold added 462 um2 of enable multiplexers to
   the partition.
 
+## Tap arrivals and enables
+
+On the sixth pass's top global route database at SS in func mode (the
+project's clock reports, clock wires estimated on M5), the 19 taps arrive
+between 505.9 ps (map and band taps) and 541.2 ps (partition taps), a
+spread of 35.4 ps against 20. Every tap's enable meets setup (worst +70.3
+ps, partition 7) and hold (worst +298.5 ps, band) in both modes, each
+launched by its own enable register on the tap's ungated branch. The table
+for every tap, corner and mode is in
+[runs/sixth-full-pass.rst](runs/sixth-full-pass.rst).
+
 ## Targets and results
 
 Figures name their pass; the sixth pass's come from the flow at commit
