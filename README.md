@@ -24,9 +24,10 @@ integration in [doc/integration.rst](doc/integration.rst), verification in
 
 Nothing is signed off. This is the sixth full pass
 ([runs/sixth-full-pass.rst](runs/sixth-full-pass.rst)). Both levels were
-built again from synthesis on the RTL of commit 307e16d by the flow at
-commit 6635075 (the partition's databases) and 6635075 (the top's tree and
-global route stages): the partition to its routed and final databases,
+built again from synthesis on the RTL of commit 307e16d: the partition by
+the flow of commit 7375779 (its stages read the same content from commit
+243cce7 on, apart from lines that act only at the top), the top's tree and
+global route stages by the flow of commit 6635075: the partition to its routed and final databases,
 GDS, views and a full sign-off run with `--record`, and the top through
 global routing. The top's detailed route was started beside the
 partition's sign-off run and was stopped by the kernel for memory, so the
@@ -103,8 +104,8 @@ for every tap, corner and mode is in
 
 ## Targets and results
 
-Figures name their pass; the sixth pass's come from the flow at commit
-6635075.
+Figures name their pass; the sixth pass's partition figures come from the
+flow of commit 7375779 and its top figures from commit 6635075.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
