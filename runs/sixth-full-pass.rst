@@ -315,9 +315,24 @@ electrical     open     812 pins over the slew limit at SS (3,223), the
                         worst 460 ps
 ============== ======== ====================================================
 
-Routing, drc, power, ir, gatesim, mutants, rtl, faults, levels, goals and
-record were still running; the README and signoff/pending give their
-results once the run ends, and runs/signoff.csv is written by it.
+Later in the run routing, drc (75 of the die's 374 windows), rtl, mutants
+and gatesim (24 of 24) passed; routing and drc failed only on their pending
+rows, which are removed. Power, ir, faults, levels, goals and record were
+still running when this was written.
+
+The top's grid, built by the flow
+---------------------------------
+
+The top was placed again with the revised grid of commit 5c9424f
+(``make route-top`` redoes its power grid, placement, tree and global
+route). ``scripts/grid_drop.tcl`` on that placed database, at an input
+activity of 0.5 with 40.2 mW a partition: 11.3 mV (1.62%) on VDD and
+12.3 mV (1.76%) on VSS, both at the west map page's SRAM, against 14 mV;
+9.6 mV (1.37%) in the partitions and 4.4 mV in the channels. The fifth
+pass's grid gave 46.0 mV (6.57%) and 41.0 mV (5.85%) on the same
+placement. The placement's area and slack are those of the first run
+(320,226 um2, -42.6 ps), and the tree stage again met hold with 6,711
+buffers.
 
 The partition's scan chains shift on its final netlist: 19 chains, 34,446
 flops, 6,904 shift cycles (``scripts/scan_shift.sh``, pass). ``make ci``

@@ -56,7 +56,8 @@ Closed so far:
   139.3 ps at SS (893.8 and 413.0 ps in the fifth pass), 235.1 and 77.8 ps
   at FF, and its gate enables meet hold at FF.
 - The partition routes to convergence with one M2 short left (6,526
-  violations in the fifth pass's capped route); its sign-off lvs passes.
+  violations in the fifth pass's capped route); its sign-off routing, drc,
+  lvs, rtl, mutants and gatesim checks pass.
 - The partition's sign-off timing: setup -105.1 ps at SS (484 endpoints;
   -435.9 ps in the fifth pass), hold -7.2 ps at FF (11 endpoints; -209.5 ps),
   no shift-mode setup miss, no pulse-width miss.
@@ -66,8 +67,8 @@ Closed so far:
 - The top's hold repair needs 8,571 buffers at global route (30,017 in the
   fifth pass), with hold met on the routed estimate and no overflow.
 - The top's grid is derived in the specification and checked on the placed
-  top: 1.64% on VDD and 1.78% on VSS with the revised grid (6.57% and 5.85%
-  with the fifth pass's), by `scripts/grid_drop.tcl`.
+  top that the flow built with it: 1.62% on VDD and 1.76% on VSS (6.57% and
+  5.85% with the fifth pass's grid), by `scripts/grid_drop.tcl`.
 - Hand-off views are built by `make views`, and doc/integration.rst is
   written.
 
@@ -126,7 +127,7 @@ flow of commit 7375779 and its top figures from commit 6635075.
 | Partition starting utilization | 58% | 57.8% (20,431 um2 in a 35,335 um2 core), 64% final (sixth pass) | runs/sixth-full-pass.rst |
 | Top die area | at most 424,400 um2 | 433,139 um2 (351.65 x 1,231.74 um, sixth pass) | top floorplan log |
 | Partition cells | 200,000 planned | 118,470 synthesised (sign-off size check) | sign-off run, sixth pass |
-| Static IR drop | 2% top, 1% partition | top 1.64% VDD, 1.78% VSS with the revised grid on the placed top (estimate); partition from the sign-off run | scripts/grid_drop.tcl, runs/sixth-full-pass.rst |
+| Static IR drop | 2% top, 1% partition | top 1.62% VDD, 1.76% VSS with the revised grid on the sixth pass's placed top (estimate); partition from the sign-off run | scripts/grid_drop.tcl, runs/sixth-full-pass.rst |
 | Scan chains | every chain shifts | the partition's 19 on its sixth-pass final netlist; the top's 155 on the fourth pass's | scan shift runs |
 
 ## Building and testing
