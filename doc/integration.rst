@@ -13,8 +13,8 @@ ports and registers themselves are specified in the interface specification
 (``doc/spec.rst``).
 
 The slice is not signed off. Every figure below names the run record that it
-comes from, and the final databases that are being rebuilt now have not been
-measured. Figures that rest on the SRAM's typical-only model are listed at
+comes from. The sixth pass has a final partition but no final top, so the
+top's routed figures are still the fourth pass's. Figures that rest on the SRAM's typical-only model are listed at
 the end of this guide.
 
 Views
@@ -181,10 +181,11 @@ and 1% for each partition's own grid.
 ================================ ============== ===================== =====================================
 Figure                           Limit          Measured              Run
 ================================ ============== ===================== =====================================
-Static drop, top, VDD and VSS    2%             13.1% and 12.3%       ``runs/fourth-full-pass.rst``, with
-                                                                      bump rows 100 um apart and pairs every
-                                                                      43.2 um; the denser grid and bumps
-                                                                      above are not yet measured
+Static drop, top, VDD and VSS    2%             1.62% and 1.76%       ``runs/sixth-full-pass.rst``, the
+                                                                      flow's drop check on the placed top
+                                                                      with the revised grid (estimate; the
+                                                                      fourth pass's final top gave 13.1% and
+                                                                      12.3% with the old grid)
 Static drop, partition           1%             0.33% and 0.28%       ``runs/fifth-full-pass.rst``
 Power, top sign-off (TT)                        240.2 mW              ``runs/fourth-full-pass.rst``
 Power, one partition (TT)                       40.2 mW               ``runs/fifth-full-pass.rst``
@@ -297,28 +298,31 @@ ring.
 Status
 ------
 
-The latest figures of the final databases, against their targets. None is
-signed off, and the databases now being rebuilt have not been measured.
+The latest figures against their targets. None is signed off.
 
 ======================================= ========== =============================== ===============================
 Figure                                  Target     Measured                        Run
 ======================================= ========== =============================== ===============================
 ``core_clk`` insertion, flat            595 ps     1,286.7 ps SS, 978.8 ps FF      ``runs/fourth-full-pass.rst``
-Skew across the hierarchy, flat         100 ps     611.7 ps SS, 448.8 ps FF        ``runs/fourth-full-pass.rst``
-Tap arrivals, spread                    20 ps      45.9 ps SS, 72.3 ps FF          ``runs/fourth-full-pass.rst``
-Tap enables, func mode                  met        setup +57.0 ps SS, hold         ``runs/fourth-full-pass.rst``
-                                                   +156.0 ps FF
-Skew inside a partition                 80 ps      413.0 ps SS, 345.2 ps FF        ``runs/fifth-full-pass.rst``
-``rx`` clock insertion, flat            595 ps     326.5 ps SS                     ``runs/fourth-full-pass.rst``
+Insertion inside a partition            215 ps of  400.3 ps SS, 235.1 ps FF        ``runs/sixth-full-pass.rst``
+                                        the budget
+Skew across the hierarchy               100 ps     554.0 ps SS (global route       ``runs/sixth-full-pass.rst``
+                                                   estimate)
+Tap arrivals, spread                    20 ps      35.4 ps SS (global route        ``runs/sixth-full-pass.rst``
+                                                   estimate)
+Tap enables, func mode                  met        setup +70.3 ps SS, hold         ``runs/sixth-full-pass.rst``
+                                                   +298.5 ps SS (estimate)
+Skew inside a partition                 80 ps      139.3 ps SS, 77.8 ps FF         ``runs/sixth-full-pass.rst``
 Setup at SS, top, sign-off              met        -444.2 ps                       ``runs/fourth-full-pass.rst``
 Hold at FF, top, sign-off               met        -52.6 ps                        ``runs/fourth-full-pass.rst``
-Setup at SS, partition, sign-off        met        -435.9 ps                       ``runs/fifth-full-pass.rst``
+Setup at SS, partition, sign-off        met        -105.1 ps                       ``runs/sixth-full-pass.rst``
+Hold at FF, partition, sign-off         met        -7.2 ps                         ``runs/sixth-full-pass.rst``
 Throughput a port                       127.5 Gb/s 127.5 Gb/s                      bench ``workload``
 ======================================= ========== =============================== ===============================
 
-Insertion and skew in shift mode have not been measured. OpenSTA passes no
-rising edge through a clock gate whose test enable is held at 1, and the
-project's clock reports and flat timing measure them in func mode only.
+The project's clock reports give tap arrivals and enable slack in shift
+mode as well, with the test enable's case value lifted for the arrivals
+(``runs/sixth-full-pass.rst``).
 
 Figures on the SRAM's typical model
 -----------------------------------
