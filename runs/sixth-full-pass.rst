@@ -332,7 +332,11 @@ activity of 0.5 with 40.2 mW a partition: 11.3 mV (1.62%) on VDD and
 pass's grid gave 46.0 mV (6.57%) and 41.0 mV (5.85%) on the same
 placement. The placement's area and slack are those of the first run
 (320,226 um2, -42.6 ps), and the tree stage again met hold with 6,711
-buffers.
+buffers. Its global route had no overflow but took 39 minutes in the
+router (the global route stage 48.4 minutes against 11.8), since the grid
+takes about 11% of M6 and M7; setup after repair -141.4 ps (-131.5 ps with
+the old grid), again at a partition tap's enable register, and hold met on
+the estimate. The top's detailed route was not started on it.
 
 The partition's scan chains shift on its final netlist: 19 chains, 34,446
 flops, 6,904 shift cycles (``scripts/scan_shift.sh``, pass). ``make ci``
