@@ -280,10 +280,9 @@ reports; the whole report, with FF and shift mode, is written to
 The partition's sign-off run
 ----------------------------
 
-``signoff run signoff/oduxc_port.toml -j 8 --record`` on the final database,
-started at the end of the pass (its output is in
-``build/signoff/oduxc_port``). At the time of writing these checks had
-reported:
+``signoff run signoff/oduxc_port.toml -j 8 --record`` on the final database
+(its output is in ``build/signoff/oduxc_port``, 2 h 47 min). The first
+checks to report:
 
 ============== ======== ====================================================
 Check          Result   Detail
@@ -317,8 +316,13 @@ electrical     open     812 pins over the slew limit at SS (3,223), the
 
 Later in the run routing, drc (75 of the die's 374 windows), rtl, mutants
 and gatesim (24 of 24) passed; routing and drc failed only on their pending
-rows, which are removed. Power, ir, faults, levels, goals and record were
-still running when this was written.
+rows, which are removed. Power passed at 44.96 mW (40.2 mW in the fifth
+pass), ir at 0.35% (2.4 mV), and record wrote its 17 figures to
+runs/signoff.csv; record failed only on its pending row, which is removed.
+Levels, goals and faults had nothing to judge. The run ended in SIGNOFF
+FAIL with lvs, routing, drc and record failing on pending rows alone, and
+slack, clocks and electrical open, so the next run with the current rows
+reads open on those three.
 
 The top's grid, built by the flow
 ---------------------------------

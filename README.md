@@ -56,8 +56,10 @@ Closed so far:
   139.3 ps at SS (893.8 and 413.0 ps in the fifth pass), 235.1 and 77.8 ps
   at FF, and its gate enables meet hold at FF.
 - The partition routes to convergence with one M2 short left (6,526
-  violations in the fifth pass's capped route); its sign-off routing, drc,
-  lvs, rtl, mutants and gatesim checks pass.
+  violations in the fifth pass's capped route). Its full sign-off run with
+  `--record` (runs/signoff.csv) passes every check but slack, clocks and
+  electrical, which stay open: routing, drc, lvs, rtl, mutants, gatesim,
+  power (44.96 mW) and ir (0.35%) among them.
 - The partition's sign-off timing: setup -105.1 ps at SS (484 endpoints;
   -435.9 ps in the fifth pass), hold -7.2 ps at FF (11 endpoints; -209.5 ps),
   no shift-mode setup miss, no pulse-width miss.
@@ -127,7 +129,7 @@ flow of commit 7375779 and its top figures from commit 6635075.
 | Partition starting utilization | 58% | 57.8% (20,431 um2 in a 35,335 um2 core), 64% final (sixth pass) | runs/sixth-full-pass.rst |
 | Top die area | at most 424,400 um2 | 433,139 um2 (351.65 x 1,231.74 um, sixth pass) | top floorplan log |
 | Partition cells | 200,000 planned | 118,470 synthesised (sign-off size check) | sign-off run, sixth pass |
-| Static IR drop | 2% top, 1% partition | top 1.62% VDD, 1.76% VSS with the revised grid on the sixth pass's placed top (estimate); partition from the sign-off run | scripts/grid_drop.tcl, runs/sixth-full-pass.rst |
+| Static IR drop | 2% top, 1% partition | top 1.62% VDD, 1.76% VSS with the revised grid on the sixth pass's placed top (estimate); partition 0.35% (sign-off ir, sixth pass) | scripts/grid_drop.tcl, runs/sixth-full-pass.rst |
 | Scan chains | every chain shifts | the partition's 19 on its sixth-pass final netlist; the top's 155 on the fourth pass's | scan shift runs |
 
 ## Building and testing
