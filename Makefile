@@ -246,6 +246,9 @@ clean-top:
 
 # Sign-off and the project's own checks
 SIGNOFF := signoff
+# make signoff SIGNOFF_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv, which the record check compares with on later runs.
+SIGNOFF_FLAGS :=
 CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci reset-x check-floorplan-port check-floorplan-top signoff signoff-port signoff-top \
@@ -257,10 +260,10 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 signoff: signoff-port signoff-top scan-shift-port scan-shift-top clock-reports
 
 signoff-port: final-port
-	$(SIGNOFF) run signoff/$(PORT).toml -j 8
+	$(SIGNOFF) run signoff/$(PORT).toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-top: final-top signoff-port
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS)
 
 # Shift a pattern through every chain, and see a broken chain fail
 scan-shift-port: final-port
