@@ -29,14 +29,26 @@ the flow of commit 7375779 (its stages read the same content from commit
 243cce7 on, apart from lines that act only at the top), the top's tree and
 global route stages by the flow of commit 6635075: the partition to its routed and final databases,
 GDS, views and a full sign-off run with `--record`, and the top through
-global routing. The top's detailed route was started beside the
-partition's sign-off run and was stopped by the kernel for memory, so the
-top's routed, final and sign-off figures below are still the fourth
-pass's ([runs/fourth-full-pass.rst](runs/fourth-full-pass.rst)). Later
-commits change the top's power grid and bump points (measured on a copy
-of the placed top), documents and records; they do not touch the
-partition's stages. The die outline from the partitions' starting
-utilization is now 351.65 x 1,231.74 um.
+global routing. The top's detailed route of the sixth pass was stopped by the kernel for
+memory; the seventh pass
+([runs/seventh-pass.rst](runs/seventh-pass.rst)) routed it again with the
+machine to itself, and at its landing the route was in iteration 23 with
+451 violations, with no routed database written yet. The top's routed,
+final and sign-off figures below are therefore still the fourth pass's
+([runs/fourth-full-pass.rst](runs/fourth-full-pass.rst)). Later commits
+change the top's power grid and bump points (built into the sixth pass's
+placed top), the sign-off targets' flags, documents and records; they do
+not touch the partition's stages. The die outline from the partitions'
+starting utilization is 351.65 x 1,231.74 um.
+
+The seventh pass's trials, on branch `exp-clock` and not yet in the chain:
+the partition's tree stage with a gate threshold of four and its mixed
+leaf buffers padded at their registers reads core_clk skew 61.4 ps at SS
+(116.3 ps in the sixth pass's tree stage), rx_clk skew 79.3 ps, gated share
+89.1% and a partition die that puts the top's outline inside its goal
+(about 424,370 um2); the change stage, routed again inside its guides,
+routes the partition to zero violations in 76 minutes, but its repair does
+not survive the new route (setup -147.0 ps, hold -8.3 ps).
 
 RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). One change
 since, with a failing test as its reason: commit 307e16d arms the bank
@@ -81,8 +93,10 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   hierarchy skew and tap spread (23.5 ps on the estimate against 20). The
   trunk takes 471.4 ps from the south pin to a partition pin on its
   estimate (budget 340 ps).
-- The change stage's repair passes on the routed partition, but its
-  detailed route fails, so the final stage starts from the routed database.
+- The change stage is outside the chain: the sixth pass's version fails in
+  its detailed route; the seventh pass's trial routes but loses its repair
+  (the clock tree is routed again under it), so the final stage starts
+  from the routed database.
 - Partition: 812 pins over the slew limit at SS, 53 gate enables that miss
   setup by up to 26.7 ps (all launched by the core reset register), gated
   share 77.0% inside the partition (100% across the hierarchy).
@@ -92,7 +106,11 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   its final database and scan shift are the fourth pass's.
 - The top's die area (433,139 um2) is over its goal of 424,400 um2: the
   8-register clock-gate threshold added 462 um2 of enable multiplexers to
-  the partition.
+  the partition. The seventh pass's trial with a threshold of four fits
+  the goal; it is not yet in the chain.
+- `make signoff` from a clean checkout, `signoff run --release` and the
+  1.0 tag: not done. A full run of both levels takes about six hours after
+  the top's route, which has not ended.
 
 ## Tap arrivals and enables
 
@@ -119,15 +137,15 @@ flow of commit 7375779 and its top figures from commit 6635075.
 | Setup at SS, top | met at sign-off | global route estimate -131.5 ps (sixth pass); -444.2 ps at sign-off (fourth pass) | runs/sixth-full-pass.rst, runs/fourth-full-pass.rst |
 | Hold at FF, top | met at sign-off | met on the global route estimate (sixth pass); -52.6 ps at sign-off (fourth pass) | runs/sixth-full-pass.rst, runs/fourth-full-pass.rst |
 | Ports: rx input, tx output, ring | 900 ps, 470 ps, 4 ns | as in the SDCs, from the mean clock arrival | constraints/ |
-| core_clk flops behind a gate | at least 80% | 77.0% inside the partition, 100% across the hierarchy (sixth pass) | clock reports, runs/sixth-full-pass.rst |
+| core_clk flops behind a gate | at least 80% | 77.0% inside the partition, 100% across the hierarchy (sixth pass); 89.1% inside on the seventh pass's trial | clock reports, runs/sixth-full-pass.rst |
 | SLVT share | at most 28% | 0% at both levels | clock reports |
 | Tap spread | at most 20 ps | 23.5 ps on the top's tree stage estimate (sixth pass); 45.9 ps routed (fourth pass) | top tree stage log, runs/fourth-full-pass.rst |
 | Insertion, core_clk | at most 595 ps | partition 400.3 ps at SS on its final database; trunk 471.4 ps to a partition pin on the estimate (sixth pass) | clock report, trunk report, runs/sixth-full-pass.rst |
-| Skew inside a partition | at most 80 ps | 139.3 ps at SS, 77.8 ps at FF (sixth pass) | clock report, runs/sixth-full-pass.rst |
+| Skew inside a partition | at most 80 ps | 139.3 ps at SS, 77.8 ps at FF (sixth pass); 61.4 ps at SS on the seventh pass's tree stage trial, not in the chain | clock report, runs/sixth-full-pass.rst |
 | Skew across the hierarchy | at most 100 ps | 538.5 ps at SS on the top's global route estimate composed with the partition's tree stage (sixth pass) | clock report, runs/sixth-full-pass.rst |
 | Gate enables | met in both modes | partition 53 below zero at SS (-26.7 ps), hold met; top 19 met on the global route estimate | clock reports, runs/sixth-full-pass.rst |
 | Partition starting utilization | 58% | 57.8% (20,431 um2 in a 35,335 um2 core), 64% final (sixth pass) | runs/sixth-full-pass.rst |
-| Top die area | at most 424,400 um2 | 433,139 um2 (351.65 x 1,231.74 um, sixth pass) | top floorplan log |
+| Top die area | at most 424,400 um2 | 433,139 um2 (351.65 x 1,231.74 um, sixth pass); about 424,370 um2 from the seventh pass's trial partition | top floorplan log |
 | Partition cells | 200,000 planned | 118,470 synthesised (sign-off size check) | sign-off run, sixth pass |
 | Static IR drop | 2% top, 1% partition | top 1.62% VDD, 1.76% VSS with the revised grid on the sixth pass's placed top (estimate); partition 0.35% (sign-off ir, sixth pass) | scripts/grid_drop.tcl, runs/sixth-full-pass.rst |
 | Scan chains | every chain shifts | the partition's 19 on its sixth-pass final netlist; the top's 155 on the fourth pass's | scan shift runs |
