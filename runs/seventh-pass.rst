@@ -2,11 +2,13 @@ Seventh pass: the top's detailed route, and trials for the next pass
 ====================================================================
 
 This pass routes the top in detail on the sixth pass's databases, with the
-revised grid, and the machine given to that route. Its chain is that of
+revised grid, as the machine's largest job at a higher priority than the
+trials beside it. Its chain is that of
 commit 86e8582: no stage input changed, so the partition's databases and
-sign-off run are the sixth pass's. Beside the top's route, three trials ran
-on branch ``exp-clock`` (commits d9cfd5c and 3cd3afc), each in a build
-folder of its own, for the partition's next pass. Session of 2026-12-22/23,
+sign-off run are the sixth pass's. Beside the top's route, trials ran
+on branch ``exp-clock`` (commits d9cfd5c and 3cd3afc; the trial scripts
+for timing in ``scripts/trials/``, commit 1f9f436), each in a build folder of
+its own, for the partition's next pass. Session of 2026-12-22/23,
 15 cores, 47 GB.
 
 The top's detailed route
@@ -103,6 +105,21 @@ off, the clock tree's too, so the tree was routed again and its skew
 changed under the repair. The next trial keeps the clock nets' wires,
 leaves load splitting out of the change stage, and repairs a second time
 on the rerouted database.
+
+A third trial repaired setup on the same routed partition by threshold
+voltage and size alone, with no new cell, so that no wire would have to be
+routed again (``repair_timing -setup -skip_buffering -skip_gate_cloning
+-skip_pin_swap -skip_size_down -skip_buffer_removal -match_cell_footprint``
+on the routed database's extraction, in a session that saved nothing). It
+changed 1,107 cells (the resizer counts 1,030 threshold swaps, RVT to LVT,
+and 297 size-ups): setup went from -105.1 ps (484 endpoints, TNS -12.0 ns)
+to -33.3 ps (4 endpoints, TNS -64.6 ps); hold stayed at -9.0 ps, and 729 slew
+pins remain over the limit. A threshold swap keeps the cell's
+layout and pins, so it needs a new GDS but no new route; whether the
+size-ups keep their footprints was not checked. Without
+``global_route -start_incremental`` ahead of it, the resizer stopped twice
+with a segmentation fault, the second time in the global router's callback
+on a size-up.
 
 Partition tree stage trial
 --------------------------
