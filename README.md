@@ -48,7 +48,10 @@ leaf buffers padded at their registers reads core_clk skew 61.4 ps at SS
 89.1% and a partition die that puts the top's outline inside its goal
 (about 424,370 um2); the change stage, routed again inside its guides,
 routes the partition to zero violations in 76 minutes, but its repair does
-not survive the new route (setup -147.0 ps, hold -8.3 ps).
+not survive the new route (setup -147.0 ps, hold -8.3 ps); and a repair
+by threshold swap and size alone, which adds no cell and so needs no new
+route, takes the routed partition's setup from -105.1 to -33.3 ps
+(4 endpoints) on its extraction.
 
 RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). One change
 since, with a failing test as its reason: commit 307e16d arms the bank
