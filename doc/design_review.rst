@@ -215,5 +215,5 @@ mixed leaf buffers padded at their registers: core_clk skew 61.4 ps at SS
 on the estimate, gated share 89.1%, not yet routed or in the chain. For
 CL-6, a trial of the change stage that routes the block again inside its
 guides: zero violations, but setup -147.0 ps and hold -8.3 ps after the new
-route. For CL-4 to CL-7, the top's detailed route with the machine to
-itself, which had not ended at the pass's landing.
+route. For CL-4 to CL-7, the top's detailed route as the machine's
+largest job, which had not ended at the pass's landing.

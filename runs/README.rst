@@ -98,7 +98,7 @@ Records:
   revised grid (CH-14) and the partition's full sign-off run with
   ``--record``; the top through global routing.
 - seventh-pass.rst: the top's detailed route on the sixth pass's databases
-  with the machine to itself (not ended at landing), and trials on branch
+  as the machine's largest job (not ended at landing), and trials on branch
   ``exp-clock`` for the next pass: the partition's tree stage with a gate
   threshold of four and its mixed leaves padded, and the change stage
   routed again inside its guides.

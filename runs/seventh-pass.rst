@@ -34,8 +34,9 @@ Iteration Violations   Minutes    Iteration Violations   Minutes
 8         2,422        4.7        17        817          8.8
 ========= ============ ========== ========= ============ ==========
 
-Iterations 18 to 22 then read 598, 535, 489, 474 and 451 violations, at
-7 to 11.5 minutes each.
+Iterations 18 to 25 then read 598, 535, 489, 474, 451, 425, 418 and 518
+violations, at 4.5 to 11.5 minutes each and 25.7 minutes for
+iteration 23.
 
 The fourth pass's route had 53,924 violations after iteration 0 and
 26,881 after iteration 1; this one 39,629 and 18,582. From iteration 12
@@ -44,9 +45,10 @@ processor time, so fewer than three of the eight threads had work: the
 last violations sit in a few regions that one worker each routes again.
 Peak memory 24.6 GB.
 
-At this pass's landing, five hours after it started, the route was in its
-iteration 23 with 451 violations, falling by 3 to 10% an iteration; it
-writes no database before it ends, so the top has no routed database yet,
+At this pass's landing, five and a half hours after it started, the route
+was in its iteration 26 with 518 violations, after falling by 2 to 10% an
+iteration from iteration 13 and rising again in iteration 25; it writes no
+database before it ends, so the top has no routed database yet,
 and the routed trunk, the routed top's timing and the sign-off ir check
 still wait for it. It runs on in the build folder, and its stage stamp
 marks it done only if it ends. The regions that hold the last violations

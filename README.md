@@ -31,9 +31,9 @@ global route stages by the flow of commit 6635075: the partition to its routed a
 GDS, views and a full sign-off run with `--record`, and the top through
 global routing. The top's detailed route of the sixth pass was stopped by the kernel for
 memory; the seventh pass
-([runs/seventh-pass.rst](runs/seventh-pass.rst)) routed it again with the
-machine to itself, and at its landing the route was in iteration 23 with
-451 violations, with no routed database written yet. The top's routed,
+([runs/seventh-pass.rst](runs/seventh-pass.rst)) routed it again as the
+machine's largest job, with trials beside it at a lower priority, and at its landing the route was in iteration 26 with
+518 violations after iteration 25, with no routed database written yet. The top's routed,
 final and sign-off figures below are therefore still the fourth pass's
 ([runs/fourth-full-pass.rst](runs/fourth-full-pass.rst)). Later commits
 change the top's power grid and bump points (built into the sixth pass's
