@@ -25,6 +25,9 @@ RTL_TOP := $(RTL_PORT) $(sort $(wildcard rtl/top/*.sv))
 # Synthesis maps RVT only; placement repair may also use LVT.
 SYNTH_VTS := R
 PLACE_VTS := R L
+# The change stage's threshold swap may also take SLVT (flow/vt_swap.tcl),
+# so it and every later stage read the SLVT views too.
+ECO_VTS := R L SL
 SYNTH_DELAY_PS := 750
 PORT_UTILIZATION := 0.58
 TOP_ASPECT := 3.5
@@ -43,8 +46,9 @@ ROUTE_ITERATIONS_TOP := 64
 # up to 24 GB, so it runs with the machine to itself, at the detailed
 # route's thread count.
 ECO_ITERATIONS := 64
-# Both final stages start from the change stage's database.
-FINAL_FROM := eco
+# Both final stages start from the swap stage's database, which is the
+# change stage's with its last setup misses mended by SLVT (flow/swap.tcl).
+FINAL_FROM := swap
 THREADS_ECO := $(THREADS_BIG)
 
 # The top's stages up to global routing take early views of the partition's
@@ -68,10 +72,11 @@ port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl fl
 port_cts := $(call hash,flow/cts.tcl flow/split_gates.tcl flow/balance_gates.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py,$(port_place))
 port_groute := $(call hash,flow/groute.tcl,$(port_cts))
 port_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
-port_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(port_route) $(ECO_ITERATIONS))
-port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_$(FINAL_FROM)))
+port_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(port_route) $(ECO_ITERATIONS) $(ECO_VTS))
+port_swap := $(call hash,flow/swap.tcl flow/vt_swap.tcl,$(port_eco) $(ECO_VTS))
+port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_$(FINAL_FROM)) $(ECO_VTS))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
-port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final)
+port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final $(ECO_VTS))
 
 top_synth := $(call hash,$(RTL_TOP) flow/synth.tcl flow/platform.tcl,$(SYNTH_VTS) $(SYNTH_DELAY_PS))
 top_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(top_synth) $(port_early))
@@ -82,7 +87,8 @@ top_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain
 top_groute := $(call hash,flow/groute.tcl,$(top_cts))
 top_views := $(call hash,flow/$(TOP)/port_views.tcl,$(top_groute) $(port_abstract))
 top_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(top_views) $(ROUTE_ITERATIONS_TOP))
-top_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(top_route) $(ECO_ITERATIONS))
+top_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(top_route) $(ECO_ITERATIONS) $(ECO_VTS))
+top_swap := $(call hash,flow/swap.tcl flow/vt_swap.tcl,$(top_eco) $(ECO_VTS))
 top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_$(FINAL_FROM)) $(port_abstract))
 
 # Environment of every stage
@@ -104,9 +110,11 @@ define run_stage
 endef
 
 openroad_stage = $(call stage_env,$(1),$(PLACE_VTS),$(3)) $(4) $(OPENROAD) -threads $(3) flow/$(2).tcl
+# Stages from the change stage on
+openroad_late_stage = $(call stage_env,$(1),$(ECO_VTS),$(3)) $(4) $(OPENROAD) -threads $(3) flow/$(2).tcl
 
 .PHONY: place synth-port scan-port floorplan-port pdn-port place-port abstract-port early-port \
-	cts-port groute-port route-port eco-port final-port cts-top groute-top views-top route-top eco-top final-top \
+	cts-port groute-port route-port eco-port swap-port final-port cts-top groute-top views-top route-top eco-top swap-top final-top \
 	synth-top scan-top floorplan-top pdn-top place-top ci-flow clean-port clean-top
 
 place: place-port place-top
@@ -139,6 +147,7 @@ cts-port: $(BUILD)/$(PORT)/stamps/cts.$(port_cts)
 groute-port: $(BUILD)/$(PORT)/stamps/groute.$(port_groute)
 route-port: $(BUILD)/$(PORT)/stamps/route.$(port_route)
 eco-port: $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
+swap-port: $(BUILD)/$(PORT)/stamps/swap.$(port_swap)
 final-port: $(BUILD)/$(PORT)/stamps/final.$(port_final)
 
 $(BUILD)/$(PORT)/stamps/cts.$(port_cts): | $(BUILD)/$(PORT)/stamps/place.$(port_place)
@@ -151,15 +160,18 @@ $(BUILD)/$(PORT)/stamps/route.$(port_route): | $(BUILD)/$(PORT)/stamps/groute.$(
 	$(call run_stage,$(PORT),route,$(THREADS_BIG),$(call openroad_stage,$(PORT),route,$(THREADS_BIG),FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_PORT)))
 
 $(BUILD)/$(PORT)/stamps/eco.$(port_eco): | $(BUILD)/$(PORT)/stamps/route.$(port_route)
-	$(call run_stage,$(PORT),eco,$(THREADS_ECO),$(call openroad_stage,$(PORT),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
+	$(call run_stage,$(PORT),eco,$(THREADS_ECO),$(call openroad_late_stage,$(PORT),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
+
+$(BUILD)/$(PORT)/stamps/swap.$(port_swap): | $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
+	$(call run_stage,$(PORT),swap,$(THREADS_SMALL),{ $(call openroad_late_stage,$(PORT),swap,$(THREADS_SMALL),FLOW_CORNER=tt FLOW_SWAP_PART=clock) && $(call openroad_late_stage,$(PORT),swap,$(THREADS_SMALL),FLOW_SWAP_PART=setup); })
 
 $(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/$(FINAL_FROM).$(port_$(FINAL_FROM))
-	$(call run_stage,$(PORT),final,$(THREADS_SMALL),{ $(call openroad_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=$(FINAL_FROM)) && flow/gds.sh $(PORT) $(BUILD)/$(PORT); })
+	$(call run_stage,$(PORT),final,$(THREADS_SMALL),{ $(call openroad_late_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=$(FINAL_FROM)) && flow/gds.sh $(PORT) $(BUILD)/$(PORT); })
 
 # Timing views are written one corner a session, so that no view takes
 # another corner's clock-to-output.
 $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract): | $(BUILD)/$(PORT)/stamps/final.$(port_final)
-	$(call run_stage,$(PORT),abstract,$(THREADS_SMALL),for corner in ss tt ff; do $(call openroad_stage,$(PORT),abstract,$(THREADS_SMALL),FLOW_CORNER=$$corner FLOW_ABSTRACT_FROM=final) || exit 1; done)
+	$(call run_stage,$(PORT),abstract,$(THREADS_SMALL),for corner in ss tt ff; do $(call openroad_late_stage,$(PORT),abstract,$(THREADS_SMALL),FLOW_CORNER=$$corner FLOW_ABSTRACT_FROM=final) || exit 1; done)
 
 $(BUILD)/$(PORT)/stamps/early.$(port_early): | $(BUILD)/$(PORT)/stamps/cts.$(port_cts)
 	@mkdir -p $(PORT_EARLY)
@@ -192,6 +204,7 @@ groute-top: $(BUILD)/$(TOP)/stamps/groute.$(top_groute)
 views-top: $(BUILD)/$(TOP)/stamps/views.$(top_views)
 route-top: $(BUILD)/$(TOP)/stamps/route.$(top_route)
 eco-top: $(BUILD)/$(TOP)/stamps/eco.$(top_eco)
+swap-top: $(BUILD)/$(TOP)/stamps/swap.$(top_swap)
 final-top: $(BUILD)/$(TOP)/stamps/final.$(top_final)
 
 $(BUILD)/$(TOP)/stamps/cts.$(top_cts): | $(BUILD)/$(TOP)/stamps/place.$(top_place)
@@ -211,21 +224,24 @@ $(BUILD)/$(TOP)/stamps/route.$(top_route): | $(BUILD)/$(TOP)/stamps/views.$(top_
 	$(call run_stage,$(TOP),route,$(THREADS_BIG),$(call openroad_stage,$(TOP),route,$(THREADS_BIG),FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_TOP)))
 
 $(BUILD)/$(TOP)/stamps/eco.$(top_eco): | $(BUILD)/$(TOP)/stamps/route.$(top_route)
-	$(call run_stage,$(TOP),eco,$(THREADS_ECO),$(call openroad_stage,$(TOP),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
+	$(call run_stage,$(TOP),eco,$(THREADS_ECO),$(call openroad_late_stage,$(TOP),eco,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
+
+$(BUILD)/$(TOP)/stamps/swap.$(top_swap): | $(BUILD)/$(TOP)/stamps/eco.$(top_eco)
+	$(call run_stage,$(TOP),swap,$(THREADS_SMALL),{ $(call openroad_late_stage,$(TOP),swap,$(THREADS_SMALL),FLOW_CORNER=tt FLOW_SWAP_PART=clock) && $(call openroad_late_stage,$(TOP),swap,$(THREADS_SMALL),FLOW_SWAP_PART=setup); })
 
 $(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/$(FINAL_FROM).$(top_$(FINAL_FROM)) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
-	$(call run_stage,$(TOP),final,$(THREADS_SMALL),{ $(call openroad_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=$(FINAL_FROM)) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds; })
+	$(call run_stage,$(TOP),final,$(THREADS_SMALL),{ $(call openroad_late_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=$(FINAL_FROM)) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds; })
 
 # Hand-off views of both levels, from the final databases
 # Each Liberty file is written in a session of its own corner, and
 # flow/views_check.py checks every view before the stage ends.
-handoff_views := $(call hash,flow/views.sh flow/views.tcl flow/views_check.py flow/abstract.tcl flow/platform.tcl constraints/*.sdc,$(port_final) $(port_abstract) $(top_final) $(PLACE_VTS))
+handoff_views := $(call hash,flow/views.sh flow/views.tcl flow/views_check.py flow/abstract.tcl flow/platform.tcl constraints/*.sdc,$(port_final) $(port_abstract) $(top_final) $(ECO_VTS))
 
 .PHONY: views clean-views
 views: $(BUILD)/views/stamps/views.$(handoff_views)
 
 $(BUILD)/views/stamps/views.$(handoff_views): | $(BUILD)/$(PORT)/stamps/final.$(port_final) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract) $(BUILD)/$(TOP)/stamps/final.$(top_final)
-	$(call run_stage,views,views,$(THREADS_SMALL),FLOW_VTS='$(PLACE_VTS)' flow/views.sh $(BUILD) $(THREADS_SMALL))
+	$(call run_stage,views,views,$(THREADS_SMALL),FLOW_VTS='$(ECO_VTS)' flow/views.sh $(BUILD) $(THREADS_SMALL))
 
 clean-views:
 	rm -rf $(BUILD)/views

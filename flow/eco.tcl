@@ -14,6 +14,13 @@
 # without new cells.
 
 read_db $::env(FLOW_OUT)/route.odb
+# The routed database holds the RVT and LVT cells; the swap below may also
+# take SLVT, whose views every later stage reads from the database.
+foreach vt $::env(FLOW_VTS) {
+  if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$vt] eq "NULL"} {
+    read_lef -library $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+}
 source flow/platform.tcl
 apply_flow_settings
 set block [ord::get_db_block]
@@ -62,8 +69,11 @@ utl::teeFileEnd
 # repairs change: the sign-off command's notes on closing (ASAP7 at size)
 # saw slack move by up to 7 ps when a block was routed again inside its
 # old guides.
+# SLVT cells come only from the swap stage after this one (flow/swap.tcl):
+# the resizer's repairs here take RVT and LVT.
 source flow/vt_swap.tcl
-set swapped [vt_swap_setup 10 6]
+set_dont_use {*_ASAP7_75t_SL}
+set swapped [vt_swap_setup 10 6 {{R L}}]
 utl::teeFileAppendBegin $out/reports/eco_timing.rpt
 puts "ECO: $swapped cells took a twin of lower threshold"
 eco_report "routed, after the threshold swap"

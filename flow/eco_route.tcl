@@ -3,8 +3,8 @@
 # Sourced at the end of flow/eco.tcl. Run alone, it starts from the
 # database that flow/eco.tcl saved before its detailed route, whose nets
 # keep their global route guides. After the route, the new wires are
-# extracted and a second threshold-swap round repairs the setup that the
-# new route moved, again with no cell moved.
+# extracted and a second threshold-swap round repairs the setup and slew
+# that the new route moved, again with no cell moved.
 
 if {![info exists block]} {
   read_db $::env(FLOW_OUT)/eco_placed.odb
@@ -29,14 +29,17 @@ detailed_route -output_drc $out/reports/eco_drc.rpt \
   -droute_end_iter $::env(FLOW_ECO_ITERATIONS) -verbose 1
 check_antennas -report_file $out/reports/eco_antennas.rpt
 
-# Setup on the new route's parasitics, by threshold swap alone
+# The routed database, with the router's patch wires
+write_db $out/eco_routed.odb
+
+# Setup and slew on the new route's parasitics, by threshold swap alone
+# The parasitics are extracted in a session of their own (flow/extract.tcl),
+# since extraction drops the patch wires from the database in memory.
 set sdc constraints/$level.func.sdc
 set ::clock_tree_built 1
-read_sdc $sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_rerouted.spef
-file delete $level.totCap
+exec env EXTRACT_DB=$out/eco_routed.odb EXTRACT_SPEF=$out/eco_rerouted.spef \
+  openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/extract.tcl \
+  > $out/logs/eco_extract.log 2>@1
 read_spef $out/eco_rerouted.spef
 read_sdc $sdc
 if {![llength [info procs eco_report]]} {
@@ -53,9 +56,10 @@ utl::teeFileAppendBegin $out/reports/eco_timing.rpt
 eco_report "routed again"
 utl::teeFileEnd
 source flow/vt_swap.tcl
-set swapped [vt_swap_setup 5 6]
+set swapped [vt_swap_setup 5 6 {{R L}}]
+set slew_swapped [vt_swap_slew 3 {R L}]
 utl::teeFileAppendBegin $out/reports/eco_timing.rpt
-puts "ECO: $swapped more cells took a twin of lower threshold"
+puts "ECO: $swapped more cells took a twin of lower threshold for setup, $slew_swapped drivers for slew"
 eco_report "routed again, after the second threshold swap"
 utl::teeFileEnd
 write_db $out/eco.odb
