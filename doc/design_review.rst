@@ -229,3 +229,12 @@ pass, with the cause not yet found. For CL-4 (rx input hold at the top),
 the top's global route on the new partition: 8,272 hold buffers in the
 west channel, more than the sixth pass's 6,576, since the rx input branch
 now stands at most 45 ps early.
+
+The ninth pass (runs/ninth-pass.rst) adds two runs. For CL-6, the cause of
+the change stage's routing, drc and lvs failures: its session extracted
+the new route's parasitics before it wrote its database, and extraction
+drops the router's patch wires. With the extraction in a session of its
+own, the partition's sign-off run passes routing, drc and lvs in
+substance. For CL-6 and CL-8, the swap stage to SLVT: setup met at
+sign-off on the partition (worst +6.2 ps), hold met, 241 SLVT cells; two
+slew pins at SS and one clock pin at TT stay open.

@@ -22,27 +22,21 @@ integration in [doc/integration.rst](doc/integration.rst), verification in
 
 ## Status
 
-Nothing is signed off. This is the eighth pass
-([runs/eighth-pass.rst](runs/eighth-pass.rst)), built by the flow of
-commit 3806270 and the change stage of the commit that follows it: the
-seventh pass's partition tree trial is in the chain, the partition is
-routed to zero violations, its change stage (setup by threshold swap,
-then slew and hold, every wire routed again) is in the chain, and the
-final stage, clock report and a sign-off run with `--record` ran on the
-partition. The top was built again to global route on the new partition
-and moved onto its routed views; its detailed route was not run this pass,
-so the top's routed, final and sign-off figures are still the fourth
-pass's ([runs/fourth-full-pass.rst](runs/fourth-full-pass.rst)).
-
-The partition in the eighth pass, against the sixth: setup -59.9 ps at SS
-(48 endpoints, from -105.1 ps and 484), hold met (from -7.2 ps), 5 slew pins
-at SS (from 812), core_clk skew 74.0 ps at SS (from 139.3, met), gated
-share 89.1% (from 77.0%, met), 8 clock pins over the clock slew limit. Its
-change stage's route now breaks the routing, drc and lvs checks that the
-sixth pass's route-stage database passed, with the cause not yet found.
-The top's die is 424,370 um2, inside its goal. The partition's power and
-ir checks had not ended at landing, and runs/signoff.csv still holds the
-sixth pass's partition figures.
+Nothing is signed off. This is the ninth pass
+([runs/ninth-pass.rst](runs/ninth-pass.rst)), built by the flow of commit
+e7b2374: the partition's change stage now writes its routed database
+before any extraction, which had dropped the router's patch wires, and a
+new swap stage mends the last setup misses by SLVT swap and the clock pin
+slew by threshold swap, with no wire changed. On the partition's new final
+database the sign-off run passes routing, drc, lvs and setup and hold in
+every mode and corner in substance: those four report FAIL only because
+the run read the pending rows for them, now removed, before they passed.
+electrical (2 slew pins at SS, 16 at FF) and clocks (one clock pin at
+75.2 ps against 60 at TT) stay open; the run's power and ir checks and its
+record had not ended at landing. The top was not built again this pass:
+its figures are the eighth pass's global route
+([runs/eighth-pass.rst](runs/eighth-pass.rst)) and the fourth pass's routed,
+final and sign-off runs ([runs/fourth-full-pass.rst](runs/fourth-full-pass.rst)).
 
 RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). One change
 since, with a failing test as its reason: commit 307e16d arms the bank
@@ -82,10 +76,9 @@ Closed so far:
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
-- Partition sign-off (eighth pass): slack, electrical and clocks open as
-  above; routing, drc and lvs fail on the change stage's route. rx_clk
-  skew 105.5 ps at SS against 80, and 28 gate enables miss setup by up to
-  7.6 ps.
+- Partition sign-off (ninth pass): electrical and clocks open as above.
+  rx_clk skew 105.5 ps at SS against 80 (eighth pass's clock report; the
+  report was not run on the ninth pass's database).
 - Clocks: insertion through a
   partition about 870 ps on the top's tree stage estimate against 595,
   hierarchy skew and tap spread (23.5 ps on the estimate against 20). The
@@ -113,21 +106,22 @@ for every tap, corner and mode is in
 
 ## Targets and results
 
-Figures name their pass; the eighth pass's partition figures come from the
-flow of commit 3806270 and its change stage of the commit after it, the
+Figures name their pass; the ninth pass's partition figures come from the
+flow of commit e7b2374, the eighth pass's from commit 3806270 and its
+change stage of the commit after it, the
 sixth pass's top figures from commit 6635075.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | Throughput a port | 127.5 Gb/s | 127.5 Gb/s (client data 102.8 Gb/s) | bench `workload`, sign-off bench check |
 | Read side, map read to egress input register | 5 cycles | 5 cycles | bench, every run |
-| Setup at SS, partition | met at sign-off | -59.9 ps (48 endpoints, 0.51 ns), eighth pass | sign-off run, runs/eighth-pass.rst |
-| Hold at FF, partition | met at sign-off | met in every mode and corner, eighth pass | sign-off run, runs/eighth-pass.rst |
+| Setup at SS, partition | met at sign-off | met, worst +6.2 ps in func (ninth pass, commit e7b2374) | sign-off run, runs/ninth-pass.rst |
+| Hold at FF, partition | met at sign-off | met in every mode and corner, worst +1.0 ps (ninth pass) | sign-off run, runs/ninth-pass.rst |
 | Setup at SS, top | met at sign-off | global route estimate -131.5 ps (sixth pass); -444.2 ps at sign-off (fourth pass) | runs/sixth-full-pass.rst, runs/fourth-full-pass.rst |
 | Hold at FF, top | met at sign-off | met on the global route estimate (sixth pass); -52.6 ps at sign-off (fourth pass) | runs/sixth-full-pass.rst, runs/fourth-full-pass.rst |
 | Ports: rx input, tx output, ring | 900 ps, 470 ps, 4 ns | as in the SDCs, from the mean clock arrival | constraints/ |
 | core_clk flops behind a gate | at least 80% | 89.1% inside the partition on its final database, 100% across the hierarchy (eighth pass) | clock reports, runs/eighth-pass.rst |
-| SLVT share | at most 28% | 0% at both levels | clock reports |
+| SLVT share | at most 28% | partition 0.09% (241 cells, ninth pass's swap stage); top 0% | swap stage report, runs/ninth-pass.rst |
 | Tap spread | at most 20 ps | 23.5 ps on the top's tree stage estimate (sixth pass); 45.9 ps routed (fourth pass) | top tree stage log, runs/fourth-full-pass.rst |
 | Insertion, core_clk | at most 595 ps | partition 400.3 ps at SS on its final database; trunk 471.4 ps to a partition pin on the estimate (sixth pass) | clock report, trunk report, runs/sixth-full-pass.rst |
 | Skew inside a partition | at most 80 ps | core_clk 74.0 ps at SS, 52.1 ps at FF; rx_clk 105.5 ps at SS, 87.4 ps at FF (eighth pass, final database) | clock report, runs/eighth-pass.rst |
@@ -156,7 +150,8 @@ Other targets:
 |---|---|
 | `make place-port`, `cts-port`, `route-port`, `final-port` | the partition through each stage, to its GDS |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | the top level: up to global routing on the early views of the partition's tree stage (`make early-port`); `views-top` then moves the partition instances onto the routed partition's abstract, and detailed routing and the final stage take the routed partition's views |
-| `make eco-port`, `eco-top` | the change stage on a routed database: one tie cell a load, slew, setup and hold repair on extracted parasitics, the changed nets routed again (in the chain once its detailed route works: `FINAL_FROM` in the Makefile) |
+| `make eco-port`, `eco-top` | the change stage on a routed database: setup by threshold swap, one tie cell a load, slew, sizing and hold repair on extracted parasitics, every signal wire routed again |
+| `make swap-port`, `swap-top` | the swap stage: clock pin slew at TT and the last setup and slew misses by threshold swap (to SLVT), no wire changed; the final stage starts from it (`FINAL_FROM` in the Makefile) |
 | `make views` | the hand-off views of both levels from their final databases, each Liberty file in a session of its own corner, checked by `flow/views_check.py` |
 | `make signoff` | both levels to GDS, the sign-off command on each, the scan shift simulation and the clock reports with flat timing |
 | `make reset-x` | the four-state reset simulation in Icarus and its self-test |
