@@ -144,3 +144,9 @@ What was not run
   change stage and sign-off run.
 - Flat timing, ``make views``, ``make signoff`` from a clean checkout,
   ``signoff run --release`` and the 1.0 tag.
+
+The partition's final database, cells coloured by unit
+(``scripts/layout_picture.py``, 600 pixels; the swap stage moved no cell,
+so the picture is the eighth pass's):
+
+.. image:: oduxc_port_final.png
