@@ -94,12 +94,13 @@ The partition's sign-off run
 ----------------------------
 
 ``make signoff-port SIGNOFF_FLAGS=--record`` on the swap stage's final
-database, 8 jobs, started at 14:45. Checks ended by this pass's landing
-(elapsed seconds in brackets; power, ir and the record had not ended):
+database, 8 jobs, started at 14:45 and ended after 11,817 s with SIGNOFF
+FAIL (elapsed seconds in brackets); it rewrote the partition's rows of
+runs/signoff.csv:
 
 - Pass: lock, size, structure, placement, design, bench, coverage, equiv,
   grid, rtl, crossings, parasitics, corners, mutants, gatesim (6,534 s),
-  exceptions, constrained, sdc.
+  exceptions, constrained, sdc, power (42.48 mW, 11,641 s), ir (11,817 s).
 - lvs (359 s), drc (3,481 s), slack (4,646 s) and routing (7,839 s) report
   FAIL with a single item each: "nothing fails under the pending row ...:
   remove the row". Every rule item of the four passed (worst setup slack
@@ -137,8 +138,8 @@ of the chain.
 What was not run
 ----------------
 
-- The partition's clock report on its new final database, its scan shift,
-  and the sign-off run's power and ir checks (still running at landing).
+- The partition's clock report on its new final database and its scan
+  shift.
 - Any top stage: the top keeps the eighth pass's global route. Its detailed
   route, about six hours, did not fit the session beside the partition's
   change stage and sign-off run.

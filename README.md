@@ -32,8 +32,8 @@ database the sign-off run passes routing, drc, lvs and setup and hold in
 every mode and corner in substance: those four report FAIL only because
 the run read the pending rows for them, now removed, before they passed.
 electrical (2 slew pins at SS, 16 at FF) and clocks (one clock pin at
-75.2 ps against 60 at TT) stay open; the run's power and ir checks and its
-record had not ended at landing. The top was not built again this pass:
+75.2 ps against 60 at TT) stay open; power (42.48 mW) and ir pass, and the
+run rewrote the partition's rows of runs/signoff.csv. The top was not built again this pass:
 its figures are the eighth pass's global route
 ([runs/eighth-pass.rst](runs/eighth-pass.rst)) and the fourth pass's routed,
 final and sign-off runs ([runs/fourth-full-pass.rst](runs/fourth-full-pass.rst)).
