@@ -280,18 +280,29 @@ are given in the interface specification.
 3. Write the map entries that change, ``MAP_STANDBY`` at the top node
    (node 8), the four words of each slot in the order 0, 1, 2, 3.
 4. Write ``ARM`` (node 8, address ``0x0001``, any value).
-5. Read ``STATUS`` (node 8, address ``0x0002``) until bit 0, ``ARMED``, reads
-   0. Bit 1 then shows the new active map page.
+5. Once the ``ARM`` response has returned, read ``STATUS`` (node 8, address
+   ``0x0002``) until bit 0, ``ARMED``, reads 0. Bit 1 then shows the new
+   active map page.
 
 A swap exchanges the two pages, so after it the standby page holds the
 entries that were active before it, not a copy of the new ones. Before the
 next change, write every entry whose wanted value differs from the standby
-page, which you can read back. From the arm until ``ARMED`` clears, every
-write to a standby page and every further ``ARM`` is refused. The arm takes
-effect 64 ``core_clk`` cycles after the top node carries it out, the ingress
-calendars swap at the second period boundary after that, and the map and
-the egress calendars swap one period later. ``ARMED`` therefore stays set
-for up to about 64 + 512 + 256 + 5 = 837 ``core_clk`` cycles (788 ns). Each ring
+page, which you can read back. The arm takes effect 64 ``core_clk`` cycles
+after the top node carries it out, the ingress calendars swap at the second
+period boundary after that, and the map and the egress calendars swap one
+period later. ``ARMED`` therefore clears at most about
+64 + 512 + 256 + 5 = 837 ``core_clk`` cycles (788 ns) after the top node
+carries out the ``ARM``. From the moment the arm takes effect until ``ARMED``
+clears, every write to a standby page is refused. A further ``ARM`` is refused
+from the accepted one until ``ARMED`` clears.
+
+A ``STATUS`` read carried out before the arm takes effect reads ``ARMED`` 0
+with the old page, as if the change had finished, so step 5 waits for the
+``ARM`` response. At the rated ``ring_clk`` that wait is longer than the 64
+``core_clk`` cycles (60.2 ns). Between the top node's acknowledge and its
+next command, the response leaves through partitions 3 to 0 and the next read
+comes in through partitions 7 to 4. With the node's own synchronizer and
+response cycles, that takes at least 12 ``ring_clk`` cycles (96 ns). Each ring
 access takes at most 16 ``ring_clk`` cycles (128 ns) on an otherwise idle
 ring.
 

@@ -70,15 +70,15 @@ Ingress words
 A word offered with ``rx<p>_valid`` high is taken into the port's ingress
 FIFO, unless the word is dropped:
 
-======================================================= ===============================================
-Condition                                               Outcome
-======================================================= ===============================================
-port off (``port_enable[p]`` is 0, or its clear runs)   dropped, counted in ``RX_DROPPED``
-core side of the port in reset                          dropped, counted in ``RX_DROPPED``
-ingress side of the port in reset (``rst_rx<p>_n``)     dropped, not counted
-FIFO full                                               dropped, counted in ``RX_OVERFLOW``
-``rx<p>_chan`` at or above ``CHANNELS``                  taken, then dropped, counted in ``RX_BADCHAN``
-======================================================= ===============================================
+======================================================================================== ===============================================
+Condition                                                                                Outcome
+======================================================================================== ===============================================
+port off (its clear runs, from the period boundary after ``port_enable[p]`` goes to 0)   dropped, counted in ``RX_DROPPED``
+core side of the port in reset                                                           dropped, counted in ``RX_DROPPED``
+ingress side of the port in reset (``rst_rx<p>_n``)                                      dropped, not counted
+FIFO full                                                                                dropped, counted in ``RX_OVERFLOW``
+``rx<p>_chan`` at or above ``CHANNELS``                                                  taken, then dropped, counted in ``RX_BADCHAN``
+======================================================================================== ===============================================
 
 Each channel's bytes leave in the order in which they were offered. Words of
 different channels may be offered in any order. ``rx<p>_sof`` marks a word
@@ -171,11 +171,13 @@ an egress port that is off are ignored. Entries of slots 240 to 255 are
 ignored.
 
 Egress ports that name the same source port must name the same source slot.
-They then share one bank read (multicast) and receive the same cell. Where two
+They then share one bank read (multicast) and receive the same cell. Where
 valid entries of one slot name the same source port with different source
-slots, the lowest egress port among them wins the bank read. Every other of
-those ports receives an invalid word, and each such loser is counted once in
-``MAP_CONFLICTS``.
+slots, the lowest egress port that names that source port wins the bank read.
+Ports that name the winner's source slot share its read and are not counted in
+``MAP_CONFLICTS``. Each port that names another slot of that pair receives an
+invalid word and is counted once in ``MAP_CONFLICTS``. A loser is counted in
+``MAP_CONFLICTS`` only, also when its source pair is off.
 
 At the partition, the word of a slot arrives on ``rd_valid`` and ``rd_data``
 together with the slot's number on ``cal_slot``. The egress calendar entry of
@@ -203,11 +205,12 @@ sent ahead of it reaches its node and is carried out there, so such a write
 takes effect first. A swap exchanges the two pages: after it, the
 standby page holds the entries that were active.
 
-From the moment the arm takes effect until the egress calendars have swapped,
-``ARMED`` reads 1 and every ring write to a standby page (ingress calendar,
-egress calendar, slot map) is refused. Every partition takes part in the swap
-whether its port is on or off, because every clock gate is held open while a
-change is armed.
+Until the arm takes effect, ``STATUS`` reads ``ARMED`` 0 with the old page,
+and standby writes are taken into the change. From the moment the arm takes
+effect until the egress calendars have swapped, ``ARMED`` reads 1 and every
+ring write to a standby page (ingress calendar, egress calendar, slot map) is
+refused. Every partition takes part in the swap whether its port is on or off,
+because every clock gate is held open while a change is armed.
 
 Register ring
 -------------
@@ -235,12 +238,15 @@ handshake, and then sends the response, with the command's node, tag and
 address, in the first cycle in which the word arriving at the node is idle
 (``ring_in_valid`` low there). A command for the node that arrives while it is
 busy, or while its core side is in reset, passes on as a response refused with
-its data unchanged. Responses and commands for other nodes pass unchanged.
+its data unchanged. Responses and commands for other nodes pass unchanged. A
+write's response carries the command's data, done or refused, and so does any
+refused response to a read.
 
 A write whose address is read-only or unmapped, or whose value is out of range,
-is refused. A read of an unmapped address returns 0. Every access that does not
-collide with another takes at most 16 ring cycles from ``ring_in`` to the
-response at ``ring_out``, with the ring otherwise idle.
+is refused. A ``PORT_ENABLE`` write with any of bits 31:8 set is refused. A
+calendar write ignores bits 31:7. A read of an unmapped address returns 0.
+Every access that does not collide with another takes at most 16 ring cycles
+from ``ring_in`` to the response at ``ring_out``, with the ring otherwise idle.
 
 While a node's own ring reset is asserted, the node passes every word through
 its register unchanged and takes no command. The ring side of a node
@@ -255,7 +261,8 @@ Node 8. Values are the low bits of ``data``; the rest read 0.
 Address      Name           Access Meaning
 ============ ============== ====== ===================================================================
 0x0000       PORT_ENABLE    RW     bit p switches port p on; resets to 0
-0x0001       ARM            W      any value arms a change; refused while ``ARMED`` is 1
+0x0001       ARM            W      any value arms a change; refused from an accepted ``ARM`` until
+                                   ``ARMED`` clears
 0x0002       STATUS         R      bit 0 ``ARMED``; bit 1 active map page (0 A, 1 B)
 0x0003       MAP_CONFLICTS  R      losing entries, 16 bits, wraps
 0x0004       XBAR_INVALID   R      valid entries delivered invalid for a page, 16 bits, wraps
@@ -267,15 +274,28 @@ write with w = 3 writes the staging register and its own word to slot s of the
 standby page, so you write the four words of an entry in the order 0, 1, 2, 3.
 Reads return the standby page.
 
+A read of ``ARM`` returns 0.
+
 Port on and off
 ---------------
 
-Switching port p off (``PORT_ENABLE[p]`` from 1 to 0) runs a clear:
-``tx<p>_valid`` and the port's cell writes stop at once, ingress words are
-dropped and counted in ``RX_DROPPED``, and the port's FIFO, ingress buffer,
-residues, schedules, reassembly buffers and Cm state are emptied. The calendars
-and counters keep their values. The top closes the partition's clock gate one
-period later, and the bank pair's gate one period after that.
+Switching port p off (``PORT_ENABLE[p]`` from 1 to 0) runs a clear from the
+next period boundary, where ``cal_on`` falls. Until then the port runs as
+before. From the boundary, ``tx<p>_valid`` and the port's cell writes stop,
+ingress words are dropped and counted in ``RX_DROPPED``, and the port's FIFO,
+ingress buffer, residues, schedules, reassembly buffers and Cm state are
+emptied. The clear also restarts every egress channel's ``Cn`` at 0, and a core
+reset does the same. The calendars and counters keep their values.
+
+Bytes that the port took before the boundary and that are still held in it are
+lost in the clear, without a count. The cells that the port wrote in the last
+period before the boundary are read while it is off, so they are delivered
+invalid, as given under Cells and banks. The ingress side learns of the clear
+through an ``rx<p>_clk`` synchronizer, so a word offered in the first one or
+two ``rx<p>_clk`` cycles of the clear is still taken and is lost with the rest.
+
+The top closes the partition's clock gate one period after the boundary, and
+the bank pair's gate one period after that.
 
 Switching port p on opens its gates at once. Cells and egress words start at
 the first period boundary at least 16 cycles later, and egress channels start
@@ -303,8 +323,15 @@ Address      Name              Access Meaning
 
 A calendar entry is ``{valid, channel}``: bit 6 valid and bits 5:0 the channel.
 A write with a valid entry and an out-of-range channel is refused. Calendars
-reset to all entries invalid, with page 0 active. Counters reset to 0 with
-their own side's reset and wrap. Addresses of slots 240 to 255 are unmapped.
+reset to all entries invalid, with page 0 active. An invalid calendar entry's
+channel bits are undefined after reset. A write keeps only the low
+ceil(log2(``CHANNELS``)) bits of the channel, and the other channel bits read
+0. Addresses of slots 240 to 255 are unmapped.
+
+Counters reset to 0 with their own side's reset and wrap. ``RX_DROPPED`` and
+``RX_OVERFLOW`` count a word at most one ``rx<p>_clk`` cycle and three
+``core_clk`` cycles after it is offered. ``RX_BADCHAN`` counts a word when it
+leaves the FIFO, after the words ahead of it.
 
 Resets
 ------
@@ -347,6 +374,15 @@ rst_rx<p>_n    at the second ``rx<p>_clk`` edge after the input rises
 A word or a ring command offered in the first cycle after its reset ends, as
 the table gives it, is taken. One offered earlier is dropped or refused as
 described above, or passes the node unanswered while its ring reset lasts.
+
+The synchronizer passes a fall of ``rst_core_n`` at once, so the logic enters
+reset at the second ``core_clk`` edge after ``rst_core_n`` falls, through the
+same two distribution stages. A ``tx<p>`` word can leave up to and including
+that edge. A region whose clock gate is closed enters reset at the third edge,
+once the reset has opened its gate. A node learns of a core reset through a
+two-stage ``ring_clk`` synchronizer, so it may take a command in the first
+three ``ring_clk`` cycles after ``rst_core_n`` falls, and it answers that
+command refused.
 
 Port partition
 --------------
