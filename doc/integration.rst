@@ -255,7 +255,7 @@ Reset             Logic leaves reset at                        While it is low
 ``rst_core_n``    the fourth ``core_clk`` edge after it rises; every port is off, every clock gate is open,
                   ring nodes take commands from the third      and ring commands are refused
                   ``ring_clk`` edge after that
-``rst_ring_n``    the second ``ring_clk`` edge after it rises  ring words pass every node unchanged, and an
+``rst_ring_n``    the second ``ring_clk`` edge after it rises  ring words are dropped at every node, and an
                                                                access in progress is lost
 ``rst_rx<p>_n``   the second ``rx<p>_clk`` edge after it rises port p's ingress words are dropped, and its
                                                                FIFO empties

@@ -81,7 +81,16 @@ FIFO full                                                                       
 ======================================================================================== ===============================================
 
 Each channel's bytes leave in the order in which they were offered. Words of
-different channels may be offered in any order. ``rx<p>_sof`` marks a word
+different channels may be offered in any order.
+
+Words wait in the port for their channel's slots, up to 56 words in all (48 in
+a store shared by the port's channels and 8 in the FIFO). A word never waits
+behind a word of another channel. The port loses no word, whatever the
+placement of each channel's slots, while every channel's words are offered at
+an even rate over the period, in runs of at most four words of one channel.
+A framer that bunches a channel's words further can fill the port while the
+channel waits for its slots, and the words it then offers are counted in
+``RX_OVERFLOW``. ``rx<p>_sof`` marks a word
 whose byte 0 starts a frame. A frame is any whole number of words, so ODU
 frames of 15,296 bytes (478 words) start on word boundaries.
 
@@ -248,8 +257,9 @@ calendar write ignores bits 31:7. A read of an unmapped address returns 0.
 Every access that does not collide with another takes at most 16 ring cycles
 from ``ring_in`` to the response at ``ring_out``, with the ring otherwise idle.
 
-While a node's own ring reset is asserted, the node passes every word through
-its register unchanged and takes no command. The ring side of a node
+While a node's own ring reset is asserted, the node drops every ring word that
+reaches it and takes no command, so no word is left on the ring from before the
+reset or from power-up. The ring side of a node
 with its core side in reset keeps running.
 
 Top node registers
@@ -347,8 +357,9 @@ rst_core_n     Every ``core_clk`` register of the slice. All ports switch off, c
                swap a map before switching a port on. Every clock gate is open during the
                reset and for its pipeline depth after it. Ring commands to any node are
                refused while it lasts.
-rst_ring_n     The ring side of every node. An access in progress is lost and no response
-               comes for it. The core sides drop any handshake in progress.
+rst_ring_n     The ring side of every node. Ring words on the ring are dropped, an access in
+               progress is lost and no response comes for it. The core sides drop any
+               handshake in progress.
 rst_rx<p>_n    The ingress side of port p: its input registers, the FIFO's write side and the
                ``RX_DROPPED``, ``RX_OVERFLOW`` counters. The FIFO empties, and its read side
                holds its pointer at zero until both sides are out of reset. The port's other
@@ -373,7 +384,14 @@ rst_rx<p>_n    at the second ``rx<p>_clk`` edge after the input rises
 
 A word or a ring command offered in the first cycle after its reset ends, as
 the table gives it, is taken. One offered earlier is dropped or refused as
-described above, or passes the node unanswered while its ring reset lasts.
+described above. Every node leaves a ring reset at the same edge, so a command
+offered at ``ring_in`` in the first cycle after the ring reset ends reaches its
+node and is taken.
+
+Each domain learns of another domain's reset through a synchronizer of its
+own. The ingress side of a port therefore sees a core reset two or three
+``rx<p>_clk`` cycles after its logic enters reset, and a word offered in those
+cycles is taken into the FIFO and then lost without a count.
 
 The synchronizer passes a fall of ``rst_core_n`` at once, so the logic enters
 reset at the second ``core_clk`` edge after ``rst_core_n`` falls, through the

@@ -52,16 +52,33 @@ Ingress
 The framer delivers 256-bit words of one channel each on ``rx_clk``. The
 partition registers them, drops them while the port is off or its core side
 is in reset, and writes the rest into an 8-entry FIFO with Gray-coded pointers
-that crosses into ``core_clk``. An 8-word ingress buffer on ``core_clk``
-follows it. The two hold 16 words, which covers the 6.5 words that arrive at
-the client ceiling during the 16 empty slots, the two or three entries that
-pointer synchronization hides, and a channel that is briefly full.
+that crosses into ``core_clk``. An ingress store on ``core_clk`` follows it.
+The store holds 48 words for all the port's channels in one array, with a
+linked list for each channel (a head and tail index and a count a channel, a
+link an entry, and a map of free entries). Each cycle it chooses the lowest
+channel that has a word waiting and whose residue will still have room once
+the words already on their way arrive, reads that channel's head entry in the
+next cycle and hands the word to the residue in the cycle after. A channel
+chosen in one cycle is passed over in the next, because its list head moves on
+only in the read stage. One word every other cycle is more than a channel's
+slots can drain (14 bytes a cycle, 0.44 words).
+
+A word therefore never waits behind a word of another channel. It waits only
+for its own channel's slots, and the store is sized for the words that arrive
+between them. With every channel's slots spread evenly a word waits a few
+cycles. With the 240 slots cut into one block a channel, each channel's words
+wait for its next block: at the client ceiling, with each channel at
+``14*(S-1)`` bytes a period and its words offered at an even rate, the words
+waiting in store and FIFO together reach 35 for four equal blocks, and 40
+when each channel's words come in runs of four (``scripts/ingress_backlog.py``,
+which models the store, the residues and cells of 14 bytes). Store and FIFO
+hold 56 words. A framer that sends each channel's words for a whole period in
+one burst would need about 105 (3,360 bytes), which the partition does not
+hold.
 
 Every channel has a residue of three word slots (96 bytes) used as a ring, with
 a head index (0 to 2), a word count (0 to 3) and a byte offset into the head
-word. The ingress buffer's head word moves into its channel's residue whenever
-that residue holds at most two words, so a word never waits behind a channel
-that has room. Words are written whole and never shifted. A cell of n bytes
+word. Words are written whole and never shifted. A cell of n bytes
 takes bytes ``o`` to ``o+n-1`` of the 64-byte window that starts at the head
 word, and the byte shifter that does this sits outside the per-channel state
 loop. Whole words keep the loop a small update of offset, head and count, which
@@ -70,9 +87,8 @@ meets the clock where a 46-byte byte-aligned residue would not.
 Two word slots are too few at full load. A busy channel receives a word about
 every 2.3 of its own slots, and a slot drains at most 14 bytes, so its next word
 often finds a partial head word and one whole word in the residue. With two
-slots that word held the ingress buffer for up to three of the channel's slots,
-about 50 cycles, while some 20 words of other channels arrived against the 16
-words of FIFO and ingress buffer. The third slot takes that word at once.
+slots that word waited in the store for up to three of the channel's slots,
+about 50 cycles. The third slot takes it at once.
 
 Sigma-delta schedule
 ~~~~~~~~~~~~~~~~~~~~
@@ -83,13 +99,12 @@ sets ``Cm`` for the next period to the bytes accepted into the residue in the
 256 cycles before, plus the bytes then waiting, plus a margin of one word (32
 bytes), limited to ``14*S``. The margin makes a channel drain slightly faster
 than it fills, so a burst from the framer finds room in its residue. A channel
-whose head word had to wait for room in its residue gets the full ``14*S``
+whose words had to wait in the store while its residue was full gets the full ``14*S``
 instead, and so does a channel with no history: after a clear or a reset, and
 until it has accepted words in each of the two intervals between its last three
 sets. Without that, a channel that starts from idle is held to the bytes of its
-partial first interval, fills its residue and blocks the ingress buffer for
-every other channel. Their lost words then hold their own ``Cm`` low, and the
-port takes several periods to settle. A shared divider then gives
+partial first interval, fills its residue and then the store that every
+other channel shares. A shared divider then gives
 ``q = floor(Cm/S)`` and ``r = Cm mod S`` for every channel, so that the
 per-slot loop is one addition and one comparison::
 
@@ -206,7 +221,7 @@ The partition has no SRAM, so its storage is flip-flops.
 Store                           Size                       Bits at 32 ch.
 =============================== ========================== ===============
 CDC FIFO                        8 x 264                    2,112
-Ingress buffer                  8 x 263                    2,104
+Ingress store                   48 x 263 + 18 a channel    13,200
 Ingress residues                3 x 256 + 14 a channel     25,000
 Egress rings                    2 x 256 + 10 a channel     16,700
 Calendars                       2 x 2 x 240 x 6            5,760
@@ -223,13 +238,27 @@ whole slice leaves reset in one cycle. Only synchronizer flops have an
 asynchronous reset, because the ASAP7 scan flops have none. Every other
 register takes its reset synchronously, and data registers take none.
 
-The CDC FIFO's two sides each synchronize the other's reset and hold their own
-pointer at zero until both are out of reset. The FIFO reads empty while its
-read pointer is held. After a core reset the read side also waits until it has
-seen the write side hold its pointer, so that it never compares its cleared
-pointer with a write pointer from before the reset. A ring node's core side
-synchronizes the ring reset and drops a handshake in progress, so a toggle
-register that resets does not look like a new request.
+Each domain learns of another domain's reset only as data, through a
+synchronizer of its own, and acts on it at its own clock edge. No flop whose
+output reaches one domain's logic takes another domain's reset, so a reset
+that falls at any moment can't leave some flops of a domain updated and
+others not.
+
+The CDC FIFO's write side stops for its own reset and for the core reset,
+which it receives through a synchronizer, and tells the read side. It clears
+its pointer two ``rx_clk`` edges later, by which time the read side has
+stopped comparing, and it restarts only once the read side's cleared pointer
+has arrived, so neither side compares a pointer in mid-jump. The read side
+clears its pointer only while the write side is stopped, and after a core
+reset it waits until it has seen the write side stop. The FIFO reads empty
+while either side is stopped.
+
+A ring node's core side learns of a ring reset through its own synchronizer
+and drops a handshake in progress. The ring side clears its request toggle
+two ring cycles into the reset, after the core side has dropped the
+handshake, so a toggle that the reset clears never looks like a new request.
+While its ring reset lasts, a node drops every ring word, so after power-up no
+word from the registers' first contents is carried out or leaves the slice.
 
 Floorplan
 ---------

@@ -6,6 +6,9 @@ package oduxc_pkg;
 
   localparam int CHAN_BITS = $clog2(CHANNELS);
 
+  // ingress words held for the residues, shared by every channel
+  localparam int INGRESS_WORDS = 48;
+
   // calendar
   localparam int SLOTS = 256;
   localparam int CELL_SLOTS = 240;

@@ -101,11 +101,23 @@ module ring_node (
   assign send_kind = resp_refused_ring ? KIND_REFUSED : KIND_DONE;
   assign send_data = (resp_refused_ring || hold_write) ? hold_data : resp_data_ring;
 
+  // Delay the ring reset for the request toggle by two ring cycles
+  // The core side learns of a ring reset through its own synchronizer, so the
+  // toggle must not move before the core side drops the handshake, or a toggle
+  // that the reset clears would read there as a new request.
+  logic [1:0] active_delayed;
+
+  always_ff @(posedge ring_clk) begin
+    active_delayed <= {active_delayed[0], ring_active};
+  end
+
   // Run the access state
   always_ff @(posedge ring_clk) begin
     if (!ring_active) begin
       state <= IDLE;
-      req_toggle <= 1'b0;
+      if (active_delayed == 2'b00) begin
+        req_toggle <= 1'b0;
+      end
     end else begin
       case (state)
         IDLE: begin
@@ -149,11 +161,10 @@ module ring_node (
     end
   end
 
-  // Register the outgoing word
+  // Register the outgoing word, dropping every word while the ring reset lasts
   always_ff @(posedge ring_clk) begin
     if (!ring_active) begin
-      out_valid <= ring_in_valid;
-      out_data <= ring_in_data;
+      out_valid <= 1'b0;
     end else if (take) begin
       out_valid <= 1'b0;
       out_data <= '0;
@@ -169,8 +180,6 @@ module ring_node (
     end
   end
 
-  // Pass words through the register while the ring reset is asserted, so the
-  // ring never has a path from port to port without a register
   assign ring_out_valid = out_valid;
   assign ring_out_data = out_data;
 
@@ -184,16 +193,18 @@ module ring_node (
   assign ring_pending = pending_q;
 
   // Synchronize the request and the ring reset into core_clk
+  // Neither synchronizer takes the ring reset, because their outputs drive
+  // core_clk logic. The core side sees the ring reset as data on its own edge.
   sync_2ff u_req_sync (
     .clk   (core_clk),
-    .rst_n (rst_ring_n),
+    .rst_n (1'b1),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
   sync_2ff u_ring_active_sync (
     .clk   (core_clk),
-    .rst_n (rst_ring_n),
+    .rst_n (1'b1),
     .d     (ring_active),
     .q     (core_ring_active)
   );

@@ -149,30 +149,32 @@ module oduxc_port #(
   for (genvar b = 0; b < 16; b++) begin : g_counter_sync
     sync_2ff u_dropped_sync (
       .clk   (core_clk),
-      .rst_n (rst_rx_n),
+      .rst_n (1'b1),
       .d     (rx_dropped_gray[b]),
       .q     (dropped_gray_core[b])
     );
 
     sync_2ff u_overflow_sync (
       .clk   (core_clk),
-      .rst_n (rst_rx_n),
+      .rst_n (1'b1),
       .d     (rx_overflow_gray[b]),
       .q     (overflow_gray_core[b])
     );
   end
 
-  // Buffer words ahead of the residues
+  // Hold words ahead of the residues, a list for each channel
   logic                 head_valid;
   logic                 head_sof;
   logic [CHAN_BITS-1:0] head_chan;
   logic [255:0]         head_data;
-  logic                 head_take;
+  logic [CHANNELS-1:0]  waiting;
+  logic [CHANNELS-1:0][1:0] residue_count;
   logic [15:0]          rx_badchan;
 
   port_ingress_buffer #(
     .CHANNELS  (CHANNELS),
-    .CHAN_BITS (CHAN_BITS)
+    .CHAN_BITS (CHAN_BITS),
+    .WORDS     (oduxc_pkg::INGRESS_WORDS)
   ) u_ingress_buffer (
     .clk           (core_clk),
     .rst           (rst_core_q),
@@ -180,11 +182,12 @@ module oduxc_port #(
     .fifo_empty    (fifo_empty),
     .fifo_pop      (fifo_pop),
     .fifo_word     (fifo_pop_word),
+    .residue_count (residue_count),
+    .waiting       (waiting),
     .head_valid    (head_valid),
     .head_sof      (head_sof),
     .head_chan     (head_chan),
     .head_data     (head_data),
-    .head_take     (head_take),
     .badchan_count (rx_badchan)
   );
 
@@ -297,7 +300,8 @@ module oduxc_port #(
     .head_sof      (head_sof),
     .head_chan     (head_chan),
     .head_data     (head_data),
-    .head_take     (head_take),
+    .waiting       (waiting),
+    .residue_count (residue_count),
     .sample_valid  (sample_valid),
     .sample_chan   (sample_chan),
     .sample_words  (sample_words),

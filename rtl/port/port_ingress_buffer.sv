@@ -1,78 +1,200 @@
-// Ingress elastic buffer
+// Ingress word store
 
 module port_ingress_buffer #(
   parameter int CHANNELS = 32,
-  parameter int CHAN_BITS = $clog2(CHANNELS)
+  parameter int CHAN_BITS = $clog2(CHANNELS),
+  parameter int WORDS = 48,
+  parameter int INDEX_BITS = $clog2(WORDS),
+  parameter int COUNT_BITS = $clog2(WORDS + 1)
 ) (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 clear,
-  input  logic                 fifo_empty,
-  output logic                 fifo_pop,
-  input  logic [262:0]         fifo_word,
-  output logic                 head_valid,
-  output logic                 head_sof,
-  output logic [CHAN_BITS-1:0] head_chan,
-  output logic [255:0]         head_data,
-  input  logic                 head_take,
-  output logic [15:0]          badchan_count
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      clear,
+  input  logic                      fifo_empty,
+  output logic                      fifo_pop,
+  input  logic [262:0]              fifo_word,
+  input  logic [CHANNELS-1:0][1:0]  residue_count,
+  output logic [CHANNELS-1:0]       waiting,
+  output logic                      head_valid,
+  output logic                      head_sof,
+  output logic [CHAN_BITS-1:0]      head_chan,
+  output logic [255:0]              head_data,
+  output logic [15:0]               badchan_count
 );
 
-  localparam int ENTRY_BITS = 1 + CHAN_BITS + 256;
-
-  logic [7:0][ENTRY_BITS-1:0] entry;
-  logic [2:0] wr_index;
-  logic [2:0] rd_index;
-  logic [3:0] fill;
-  logic       word_bad;
-  logic       push;
-  logic       load;
+  // Words, one linked list a channel through a shared array
+  logic [WORDS-1:0][256:0]             entry;
+  logic [WORDS-1:0][INDEX_BITS-1:0]    link;
+  logic [WORDS-1:0]                    used;
+  logic [CHANNELS-1:0][INDEX_BITS-1:0] first;
+  logic [CHANNELS-1:0][INDEX_BITS-1:0] last;
+  logic [CHANNELS-1:0][COUNT_BITS-1:0] queued;
 
   // Take words from the CDC FIFO, draining it while the port is off
-  assign word_bad = fifo_word[261:256] >= 6'(CHANNELS);
-  assign fifo_pop = !fifo_empty && (clear || !fill[3]);
-  assign push = fifo_pop && !clear && !word_bad;
+  logic                  word_bad;
+  logic                  push;
+  logic [CHAN_BITS-1:0]  push_chan;
+  logic                  push_first;
+  logic [CHANNELS-1:0]   pushed;
+  logic [INDEX_BITS-1:0] free_index;
+  logic                  free_found;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (push && wr_index == 3'(i)) begin
-        entry[i] <= {fifo_word[262], fifo_word[CHAN_BITS+255:0]};
+  assign word_bad = fifo_word[261:256] >= 6'(CHANNELS);
+  assign push_chan = fifo_word[256 +: CHAN_BITS];
+  assign fifo_pop = !fifo_empty && (clear || free_found);
+  assign push = fifo_pop && !clear && !word_bad;
+  assign push_first = (queued[push_chan] == '0);
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      pushed[c] = push && (push_chan == CHAN_BITS'(c));
+    end
+  end
+
+  // Find the lowest free entry
+  always_comb begin
+    free_index = '0;
+    free_found = 1'b0;
+    for (int i = WORDS - 1; i >= 0; i--) begin
+      if (!used[i]) begin
+        free_index = INDEX_BITS'(i);
+        free_found = 1'b1;
       end
     end
   end
 
-  // Refill the head register
-  assign load = (!head_valid || head_take) && fill != 4'd0;
+  // Choose a channel whose residue will have room for one more word
+  // A channel chosen in the last cycle waits one cycle, because its list head
+  // moves on only in the read stage.
+  logic [CHANNELS-1:0]   in_read;
+  logic [CHANNELS-1:0]   in_head;
+  logic [CHANNELS-1:0]   eligible;
+  logic [CHANNELS-1:0]   choose;
+  logic                  read_valid;
+  logic [CHAN_BITS-1:0]  read_chan;
+  logic [INDEX_BITS-1:0] read_index;
+  logic                  choose_any;
+  logic [CHAN_BITS-1:0]  choose_chan;
 
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      in_read[c] = read_valid && (read_chan == CHAN_BITS'(c));
+      in_head[c] = head_valid && (head_chan == CHAN_BITS'(c));
+      eligible[c] = waiting[c] && !in_read[c] && (in_head[c] ? (residue_count[c] <= 2'd1) : (residue_count[c] != 2'd3));
+    end
+  end
+
+  always_comb begin
+    choose = '0;
+    choose_any = 1'b0;
+    choose_chan = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (eligible[c]) begin
+        choose = '0;
+        choose[c] = 1'b1;
+        choose_any = 1'b1;
+        choose_chan = CHAN_BITS'(c);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      waiting[c] = (queued[c] != '0);
+    end
+  end
+
+  // Store the pushed word and link it behind its channel's last word
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WORDS; i++) begin
+      if (push && free_index == INDEX_BITS'(i)) begin
+        entry[i] <= {fifo_word[262], fifo_word[255:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WORDS; i++) begin
+      if (push && !push_first && last[push_chan] == INDEX_BITS'(i)) begin
+        link[i] <= free_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (pushed[c]) begin
+        last[c] <= free_index;
+      end
+    end
+  end
+
+  // Count each channel's words, pushed at the tail and chosen at the head
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (clear) begin
+        queued[c] <= '0;
+      end else if (pushed[c] && !choose[c]) begin
+        queued[c] <= queued[c] + COUNT_BITS'(1);
+      end else if (choose[c] && !pushed[c]) begin
+        queued[c] <= queued[c] - COUNT_BITS'(1);
+      end
+    end
+  end
+
+  // Register the chosen channel and its head entry
   always_ff @(posedge clk) begin
     if (clear) begin
-      wr_index <= '0;
-      rd_index <= '0;
-      fill <= '0;
+      read_valid <= 1'b0;
     end else begin
-      if (push) begin
-        wr_index <= wr_index + 3'd1;
-      end
-      if (load) begin
-        rd_index <= rd_index + 3'd1;
-      end
-      if (push != load) begin
-        fill <= push ? fill + 4'd1 : fill - 4'd1;
+      read_valid <= choose_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose_any) begin
+      read_chan <= choose_chan;
+      read_index <= first[choose_chan];
+    end
+  end
+
+  // Move the list head on in the read stage; a word pushed into an empty list starts it
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (pushed[c] && push_first) begin
+        first[c] <= free_index;
+      end else if (in_read[c] && waiting[c]) begin
+        first[c] <= link[read_index];
       end
     end
   end
 
+  // Free an entry once it is read
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WORDS; i++) begin
+      if (clear) begin
+        used[i] <= 1'b0;
+      end else if (push && free_index == INDEX_BITS'(i)) begin
+        used[i] <= 1'b1;
+      end else if (read_valid && read_index == INDEX_BITS'(i)) begin
+        used[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Hand the word to the residues
   always_ff @(posedge clk) begin
     if (clear) begin
       head_valid <= 1'b0;
-    end else if (!head_valid || head_take) begin
-      head_valid <= load;
+    end else begin
+      head_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      {head_sof, head_chan, head_data} <= entry[rd_index];
+    if (read_valid) begin
+      head_chan <= read_chan;
+      {head_sof, head_data} <= entry[read_index];
     end
   end
 

@@ -310,7 +310,7 @@ module port_reassembly #(
   end
 
   always_ff @(posedge clk) begin
-    if (e4_complete) begin
+    if (e4_complete && !clear) begin
       tx_sof <= ring_sof[{e4_chan, e4_slot}];
       tx_chan <= 6'(e4_chan);
       tx_data <= word;

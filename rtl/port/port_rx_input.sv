@@ -41,10 +41,11 @@ module port_rx_input (
     .q     (rx_alive)
   );
 
+  // Take the core reset as data, so rx_clk logic moves only on its own edge
   sync_2ff u_core_reset_sync (
     .clk   (rx_clk),
-    .rst_n (!core_rst),
-    .d     (1'b1),
+    .rst_n (rst_rx_n),
+    .d     (!core_rst),
     .q     (core_alive)
   );
 

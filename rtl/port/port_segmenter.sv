@@ -10,7 +10,8 @@ module port_segmenter #(
   input  logic                 head_sof,
   input  logic [CHAN_BITS-1:0] head_chan,
   input  logic [255:0]         head_data,
-  output logic                 head_take,
+  input  logic [CHANNELS-1:0]  waiting,
+  output logic [CHANNELS-1:0][1:0] residue_count,
   input  logic                 sample_valid,
   input  logic [CHAN_BITS-1:0] sample_chan,
   output logic [7:0]           sample_words,
@@ -36,7 +37,7 @@ module port_segmenter #(
   logic [CHANNELS-1:0][1:0] count;
   logic [CHANNELS-1:0][4:0] offset;
   logic [CHANNELS-1:0][6:0] accepted;
-  logic [CHANNELS-1:0] room;
+  logic [CHANNELS-1:0] full;
   logic [CHANNELS-1:0] append_chan;
   logic [CHANNELS-1:0] release_chan;
 
@@ -44,15 +45,15 @@ module port_segmenter #(
     return (index == 2'd2) ? 2'd0 : index + 2'd1;
   endfunction
 
-  // Append the head word when its residue holds at most two words
+  // Append the head word, which the ingress store sends only to a residue with room
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      room[c] = (count[c] != 2'd3);
-      append_chan[c] = head_valid && !clear && room[c] && (head_chan == CHAN_BITS'(c));
+      full[c] = (count[c] == 2'd3);
+      append_chan[c] = head_valid && !clear && (head_chan == CHAN_BITS'(c));
     end
   end
 
-  assign head_take = |append_chan;
+  assign residue_count = count;
 
   // Write the head word into the tail slot
   for (genvar w = 0; w < 3; w++) begin : g_word
@@ -105,15 +106,15 @@ module port_segmenter #(
     end
   end
 
-  // Mark a channel whose head word waited for room, and schedule it at the
-  // full 14 bytes a slot in the next period.
+  // Mark a channel whose words waited in the store for room, and schedule it
+  // at the full 14 bytes a slot in the next period.
   logic [CHANNELS-1:0] blocked;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (clear || (sample_valid && sample_chan == CHAN_BITS'(c))) begin
         blocked[c] <= 1'b0;
-      end else if (head_valid && head_chan == CHAN_BITS'(c) && !room[c]) begin
+      end else if (waiting[c] && full[c]) begin
         blocked[c] <= 1'b1;
       end
     end
