@@ -96,13 +96,13 @@ reason = "header bits 15:9 of a cell are spare, and the reassembly ignores them"
 # clock-domain crossings of the partition
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_counter_sync[*].u_dropped_sync.d", "g_counter_sync[*].u_overflow_sync.d", "on_q", "u_cdc_fifo.g_pointer_sync[*].u_rd_to_wr.d", "u_cdc_fifo.g_pointer_sync[*].u_wr_to_rd.d", "u_ring_node.ack_toggle", "u_ring_node.req_toggle"]
-reason = "two-flop synchronizers: the FIFO's Gray pointers, the ring node's request and acknowledge toggles, the port enable into rx_clk, and the rx drop and overflow counts into core_clk"
+from = ["g_counter_sync[*].u_dropped_sync.d", "g_counter_sync[*].u_overflow_sync.d", "on_q", "rst_core_q", "u_cdc_fifo.g_pointer_sync[*].u_rd_to_wr.d", "u_cdc_fifo.g_pointer_sync[*].u_wr_to_rd.d", "u_cdc_fifo.u_wr_running_sync.d", "u_ring_node.ack_toggle", "u_ring_node.req_toggle", "u_ring_node.ring_active"]
+reason = "two-flop synchronizers: the FIFO's Gray pointers and its write side's running flag, the ring node's request and acknowledge toggles, the port enable and the core reset into rx_clk, the core reset into ring_clk, the ring reset's synchronized copy and the rx drop and overflow counts into core_clk"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_q", "rst_ring_n", "rst_rx_n", "u_cdc_fifo.u_wr_running_sync.d", "u_ring_node.ring_active"]
-reason = "each domain's reset and the FIFO's two-sided reset enter only the asserting side of their synchronizers"
+from = ["rst_ring_n", "rst_rx_n"]
+reason = "the ring and ingress resets reach only the asynchronous resets of their own domain's synchronizers, whose outputs drive only that domain's logic; other domains learn of them as data through synchronizers of their own"
 
 [[crossing]]
 scheme = "other"
