@@ -101,8 +101,15 @@ reason = "two-flop synchronizers: the FIFO's Gray pointers and its write side's 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_ring_n", "rst_rx_n"]
-reason = "the ring and ingress resets reach only the asynchronous resets of their own domain's synchronizers, whose outputs drive only that domain's logic; other domains learn of them as data through synchronizers of their own"
+from = ["rst_ring_n"]
+to = ["u_ring_node.u_ring_reset_sync.*", "u_ring_node.ring_active", "u_ring_node.u_core_reset_sync.*", "u_ring_node.core_in_reset", "u_ring_node.u_ack_sync.*", "u_ring_node.ack_sync"]
+reason = "the ring reset reaches only the asynchronous resets of the ring side's synchronizers, whose outputs drive only ring_clk logic; the core side learns of it as data through a synchronizer of its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+to = ["u_rx_input.u_rx_reset_sync.*", "u_rx_input.rx_alive", "u_rx_input.u_core_reset_sync.*", "u_rx_input.core_alive", "u_rx_input.u_on_sync.*", "u_rx_input.port_on", "u_cdc_fifo.g_pointer_sync[*].u_rd_to_wr.*"]
+reason = "the ingress reset reaches only the asynchronous resets of the rx_clk synchronizers, whose outputs drive only rx_clk logic; the core side learns of it as data through the FIFO's running flag and the counters' Gray copies"
 
 [[crossing]]
 scheme = "other"
