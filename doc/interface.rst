@@ -83,14 +83,23 @@ FIFO full                                                                       
 Each channel's bytes leave in the order in which they were offered. Words of
 different channels may be offered in any order.
 
-Words wait in the port for their channel's slots, up to 56 words in all (48 in
-a store shared by the port's channels and 8 in the FIFO). A word never waits
-behind a word of another channel. The port loses no word, whatever the
-placement of each channel's slots, while every channel's words are offered at
-an even rate over the period, in runs of at most four words of one channel.
-A framer that bunches a channel's words further can fill the port while the
-channel waits for its slots, and the words it then offers are counted in
-``RX_OVERFLOW``. ``rx<p>_sof`` marks a word
+Words wait in the port for their channel's slots, up to 72 words in all (64 in
+a store shared by the port's channels and 8 in the FIFO, of which the write
+side can fill about 6 before it sees the read side's pointer). While the
+store has a free entry, a word never waits behind a word of another channel.
+The port loses no word, whatever the placement of each channel's slots, while
+every channel's words are offered at an even rate over the period, in runs of
+at most four words of one channel, and while no channel's bytes in a period
+exceed those of the period before by more than 1,024 (32 words). A framer that
+bunches a channel's words further can fill the port while the channel waits
+for its slots, and the words it then offers are counted in ``RX_OVERFLOW``.
+
+A channel's ``Cm`` follows its bytes of the period before (see "Cells and
+banks"), so the words of a rise in its rate wait in the store until the next
+period, which gives the channel ``14*S``. Words of a channel whose last slot a
+calendar change removes stay in the store until the port is switched off, and
+take entries from the port's other channels. Stop a channel's words a period
+before you remove its last slot. ``rx<p>_sof`` marks a word
 whose byte 0 starts a frame. A frame is any whole number of words, so ODU
 frames of 15,296 bytes (478 words) start on word boundaries.
 
@@ -132,7 +141,7 @@ The cell's payload count follows the channel's sigma-delta schedule. For a
 period in which the channel has ``S`` slots and a byte count ``Cm``, its k-th
 slot (k = 1 to S) is given ``floor(k*Cm/S) - floor((k-1)*Cm/S)`` bytes, which
 is the floor or the ceiling of ``Cm/S``. A cell carries fewer bytes only when
-the channel has fewer waiting. ``Cm`` for the next period is set once in the
+fewer of the channel's bytes wait in its residue. ``Cm`` for the next period is set once in the
 last 64 slots of a period, limited to ``14*S``:
 
 ========================================================= ======================================
@@ -352,7 +361,7 @@ Every reset is asynchronous and low active, and each clock domain has its own.
 Reset          What it does
 ============== ===================================================================================
 rst_core_n     Every ``core_clk`` register of the slice. All ports switch off, calendars and
-               counters clear, map page A becomes active and no change is armed. The map
+               core-side counters clear, map page A becomes active and no change is armed. The map
                macros keep their contents, which are undefined after power-up, so load and
                swap a map before switching a port on. Every clock gate is open during the
                reset and for its pipeline depth after it. Ring commands to any node are
@@ -384,9 +393,10 @@ rst_rx<p>_n    at the second ``rx<p>_clk`` edge after the input rises
 
 A word or a ring command offered in the first cycle after its reset ends, as
 the table gives it, is taken. One offered earlier is dropped or refused as
-described above. Every node leaves a ring reset at the same edge, so a command
-offered at ``ring_in`` in the first cycle after the ring reset ends reaches its
-node and is taken.
+described above. ``rst_ring_n`` is timed against ``ring_clk`` at the slice's
+pin, so every node leaves a ring reset at the same edge, and a command offered
+at ``ring_in`` in the first cycle after the ring reset ends reaches its node
+and is taken. Hold every reset low for at least four ``ring_clk`` cycles.
 
 Each domain learns of another domain's reset through a synchronizer of its
 own. The ingress side of a port therefore sees a core reset two or three

@@ -53,7 +53,7 @@ The framer delivers 256-bit words of one channel each on ``rx_clk``. The
 partition registers them, drops them while the port is off or its core side
 is in reset, and writes the rest into an 8-entry FIFO with Gray-coded pointers
 that crosses into ``core_clk``. An ingress store on ``core_clk`` follows it.
-The store holds 48 words for all the port's channels in one array, with a
+The store holds 64 words for all the port's channels in one array, with a
 linked list for each channel (a head and tail index and a count a channel, a
 link an entry, and a map of free entries). Each cycle it chooses the lowest
 channel that has a word waiting and whose residue will still have room once
@@ -71,10 +71,12 @@ wait for its next block: at the client ceiling, with each channel at
 ``14*(S-1)`` bytes a period and its words offered at an even rate, the words
 waiting in store and FIFO together reach 35 for four equal blocks, and 40
 when each channel's words come in runs of four (``scripts/ingress_backlog.py``,
-which models the store, the residues and cells of 14 bytes). Store and FIFO
-hold 56 words. A framer that sends each channel's words for a whole period in
-one burst would need about 105 (3,360 bytes), which the partition does not
-hold.
+which models the store, the residues and cells of 14 bytes). Unequal blocks
+with runs of four, and a calendar change that moves a channel's block later,
+need up to 64 (design review, CH-19). Store and FIFO hold 72 words, of which
+the write side can fill about 6 before it sees the read pointer. A framer that
+sends each channel's words for a whole period in one burst would need about
+105 (3,360 bytes), which the partition does not hold.
 
 Every channel has a residue of three word slots (96 bytes) used as a ring, with
 a head index (0 to 2), a word count (0 to 3) and a byte offset into the head
@@ -221,7 +223,7 @@ The partition has no SRAM, so its storage is flip-flops.
 Store                           Size                       Bits at 32 ch.
 =============================== ========================== ===============
 CDC FIFO                        8 x 264                    2,112
-Ingress store                   48 x 263 + 18 a channel    13,200
+Ingress store                   64 x 263 + 19 a channel    17,400
 Ingress residues                3 x 256 + 14 a channel     25,000
 Egress rings                    2 x 256 + 10 a channel     16,700
 Calendars                       2 x 2 x 240 x 6            5,760
@@ -248,15 +250,22 @@ The CDC FIFO's write side stops for its own reset and for the core reset,
 which it receives through a synchronizer, and tells the read side. It clears
 its pointer two ``rx_clk`` edges later, by which time the read side has
 stopped comparing, and it restarts only once the read side's cleared pointer
-has arrived, so neither side compares a pointer in mid-jump. The read side
-clears its pointer only while the write side is stopped, and after a core
-reset it waits until it has seen the write side stop. The FIFO reads empty
-while either side is stopped.
+has arrived, so neither side compares a pointer in mid-jump. It takes words
+while it waits for that pointer, since they can't fill the FIFO in the few
+cycles. The read side clears its pointer only while the write side is
+stopped, and after a core reset it waits until it has seen the write side
+stop. The core side holds the reset that it sends to the ingress side until
+then, so a core reset shorter than an ``rx_clk`` cycle still stops the write
+side. The FIFO reads empty while either side is stopped.
 
 A ring node's core side learns of a ring reset through its own synchronizer
-and drops a handshake in progress. The ring side clears its request toggle
-two ring cycles into the reset, after the core side has dropped the
-handshake, so a toggle that the reset clears never looks like a new request.
+and drops a handshake in progress, aligning its acknowledge toggle with the
+request toggle. The ring side clears its request toggle two ring cycles into
+the reset, after the core side has dropped the handshake, and the core side
+holds the drop for two core cycles after it sees the reset end, because a
+short reset can clear the toggle at the edge that ends it and the two cross
+in either order. A toggle that the reset clears never looks like a new
+request.
 While its ring reset lasts, a node drops every ring word, so after power-up no
 word from the registers' first contents is carried out or leaves the slice.
 

@@ -1,6 +1,8 @@
 # Scan chains by clock domain and location
 
-set chain_limit 2000
+# The partition's 16 core_clk chains hold about 2,930 flops each since the
+# ingress store, 29 us of shift at 100 MHz.
+set chain_limit 3200
 
 # Find the chains of this level: scan outputs that are still tied low,
 # with the scan inputs of the same index

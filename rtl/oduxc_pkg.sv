@@ -7,7 +7,7 @@ package oduxc_pkg;
   localparam int CHAN_BITS = $clog2(CHANNELS);
 
   // ingress words held for the residues, shared by every channel
-  localparam int INGRESS_WORDS = 48;
+  localparam int INGRESS_WORDS = 64;
 
   // calendar
   localparam int SLOTS = 256;

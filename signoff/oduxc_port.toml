@@ -96,7 +96,7 @@ reason = "header bits 15:9 of a cell are spare, and the reassembly ignores them"
 # clock-domain crossings of the partition
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_counter_sync[*].u_dropped_sync.d", "g_counter_sync[*].u_overflow_sync.d", "on_q", "rst_core_q", "u_cdc_fifo.g_pointer_sync[*].u_rd_to_wr.d", "u_cdc_fifo.g_pointer_sync[*].u_wr_to_rd.d", "u_cdc_fifo.u_wr_running_sync.d", "u_ring_node.ack_toggle", "u_ring_node.req_toggle", "u_ring_node.ring_active"]
+from = ["g_counter_sync[*].u_dropped_sync.d", "g_counter_sync[*].u_overflow_sync.d", "ingress_hold_q", "on_q", "rst_core_q", "u_cdc_fifo.g_pointer_sync[*].u_rd_to_wr.d", "u_cdc_fifo.g_pointer_sync[*].u_wr_to_rd.d", "u_cdc_fifo.u_wr_running_sync.d", "u_ring_node.ack_toggle", "u_ring_node.req_toggle", "u_ring_node.ring_active"]
 reason = "two-flop synchronizers: the FIFO's Gray pointers and its write side's running flag, the ring node's request and acknowledge toggles, the port enable and the core reset into rx_clk, the core reset into ring_clk, the ring reset's synchronized copy and the rx drop and overflow counts into core_clk"
 
 [[crossing]]

@@ -209,9 +209,18 @@ module ring_node (
     .q     (core_ring_active)
   );
 
+  // Hold the ring reset two more core cycles on the core side
+  // The cleared request toggle and the end of a short ring reset can cross
+  // in either order, one core cycle apart.
+  logic [1:0] core_active_delayed;
+
+  always_ff @(posedge core_clk) begin
+    core_active_delayed <= {core_active_delayed[0], core_ring_active};
+  end
+
   // Either reset drops the access and aligns the acknowledge with the request, so a
   // reset toggle never looks like a new request; the response reads as refused
-  assign drop = core_rst || !core_ring_active;
+  assign drop = core_rst || !core_ring_active || !core_active_delayed[0] || !core_active_delayed[1];
   assign reg_req = !drop && !in_progress && (req_sync != ack_toggle);
 
   always_ff @(posedge core_clk) begin

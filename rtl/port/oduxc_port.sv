@@ -98,6 +98,17 @@ module oduxc_port #(
   // Clear every channel's state while the port is off
   assign clear = rst_core_q || !on_q;
 
+  // Hold the core reset for the ingress side until the FIFO's write side has stopped
+  // A core reset shorter than an rx_clk cycle would otherwise pass the
+  // ingress side's synchronizer unseen, and the read side would wait for a
+  // stop that never comes.
+  logic         fifo_waiting;
+  logic         ingress_hold_q;
+
+  always_ff @(posedge core_clk) begin
+    ingress_hold_q <= rst_core_q || fifo_waiting;
+  end
+
   // Ingress words into core_clk
   logic         pointer_hold;
   logic         fifo_push;
@@ -112,7 +123,7 @@ module oduxc_port #(
   port_rx_input u_rx_input (
     .rx_clk        (rx_clk),
     .rst_rx_n      (rst_rx_n),
-    .core_rst      (rst_core_q),
+    .core_rst      (ingress_hold_q),
     .core_on       (on_q),
     .rx_valid      (rx_valid),
     .rx_sof        (rx_sof),
@@ -129,17 +140,18 @@ module oduxc_port #(
   port_cdc_fifo #(
     .WIDTH (263)
   ) u_cdc_fifo (
-    .wr_clk    (rx_clk),
-    .wr_hold   (pointer_hold),
-    .rst_wr_n  (rst_rx_n),
-    .push      (fifo_push),
-    .push_word (fifo_push_word),
-    .full      (fifo_full),
-    .rd_clk    (core_clk),
-    .rd_rst    (rst_core_q),
-    .pop       (fifo_pop),
-    .empty     (fifo_empty),
-    .pop_word  (fifo_pop_word)
+    .wr_clk     (rx_clk),
+    .wr_hold    (pointer_hold),
+    .rst_wr_n   (rst_rx_n),
+    .push       (fifo_push),
+    .push_word  (fifo_push_word),
+    .full       (fifo_full),
+    .rd_clk     (core_clk),
+    .rd_rst     (rst_core_q),
+    .rd_waiting (fifo_waiting),
+    .pop        (fifo_pop),
+    .empty      (fifo_empty),
+    .pop_word   (fifo_pop_word)
   );
 
   // Carry the rx counters into core_clk

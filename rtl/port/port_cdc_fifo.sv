@@ -11,6 +11,7 @@ module port_cdc_fifo #(
   output logic             full,
   input  logic             rd_clk,
   input  logic             rd_rst,
+  output logic             rd_waiting,
   input  logic             pop,
   output logic             empty,
   output logic [WIDTH-1:0] pop_word
@@ -125,6 +126,7 @@ module port_cdc_fifo #(
   // Show empty throughout the hold, because the copy of the write pointer
   // jumps to zero during it.
   assign rd_hold = rd_rst || rd_restart || !wr_running_rd;
+  assign rd_waiting = rd_restart;
   assign rd_bin_next = rd_bin + 4'd1;
   assign empty = rd_hold || (rd_gray == wr_gray_rd);
   assign pop_word = entry[rd_bin[2:0]];
