@@ -12,10 +12,10 @@ project's root::
     signoff run signoff/oduxc.toml --only bench,mutants -j 4 --out DIR
     signoff run signoff/oduxc_port.toml --only bench,mutants -j 4 --out DIR
 
-Give each run its own ``DIR``. The twelve runs take 25 to 34 seconds together
+Give each run its own ``DIR``. The twelve runs take 30 to 39 seconds together
 on RTL, depending on the machine's load, and each run prints ``BENCH PASS`` as
-its last line when nothing failed. The ``changes`` and ``workload`` runs take
-about half of that time.
+its last line when nothing failed. The ``workload``, ``changes`` and
+``dr9_ceiling`` runs take about half of that time.
 
 Ring access bound
 -----------------
@@ -97,6 +97,123 @@ Bytes 31 and 63 of a channel's ring are always written by the cell that
 completes their word and are never held, so 7,936 of the 8,192 positions can
 be reached. The sign-off run on the strengthened bench catches mutant 0 with
 ``changes``.
+
+Ingress slot placement
+----------------------
+
+The interface puts no rule on where in slots 0 to 239 a channel's slots lie,
+and words of different channels may be offered in any order. The
+``dr9_ceiling`` run ends with two placement loads that the ingress must carry
+without losing a word. Each channel of a load is read slot for slot by its
+partner port (ports 0 and 1, 2 and 3, 4 and 5, 6 and 7) as an egress channel
+of the same number. It takes a channel number that no earlier word of the run
+used, so its first word starts a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Port
+     - Channels
+     - Bytes a period, each
+     - Word order
+   * - Three blocks of 80 slots
+     - 0 to 7
+     - three, on slots 0 to 79, 80 to 159 and 160 to 239
+     - 332 (30% of 14 x 79)
+     - even
+   * - Random slots and blocks
+     - 4
+     - two, on slots 0 to 119 and 120 to 239
+     - 95% of 14 x 119
+     - random
+   * -
+     - 5
+     - six, on blocks of 40 slots
+     - 90% of 14 x 39
+     - random
+   * -
+     - 6
+     - three of 80 slots, drawn at random by a fixed hash of the slot number
+     - 95% of 14 x 79
+     - even
+   * -
+     - 7
+     - four, on blocks of 60 slots
+     - 90% of 14 x 59
+     - even
+
+In even order the framer offers the channel furthest behind its rate next. In
+random order it offers any channel that is owed a word, each with the same
+chance. Either way a channel can run up to two words ahead of its rate within
+a period, so the bench fails a plan whose slots could not carry those two
+words as well by the provisioning rule. The first load keeps ``rx_valid`` high
+on 25.6% of the cycles of every port, and the second on 76% to 82%.
+
+No loss window is open during a load. Every word must arrive whole and in
+order, every egress channel must have delivered the last word offered six
+periods after the framers stop, and ``RX_OVERFLOW`` of every port of the load
+must read the same before and after it. Every map row of a load changes, and
+the top node writes one word at a time, so the standby pages of these loads
+are written with ``ring_clk`` at 1.25 ns.
+
+Tx fields during a core reset
+-----------------------------
+
+In every run the monitor of each port requires ``tx_chan``, ``tx_data``,
+``tx_sof``, ``tx_cm`` and ``tx_cn`` to keep the values of the port's last word
+in every cycle in which ``tx_valid`` is low, from its first word to the end of
+the run, core resets included. A failure prints the old and new value of each
+field.
+
+The ``core_reset`` run asserts ``rst_core_n`` three times while words are
+delivered. The first assertion falls on a falling edge of ``ring_clk``, while
+ports 6 and 7 carry the crossed plan, and ring commands follow around its
+release. For the other two, port 0 runs flat out into a channel of 48 slots
+that egress 4 receives, and ports 1, 2 and 3 send an ODU2 each to egress 5, 6
+and 7. Every cell of egress 4 then carries 14 bytes, and 48 cells are 21 whole
+words, so egress 4 delivers in the same cycles every period. The run records
+one period of ``tx4_valid``. It then asserts the reset between the third and
+the second edge ahead of a word of egress 4 in the next period, 0.15 and 0.65
+of a core cycle after the edge. The reset reaches the port logic through two
+register stages, so the logic acts on it at the edge at which that word would
+leave. The run fails as a bench fault when fewer than four egress ports
+delivered in the recorded period.
+
+Power-up sequence
+-----------------
+
+After the power-up sequence of the integration guide (every reset low
+together for four ``ring_clk`` cycles with the clocks running and
+``ring_in_valid`` low, then released together), ``ring_out`` must stay idle
+until a command is sent. In every run the ring master takes ring words from
+the first one that a node sends after the ring reset ends, at the third
+``ring_clk`` edge after the release. It fails on a word that answers no
+command it sent, answers an access that a reset lost, or comes back sooner
+than a word can pass every node.
+
+The ``dr1_gates`` run starts with that sequence, with ``ring_clk`` at 8 ns and
+the release a quarter into a ring cycle, and sends a read to node 7 in the
+first cycle in which it takes commands. The core side leaves reset inside the
+ring cycle of the release, so this is also the first cycle after the ring
+reset ends, and the read must be carried out. At its end the run applies the
+sequence again with six reads of nodes 0, 1 and 2 still in the chain, as
+power-up contents would be, the last two reaching nodes 0 and 1 in the first
+cycle after the reset. None of them may be answered, no other word may leave
+``ring_out``, and a read of node 7 in its first cycle must be carried out.
+
+``make reset-x`` runs the sequence in a four-state simulation in Icarus
+(``tests/cases/reset_x``), from unknown state with every port off and no
+traffic. For 3 us it counts every ``ring_clk`` edge at which ``ring_out_valid``
+is unknown or a word is on ``ring_out``, from the word sent at the third
+``ring_clk`` edge after the release, and every ``core_clk`` edge at which a
+``tx<p>_valid`` is unknown, from the value sent at the fourth ``core_clk``
+edge. It passes only when both counts are zero. Its self-test must see it fail
+on each of three bad inputs:
+
+- ``tx_valid`` without its reset (``tests/cases/faults/reset_x_unreset_valid.patch``)
+- one ring word offered after the reset (``+ring_word``)
+- ``ring_in_valid`` unknown for one cycle after the reset (``+unknown_ring_in``)
 
 Mutant checks
 -------------
@@ -209,3 +326,8 @@ Known weaknesses
   ``core_clk`` at its nominal period.
 - The byte hold coverage above comes from a probe that is not part of the
   bench. The bench itself checks only the words that it receives.
+- The placement loads run for eight periods each, with one random draw of
+  slots, and the second load covers ports 4 to 7 only.
+- The core reset phases are aimed at the words of egress 4 only. A word of
+  another port that completes in the cycle in which the reset acts is caught
+  only when it happens to.

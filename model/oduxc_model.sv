@@ -1398,6 +1398,7 @@ package oduxc_model;
   // traffic settings of one framer; rates and duty in units of 2^-24 words a cycle
   class framer_control;
     bit running;
+    bit random_order;
     longint duty;
     longint rate[CHANNEL_IDS];
     bit active[CHANNEL_IDS];
@@ -1410,6 +1411,7 @@ package oduxc_model;
 
     function new();
       running = 0;
+      random_order = 0;
       duty = 0;
       for (int c = 0; c < CHANNEL_IDS; c++) begin
         rate[c] = 0;

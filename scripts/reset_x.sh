@@ -16,6 +16,6 @@ iverilog -g2012 -o "$out/reset_x.vvp" -s oduxc_reset_x_tb \
   tests/cases/reset_x/icg_model.v tests/cases/reset_x/oduxc_reset_x_tb.sv 2>&1 | tee "$out/compile.log"
 
 echo "reset_x: simulating"
-timeout 1800 vvp -n "$out/reset_x.vvp" | tee "$out/sim.log"
+timeout 1800 vvp -n "$out/reset_x.vvp" ${RESET_X_PLUSARGS:-} | tee "$out/sim.log"
 
 grep -q "reset_x: PASS" "$out/sim.log" || { echo "reset_x: FAIL"; exit 1; }

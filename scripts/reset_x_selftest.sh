@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Show that the four-state reset check fails on a design whose tx_valid has no reset
+# Show that the four-state reset check fails on a planted fault and on bad ring inputs
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,12 +8,27 @@ rm -rf "$out"
 mkdir -p "$out"
 cp -r rtl "$out/rtl"
 
+# run the check on one bad input, which it must fail for the expected reason
+expect_fail() {
+  local name=$1
+  local reason=$2
+  if RTL_ROOT=$3 RESET_X_PLUSARGS=$4 scripts/reset_x.sh "$out/$name" > "$out/$name.log" 2>&1; then
+    echo "reset_x selftest: FAIL, the check passed on $name"
+    exit 1
+  fi
+  grep -q "reset_x: FAIL" "$out/$name.log" || { echo "reset_x selftest: FAIL, $name did not run to a verdict"; exit 1; }
+  grep -q "$reason" "$out/$name.log" || { echo "reset_x selftest: FAIL, $name failed without \"$reason\""; exit 1; }
+  echo "reset_x selftest: $name caught"
+}
+
 echo "reset_x selftest: planting tests/cases/faults/reset_x_unreset_valid.patch"
 patch -s -d "$out" -p1 < tests/cases/faults/reset_x_unreset_valid.patch
+expect_fail unreset_valid "unknown tx_valid" "$out/rtl" ""
 
-if RTL_ROOT="$out/rtl" scripts/reset_x.sh "$out/run" > "$out/run.log" 2>&1; then
-  echo "reset_x selftest: FAIL, the check passed on the planted fault"
-  exit 1
-fi
-grep -q "reset_x: FAIL" "$out/run.log" || { echo "reset_x selftest: FAIL, the check did not run to a verdict"; exit 1; }
-echo "reset_x selftest: PASS, the planted fault was caught"
+echo "reset_x selftest: offering a ring word after reset"
+expect_fail ring_word "ring word" rtl +ring_word
+
+echo "reset_x selftest: driving ring_in_valid unknown after reset"
+expect_fail unknown_ring_in "unknown ring_out_valid" rtl +unknown_ring_in
+
+echo "reset_x selftest: PASS, every bad input was caught"

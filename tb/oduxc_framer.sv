@@ -38,6 +38,7 @@ module oduxc_framer #(
     framer_control control;
     bit allowed;
     int pick;
+    int owed;
     longint best;
     control = framers[PORT];
     rx_valid <= 1'b0;
@@ -55,9 +56,11 @@ module oduxc_framer #(
         duty_credit = ONE_WORD;
       end
 
-      // channel credits, capped at two words
+      // Channel credits, capped at two words. The most owed channel goes next, or in random
+      // order any channel owed a word, each with the same chance.
       pick = -1;
       best = 0;
+      owed = 0;
       for (int c = 0; c < CHANNEL_IDS; c++) begin
         if (!control.active[c]) begin
           continue;
@@ -66,7 +69,15 @@ module oduxc_framer #(
         if (credit[c] > 2 * ONE_WORD) begin
           credit[c] = 2 * ONE_WORD;
         end
-        if (credit[c] >= ONE_WORD && credit[c] > best) begin
+        if (credit[c] < ONE_WORD) begin
+          continue;
+        end
+        owed++;
+        if (control.random_order) begin
+          if ($urandom_range(owed - 1) == 0) begin
+            pick = c;
+          end
+        end else if (credit[c] > best) begin
           best = credit[c];
           pick = c;
         end

@@ -4,7 +4,6 @@ module oduxc_monitor #(
   parameter int PORT = 0
 ) (
   input  logic         core_clk,
-  input  logic         rst_core_n,
   input  logic         enable,
   input  logic         tx_valid,
   input  logic         tx_sof,
@@ -26,6 +25,7 @@ module oduxc_monitor #(
   logic [255:0] last_data;
   logic [11:0]  last_cm;
   logic [15:0]  last_cn;
+  string        data_change;
 
   initial begin
     held = 0;
@@ -36,8 +36,9 @@ module oduxc_monitor #(
     last_cn = '0;
   end
 
+  // the fields hold whenever tx_valid is low, through a core reset too
   always @(posedge core_clk) begin
-    if (!rst_core_n || !enable) begin
+    if (!enable) begin
       held = 0;
     end else if (tx_valid) begin
       board.deliver(PORT, int'(tx_chan), tx_sof, tx_data, int'(tx_cm), int'(tx_cn), $realtime);
@@ -51,7 +52,12 @@ module oduxc_monitor #(
 
       // outputs hold their last value while tx_valid is low
       if (tx_sof !== last_sof || tx_chan !== last_chan || tx_data !== last_data || tx_cm !== last_cm || tx_cn !== last_cn) begin
-        fail($sformatf("tx%0d outputs changed while tx%0d_valid is low", PORT, PORT));
+        data_change = "changed";
+        if (tx_data === last_data) begin
+          data_change = "unchanged";
+        end
+        fail($sformatf("tx%0d outputs changed while tx%0d_valid is low: sof %0d to %0d, chan %0d to %0d, cm %0d to %0d, cn %0d to %0d, data %s",
+                       PORT, PORT, last_sof, tx_sof, last_chan, tx_chan, last_cm, tx_cm, last_cn, tx_cn, data_change));
         held = 0;
       end
     end

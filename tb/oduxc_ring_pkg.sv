@@ -147,9 +147,15 @@ package oduxc_ring_pkg;
         return;
       end
       command = in_flight[tag];
+      latency = int'(cycle - command.issued_cycle) - 1;
+
+      // every word passes all node registers, so an earlier word answers no command
+      if (latency < NODES) begin
+        fail($sformatf("unexpected ring word 0x%016h, only %0d ring cycles after %s with its tag", word, latency, command.name()));
+        return;
+      end
       in_flight.delete(tag);
       busy[queue_of(command.node)]--;
-      latency = int'(cycle - command.issued_cycle) - 1;
       if (latency > command.bound) begin
         fail($sformatf("ring %s took %0d ring cycles, bound %0d", command.name(), latency, command.bound));
       end

@@ -280,7 +280,8 @@ package oduxc_runs_pkg;
       return words < 2 ? 2 : (words > 24 ? 24 : words);
     endfunction
 
-    task start_traffic(slice_plan plan, logic [7:0] ports);
+    // start the framers of the plan's channels at the 87% ceiling
+    task offer_traffic(slice_plan plan, logic [7:0] ports);
       foreach (plan.channels[i]) begin
         channel_plan channel;
         channel = plan.channels[i];
@@ -294,6 +295,14 @@ package oduxc_runs_pkg;
         if (ports[p]) begin
           framers[p].set_duty(0.87);
           framers[p].running = 1;
+        end
+      end
+    endtask
+
+    task start_traffic(slice_plan plan, logic [7:0] ports);
+      offer_traffic(plan, ports);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) begin
           board.open_loss(p, $realtime, 1);
         end
       end
@@ -384,12 +393,76 @@ package oduxc_runs_pkg;
       for (int p = 0; p < PORTS; p++) begin
         bus.rst_rx_n[p] = 1'b1;
       end
+
+      // every ring word sent after the ring reset ends must answer a command
+      ring_cycles(3);
+      @(negedge bus.ring_clk);
+      ring.listening = 1;
       core_cycles(32);
       ring_cycles(4);
       phase_origin = bus.core_cycle;
       bus.monitor_enable = 1'b1;
-      ring.listening = 1;
       note("reset done");
+    endtask
+
+    // Hold every reset low for four ring edges with the clocks running and ring_in idle, then
+    // release them together a quarter into a ring cycle, as the power-up sequence does. The
+    // master takes ring words again from the first one sent after the ring reset ends, and any
+    // word then fails unless it answers a command. Node 7 gets a read in the first cycle in
+    // which it takes commands, which must be carried out.
+    task power_up_reset();
+      ring_command first;
+      longint base;
+      real edge_ns;
+      real end_ns;
+
+      // at time 0 every reset is low already
+      if (bus.rst_ring_n !== 1'b0) begin
+        @(posedge bus.ring_clk);
+        #(bus.ring_period_ns / 4.0);
+        bus.rst_core_n = 1'b0;
+        bus.rst_ring_n = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          bus.rst_rx_n[p] = 1'b0;
+        end
+      end
+      note("every reset asserted for four ring cycles");
+      ring.listening = 0;
+      ring.paused = 1;
+      ring.ring_reset();
+      registers.core_reset();
+      board.core_reset($realtime + cycles_ns(24));
+      for (int p = 0; p < PORTS; p++) begin
+        board.source_disturbed(p);
+        board.rx_counters_reset(p, $realtime);
+      end
+
+      // The core side leaves reset inside ring cycle base, so nodes carry out commands from
+      // base + 3, which is also the first cycle after the ring reset ends
+      base = ring.cycle + 4;
+      first = make(KIND_READ, 7, ADDR_CHANNELS, '0);
+      schedule_at_node(first, base + 3);
+      ring_edge_of(base, edge_ns);
+      #(bus.ring_period_ns / 4.0);
+      bus.rst_core_n = 1'b1;
+      bus.rst_ring_n = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        bus.rst_rx_n[p] = 1'b1;
+      end
+      repeat (4) @(posedge bus.core_clk);
+      end_ns = $realtime;
+      if (end_ns > edge_ns + bus.ring_period_ns - 0.5) begin
+        fail($sformatf("bench: the core side leaves reset at %0.3f ns, outside the ring cycle of the release", end_ns));
+      end
+      ring_cycles(3);
+      @(negedge bus.ring_clk);
+      ring.listening = 1;
+      ring.paused = 0;
+      phase_origin = bus.core_cycle;
+      bus.monitor_enable = 1'b1;
+      note("every reset released; ring words checked from the end of the ring reset");
+      ring.wait_done(first);
+      note($sformatf("%s in the first cycle after the reset answered %0d", first.name(), first.response));
     endtask
     // channel plans
     // Egress channel numbers differ from the ingress ones by a step coprime with CHANNELS, and
@@ -491,6 +564,19 @@ package oduxc_runs_pkg;
       void'(plan.add_odu(6, 3, ODUFLEX, 5, 2, 4, 7, 12));
       void'(plan.add_odu(7, 2, ODU3, 0, 10, 12, 6, 3));
       void'(plan.add_odu(7, 3, ODU0, 0, 1, 2, 6, 10));
+      return plan;
+    endfunction
+
+    // The crossed plan, with ports 0 to 3 feeding egress 4 to 7 as well. Port 0 runs flat out into
+    // a channel of 48 slots, so egress 4 carries full cells only, and 14 x 48 bytes are 21 whole
+    // words, so egress 4 delivers in the same cycles every period.
+    function slice_plan core_reset_plan();
+      slice_plan plan;
+      plan = crossed_plan();
+      void'(plan.add(0, 3, 111.4, 48, 8, 4, 6));
+      void'(plan.add_odu(1, 2, ODU2, 0, 3, 4, 5, 1));
+      void'(plan.add_odu(2, 4, ODU2, 0, 3, 4, 6, 11));
+      void'(plan.add_odu(3, 5, ODU2, 0, 3, 4, 7, 5));
       return plan;
     endfunction
 
@@ -642,13 +728,15 @@ package oduxc_runs_pkg;
       check_calendar_pages(1);
     endtask
 
-    // DR-1: every ring access reaches a closed region and answers within 16 ring cycles
+    // DR-1: after the power-up sequence every ring access reaches a closed region and answers
+    // within 16 ring cycles
     task test_dr1_gates();
       logic [31:0] data;
       longint overflow_from;
       int overflow_words;
+      int stale_nodes[6];
       bus.ring_period_ns = 8.0;
-      reset_slice();
+      power_up_reset();
       ring.alone = 1;
       ring.bound = 16;
 
@@ -737,6 +825,29 @@ package oduxc_runs_pkg;
       overflow_words = int'(framers[3].offered - overflow_from);
       expect_counter_range(3, ADDR_RX_OVERFLOW, overflow_words - 21, overflow_words - 19, "RX_OVERFLOW of a channel without slots");
       read_off_calendars();
+
+      // The power-up sequence again with reads of nodes 0, 1 and 2 still in the chain, as words
+      // of random power-up contents would be, the last two reaching nodes 0 and 1 in the first
+      // cycle after the reset ends. No node may carry them out, and no word may leave ring_out
+      // after the reset but the answer to the next command.
+      ring_cycles(2);
+      @(negedge bus.ring_clk);
+      stale_nodes = '{2, 1, 0, 2, 0, 1};
+      foreach (stale_nodes[i]) begin
+        ring_command stale;
+        stale = make(KIND_READ, stale_nodes[i], ADDR_CHANNELS, '0);
+        stale.expect_outcome(EXPECT_LOST);
+        ring.schedule(stale, ring.cycle + 1 + i);
+      end
+      ring_cycles(6);
+      power_up_reset();
+      read(TOP_NODE, ADDR_STATUS, data);
+      if (data != 0) begin
+        fail($sformatf("STATUS reads 0x%0h after the power-up sequence", data));
+      end
+      check(TOP_NODE, ADDR_PORT_ENABLE);
+      check(5, ADDR_RX_CAL_STANDBY + 16'd3);
+      check(5, ADDR_TX_CAL_STANDBY + 16'd3);
       note($sformatf("worst ring access %0d cycles over %0d accesses", ring.worst_latency, ring.accesses));
     endtask
 
@@ -1374,7 +1485,159 @@ package oduxc_runs_pkg;
       wait (schedule_done);
       drain(6);
       check_port_counters(8'hff);
+
+      // ingress slots that are not evenly spread, at rates that must lose no word
+      run_placement(block_placement_plan(), "three blocks of 80 slots", 8'hff, 8'h00);
+      run_placement(mixed_placement_plan(), "random slots and blocks", 8'hf0, 8'h30);
     endtask
+
+    // gbps of a channel that carries the given bytes a period
+    function real bytes_gbps(real bytes);
+      return bytes * 8.0 / (real'(SLOTS) * bus.core_period_ns);
+    endfunction
+
+    // the lowest channel number of a port that neither the plan nor any earlier word has used
+    function int fresh_channel(slice_plan plan, int port);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (board.sources[port][c].offered() == 0 && plan.find(port, c) == null) begin
+          return c;
+        end
+      end
+      fail($sformatf("bench: port %0d has no unused channel", port));
+      return 0;
+    endfunction
+
+    // Channel k of a port takes the slots whose owner is k and carries the given bytes a period,
+    // and its partner port (0 and 1, 2 and 3, and so on) reads it slot for slot as an egress
+    // channel of the same number. The framer can run two words ahead of its rate within a period,
+    // and the slots must carry that too.
+    function void add_placed(slice_plan plan, int port, int owner[CELL_SLOTS], int count, real bytes);
+      for (int k = 0; k < count; k++) begin
+        int slots[$];
+        int chan;
+        int most_words;
+        real gbps;
+        for (int s = 0; s < CELL_SLOTS; s++) begin
+          if (owner[s] == k) begin
+            slots.push_back(s);
+          end
+        end
+        most_words = int'($floor(bytes / WORD_BYTES)) + 2;
+        if ((most_words * WORD_BYTES + CELL_PAYLOAD - 1) / CELL_PAYLOAD + 1 > slots.size()) begin
+          fail($sformatf("bench: %0.0f bytes a period need more than %0d slots", bytes, slots.size()));
+        end
+        chan = fresh_channel(plan, port);
+        gbps = bytes_gbps(bytes);
+        void'(fixed_channel(plan, port, chan, gbps, frame_length_for(gbps), slots, port ^ 1, chan, slots));
+      end
+    endfunction
+
+    // three channels a port on slots 0 to 79, 80 to 159 and 160 to 239, at 332 bytes a period each
+    function slice_plan block_placement_plan();
+      slice_plan plan;
+      int owner[CELL_SLOTS];
+      plan = new();
+      for (int s = 0; s < CELL_SLOTS; s++) begin
+        owner[s] = s / 80;
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        add_placed(plan, q, owner, 3, 332.0);
+      end
+      return plan;
+    endfunction
+
+    // Port 4 carries two channels on slots 0 to 119 and 120 to 239 at 95% of 14 x 119 bytes a
+    // period, and port 5 six channels on blocks of 40 slots at 90% of 14 x 39. Port 6 carries three
+    // channels of 80 slots drawn at random at 95% of 14 x 79, and port 7 four channels on blocks
+    // of 60 slots at 90% of 14 x 59.
+    function slice_plan mixed_placement_plan();
+      slice_plan plan;
+      int owner[CELL_SLOTS];
+      int order[$];
+      plan = new();
+      for (int s = 0; s < CELL_SLOTS; s++) begin
+        owner[s] = s / 120;
+      end
+      add_placed(plan, 4, owner, 2, 0.95 * CELL_PAYLOAD * 119);
+      for (int s = 0; s < CELL_SLOTS; s++) begin
+        owner[s] = s / 40;
+      end
+      add_placed(plan, 5, owner, 6, 0.90 * CELL_PAYLOAD * 39);
+      for (int s = 0; s < CELL_SLOTS; s++) begin
+        order.push_back(s);
+      end
+      order.sort() with (payload::mix32(32'(item)));
+      foreach (order[i]) begin
+        owner[order[i]] = i / 80;
+      end
+      add_placed(plan, 6, owner, 3, 0.95 * CELL_PAYLOAD * 79);
+      for (int s = 0; s < CELL_SLOTS; s++) begin
+        owner[s] = s / 60;
+      end
+      add_placed(plan, 7, owner, 4, 0.90 * CELL_PAYLOAD * 59);
+      return plan;
+    endfunction
+
+    // Run one placement plan with no loss window, so that every word must arrive in order, and
+    // RX_OVERFLOW must not move. Ports in random_order offer their words in random order.
+    task run_placement(slice_plan plan, string name, logic [7:0] ports, logic [7:0] random_order);
+      int overflow_start[PORTS];
+      longint offered_start[PORTS];
+      longint cycles_start[PORTS];
+
+      set_ports(8'h00);
+      for (int p = 0; p < PORTS; p++) begin
+        framers[p].clear_channels();
+        framers[p].random_order = random_order[p];
+      end
+      if (!plan.build() || !plan.check_routes(ports)) begin
+        return;
+      end
+      note($sformatf("placement %s: %0d channels", name, plan.channels.size()));
+
+      // Every map row changes, and the top node writes one word at a time, so the standby pages
+      // are written on a 1.25 ns ring
+      bus.ring_period_ns = 1.25;
+      load_standby(plan.cfg);
+      bus.ring_period_ns = 2.0;
+      arm_and_swap();
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) begin
+          read_counter(p, ADDR_RX_OVERFLOW, overflow_start[p]);
+        end
+      end
+      set_ports(ports);
+      periods(1.2);
+      for (int p = 0; p < PORTS; p++) begin
+        offered_start[p] = framers[p].offered;
+        cycles_start[p] = framers[p].cycles;
+      end
+      offer_traffic(plan, ports);
+      periods(8);
+      for (int p = 0; p < PORTS; p++) begin
+        int channels;
+        if (!ports[p]) begin
+          continue;
+        end
+        channels = 0;
+        foreach (plan.channels[i]) begin
+          if (plan.channels[i].in_port == p) begin
+            channels++;
+          end
+        end
+        note($sformatf("placement %s, port %0d: %0d channels, rx_valid on %0.1f%% of cycles, %0s order", name, p, channels,
+                       100.0 * real'(framers[p].offered - offered_start[p]) / real'(framers[p].cycles - cycles_start[p]),
+                       random_order[p] ? "random" : "even"));
+      end
+      drain(6);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p]) begin
+          expect_counter(p, ADDR_RX_OVERFLOW, overflow_start[p], $sformatf("RX_OVERFLOW over placement %s", name));
+        end
+        framers[p].random_order = 0;
+      end
+    endtask
+
     // start the crossed plan on ports 6 and 7
     task start_crossed(slice_plan plan);
       if (!plan.build() || !plan.check_routes(8'hc0)) begin
@@ -1457,7 +1720,7 @@ package oduxc_runs_pkg;
       check(0, ADDR_RX_CAL_STANDBY + 16'd7);
     endtask
 
-    // rst_core_n alone in mid-traffic, and ring commands at the end of the reset
+    // rst_core_n alone in mid-traffic at three phases, and ring commands at the end of the reset
     task test_core_reset();
       slice_plan plan;
       ring_command during_partition;
@@ -1471,10 +1734,11 @@ package oduxc_runs_pkg;
       real edge_ns;
       real end_ns;
       logic [31:0] data;
+      slice_config four_channels;
 
       bus.ring_period_ns = 2.0;
       reset_slice();
-      plan = crossed_plan();
+      plan = core_reset_plan();
       start_crossed(plan);
       bus.ring_period_ns = 8.0;
       ring_cycles(4);
@@ -1552,6 +1816,96 @@ package oduxc_runs_pkg;
       check_port_counters(8'hc0);
       expect_counter_range(6, ADDR_RX_DROPPED, int'(offered_on_issue - offered_settled), int'(offered_on_settled - offered_assert),
                            "RX_DROPPED");
+
+      // rst_core_n at two more phases, with ports 0 to 3 feeding egress 4 to 7; after the first of
+      // these resets only the calendars of those four channels are written again
+      four_channels = plan.cfg.copy();
+      for (int s = 0; s < CELL_SLOTS; s++) begin
+        four_channels.rx_cal[6][s] = '0;
+        four_channels.rx_cal[7][s] = '0;
+        for (int e = 6; e < PORTS; e++) begin
+          if (four_channels.map[s][e][15] && four_channels.map[s][e][14:12] >= 3'd6) begin
+            four_channels.tx_cal[e][s] = '0;
+          end
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (k > 0) begin
+          load_standby(four_channels);
+          arm_and_swap();
+        end
+        set_ports(8'hff);
+        start_traffic(plan, 8'h0f);
+        periods(2.5);
+        core_reset_at(20 + 130 * k, 0.15 + 0.5 * k);
+      end
+      ring_cycles(4);
+      read(TOP_NODE, ADDR_STATUS, data);
+      if (data != 0) begin
+        fail($sformatf("STATUS reads 0x%0h after rst_core_n, expected page A and not armed", data));
+      end
+      check(TOP_NODE, ADDR_PORT_ENABLE);
+    endtask
+
+    // Record for one period in which cycles egress 4 delivers, then assert rst_core_n so that the
+    // port logic acts on it at the edge at which egress 4's first word from the given cycle of
+    // the next period would leave. The reset falls the given share of a core cycle after an edge.
+    task core_reset_at(int phase, real share);
+      bit delivered[SLOTS];
+      longint words_start[PORTS];
+      int target;
+      int delivering;
+      string ports;
+
+      for (int p = 0; p < PORTS; p++) begin
+        words_start[p] = board.port_words[p];
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        @(negedge bus.core_clk);
+        delivered[i] = bus.tx_valid[4] === 1'b1;
+      end
+      target = -1;
+      for (int i = phase; i < SLOTS; i++) begin
+        if (delivered[i] && target < 0) begin
+          target = i;
+        end
+      end
+      delivering = 0;
+      ports = "";
+      for (int p = 0; p < PORTS; p++) begin
+        if (board.port_words[p] > words_start[p]) begin
+          delivering++;
+          ports = {ports, $sformatf(" %0d", p)};
+        end
+      end
+      if (delivering < 4) begin
+        fail($sformatf("bench: only ports%s deliver ahead of the core reset", ports));
+      end
+      if (target < 3) begin
+        fail($sformatf("bench: egress 4 delivers nothing from cycle %0d of the period", phase));
+        return;
+      end
+
+      // The reset reaches the port logic through two register stages, so after a fall between
+      // edges c - 3 and c - 2 the logic acts on it at edge c
+      repeat (target - 2) @(posedge bus.core_clk);
+      #(share * bus.core_period_ns);
+      bus.rst_core_n = 1'b0;
+      stop_traffic();
+      registers.core_reset();
+      board.core_reset($realtime + cycles_ns(24));
+      for (int p = 0; p < PORTS; p++) begin
+        board.source_disturbed(p);
+      end
+      note($sformatf("rst_core_n asserted %0.2f core cycles after the edge three ahead of a word of egress 4, with ports%s delivering",
+                     share, ports));
+      core_cycles(16);
+      @(negedge bus.core_clk);
+      bus.rst_core_n = 1'b1;
+      repeat (4) @(posedge bus.core_clk);
+      phase_origin = bus.core_cycle;
+      note("rst_core_n released");
+      ring_cycles(4);
     endtask
 
     // CH-16: rst_ring_n while a read of partition 0's active ingress calendar waits for its page, and a

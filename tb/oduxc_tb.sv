@@ -217,7 +217,6 @@ module oduxc_tb;
       .PORT(p)
     ) u_monitor (
       .core_clk   (bus.core_clk),
-      .rst_core_n (bus.rst_core_n),
       .enable     (bus.monitor_enable),
       .tx_valid   (tx_valid[p]),
       .tx_sof     (tx_sof[p]),

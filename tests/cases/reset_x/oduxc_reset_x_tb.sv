@@ -5,9 +5,8 @@
 module oduxc_reset_x_tb;
 
   localparam int PORTS = 8;
-  localparam int RESET_CYCLES = 40;
-  localparam int SETTLE_CYCLES = 20;
-  localparam int CHECK_CYCLES = 600;
+  localparam int RESET_CYCLES = 4;
+  localparam real CHECK_NS = 3000.0;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -144,37 +143,76 @@ module oduxc_reset_x_tb;
   );
 
   int unknown = 0;
-  logic checking = 1'b0;
+  int words = 0;
+  logic ring_checking = 1'b0;
+  logic core_checking = 1'b0;
 
-  // Count control outputs that are unknown once reset has acted
-  always @(posedge core_clk) begin
-    if (checking) begin
-      if ($isunknown(tx_valid)) begin
-        unknown++;
-        if (unknown <= 10) $display("%0t unknown tx_valid %b", $time, tx_valid);
-      end
+  // Count unknown control outputs, and any ring word, since no command is sent
+  always @(posedge ring_clk) begin
+    if (ring_checking) begin
       if ($isunknown(ring_out_valid)) begin
         unknown++;
         if (unknown <= 10) $display("%0t unknown ring_out_valid", $time);
+      end else if (ring_out_valid) begin
+        words++;
+        if (words <= 10) $display("%0t ring word %h on ring_out, but no command was sent", $time, ring_out_data);
       end
     end
   end
 
-  // Hold every reset, release them, then watch with every port off
+  always @(posedge core_clk) begin
+    if (core_checking && $isunknown(tx_valid)) begin
+      unknown++;
+      if (unknown <= 10) $display("%0t unknown tx_valid %b", $time, tx_valid);
+    end
+  end
+
+  // A bad input for the self-test: one ring word, or an unknown ring_in_valid, once the checks run
   initial begin
-    $display("reset_x: resets held for %0d ring cycles", RESET_CYCLES);
+    wait (ring_checking);
+    repeat (8) @(posedge ring_clk);
+    if ($test$plusargs("ring_word")) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= {2'd0, 4'd15, 58'd0};
+      @(posedge ring_clk);
+      ring_in_valid <= 1'b0;
+    end
+    if ($test$plusargs("unknown_ring_in")) begin
+      ring_in_valid <= 1'bx;
+      @(posedge ring_clk);
+      ring_in_valid <= 1'b0;
+    end
+  end
+
+  // Power-up: every reset low for four ring cycles with the clocks running and ring_in idle,
+  // then released together. Ring words count from the first one sent after the ring reset ends,
+  // at the third ring_clk edge, and tx_valid from the value sent at the fourth core_clk edge, at
+  // which the core reset ends.
+  initial begin
+    $display("reset_x: every reset low for %0d ring cycles, then released together", RESET_CYCLES);
     repeat (RESET_CYCLES) @(posedge ring_clk);
+    #2.0;
     rst_ring_n = 1'b1;
     rst_rx_n = '1;
     rst_core_n = 1'b1;
-    repeat (SETTLE_CYCLES) @(posedge core_clk);
-    checking = 1'b1;
-    $display("reset_x: checking control outputs for %0d core cycles", CHECK_CYCLES);
-    repeat (CHECK_CYCLES) @(posedge core_clk);
-    if (unknown == 0) begin
-      $display("reset_x: PASS, no control output unknown after reset");
+    fork
+      begin
+        repeat (4) @(posedge core_clk);
+        @(negedge core_clk);
+        core_checking = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_checking = 1'b1;
+      end
+    join
+    $display("reset_x: checking control outputs and ring_out for %0.0f ns", CHECK_NS);
+    #(CHECK_NS);
+    if (unknown == 0 && words == 0) begin
+      $display("reset_x: PASS, no control output unknown and no ring word after reset");
     end else begin
-      $display("reset_x: FAIL, %0d unknown control output samples", unknown);
+      $display("reset_x: FAIL, %0d unknown control output samples, %0d ring words", unknown, words);
     end
     $finish;
   end
