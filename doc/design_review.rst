@@ -165,6 +165,39 @@ CH-16   Found by reasoning while answering the mutant      medium   None needed:
         acknowledged later, and an acknowledge in the               cleared, and is ignored.                                     fails when the next read expects the
         first cycle of the next request would complete                                                                           dropped value)
         that request with the old data.
+CH-17   Three channels of a port on slots 0 to 79, 80 to   high     An ingress store of 64 words with a list for each channel    ``dr9_ceiling`` (placement loads A and B:
+        159 and 160 to 239 at 30% of their slots lose               replaces the single-head buffer. A word goes to its          contiguous blocks, random slots, words in
+        words: RX_OVERFLOW reads 674 after 12,000 cycles.           channel's residue whenever that residue has room, so no word random order; no loss and ``RX_OVERFLOW``
+        The head word of a full residue held every other            waits behind another channel's. Sizing in the specification  unchanged), which fails on the RTL before
+        channel's words while their slots went by empty.            (``scripts/ingress_backlog.py``).                            the store with 97 to 755 words
+CH-18   After the documented power-up a ring node carries  high     Ring nodes drop every ring word while their ring reset       ``dr1_gates`` (power-up with six reads on
+        out a word left in the ring at power-up, and the            lasts, so the register chain empties within the reset. The   the ring and a read in the first cycle
+        four-state simulation shows ``ring_out_valid``              interface and guide say so.                                  after it; an unsolicited answer fails);
+        unknown after reset.                                                                                                     the four-state reset simulation with the
+                                                                                                                                 documented power-up
+CH-19   Review of the store: unequal blocks with words in  high     The store holds 64 words. The interface states the condition ``dr9_ceiling`` placement loads; the
+        runs of four need 58 words, and a calendar change           under which no word is lost, and gives a rise of a channel's unequal-block and calendar-change cases
+        that reverses four 60-slot blocks needs 61 to 64,           rate by more than 1,024 bytes a period and the words that a  ran in the review's own model only, not in
+        against 56 in a 48-word store and FIFO. A rate              removed channel leaves as limits.                            the bench
+        that steps up at a boundary, or a channel whose
+        last slot is removed, can fill the store.
+CH-20   A core reset in mid-traffic changes ``tx<p>_cm``,  medium   The egress word register loads only outside a clear.         ``core_reset`` (resets aimed at a word's
+        ``tx<p>_cn`` and ``tx<p>_sof`` two or three cycles                                                                       completion); the monitor checks the tx
+        after the fall, with ``tx<p>_valid`` low.                                                                                fields while valid is low in every run
+CH-21   A reset reaches another domain's logic through     high     Each domain takes another's reset only as data through its   the sign-off crossings check, whose reset
+        asynchronous resets: ``rst_rx<p>_n`` on the FIFO's          own synchronizer. The FIFO's write side stops, clears its    entries name only their own domain's
+        core_clk synchronizers, ``rst_core_n`` on the               pointer two edges later and restarts once the read side's    synchronizers (80 unlisted crossings on
+        ingress side's core-reset synchronizer and                  cleared pointer has arrived. The ring side clears its        the RTL before the mend, none after)
+        ``rst_ring_n`` on the ring node's core_clk                  request toggle two ring cycles into a ring reset.
+        synchronizers, so a reset across an edge can split
+        a counter, a pointer or a request.
+CH-22   Review: a core reset shorter than an rx_clk cycle  medium   The core side holds the reset that it sends to the ingress   ``core_reset`` (a 1.5 ns core reset in
+        passes the ingress side unseen, and the FIFO's              side until the FIFO's write side has stopped. The interface  mid-traffic, then traffic on every port)
+        read side waits for ever for a write-side stop.             asks every reset to be held four ring_clk cycles.
+CH-23   Review: a ring reset that clears the request       medium   The core side holds the ring reset's drop for two core       none in simulation, since a zero-delay
+        toggle at its last edge lets the core side see the          cycles after it sees the reset end.                          bench can't order two synchronizers; the
+        toggle change after the reset ends, and the top                                                                          reasoning in the specification
+        node repeats its last access.
 ======= ================================================== ======== ============================================================ ==========================================
 
 Closure findings
