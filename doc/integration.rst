@@ -8,9 +8,8 @@ four times on the switch chip. Each copy holds eight port partitions
 ``rx<p>_clk`` from each port's framer and ``ring_clk`` for its register
 ring, and it is fed from bumps over its own M8 and M9 grid. This guide gives
 what you need to place, connect, clock, power, test and program it. The
-ports and registers themselves are specified in the interface specification
-(``doc/interface.rst``), and the design behind them in the specification
-(``doc/spec.rst``).
+ports and registers themselves are specified in the ODUXC slice interface
+specification, and the design behind them in the ODUXC slice specification.
 
 The slice is not signed off. Every figure below names the run record that it
 comes from. The sixth pass has a final partition but no final top, so the
