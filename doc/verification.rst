@@ -12,10 +12,10 @@ project's root::
     signoff run signoff/oduxc.toml --only bench,mutants -j 4 --out DIR
     signoff run signoff/oduxc_port.toml --only bench,mutants -j 4 --out DIR
 
-Give each run its own ``DIR``. The twelve runs take 30 to 39 seconds together
-on RTL, depending on the machine's load, and each run prints ``BENCH PASS`` as
-its last line when nothing failed. The ``workload``, ``changes`` and
-``dr9_ceiling`` runs take about half of that time.
+Give each run its own ``DIR``. The twelve runs take about 36 seconds together
+on RTL on a quiet machine and up to 48 seconds under load, and each run prints
+``BENCH PASS`` as its last line when nothing failed. The ``workload``,
+``changes`` and ``dr9_ceiling`` runs take about half of that time.
 
 Ring access bound
 -----------------
@@ -98,6 +98,17 @@ completes their word and are never held, so 7,936 of the 8,192 positions can
 be reached. The sign-off run on the strengthened bench catches mutant 0 with
 ``changes``.
 
+Ingress overflow count
+----------------------
+
+The ``dr1_gates`` run switches port 3 on with every calendar entry invalid and
+runs its framer flat out into channel 9, which then has no slot, for 16,500
+words. The store hands a channel a word only while the channel's residue has
+room for the words in the store's read and hand-over stages as well, so once
+the residue is full no word is in those stages. The port then holds the
+residue's 3 words, the store's 64 and the FIFO's 8, and drops every later word
+on a full FIFO. ``RX_OVERFLOW`` must read exactly 16,500 - 75 = 16,425.
+
 Ingress slot placement
 ----------------------
 
@@ -123,6 +134,12 @@ used, so its first word starts a frame.
      - 332 (30% of 14 x 79)
      - even
    * - Random slots and blocks
+     - 0
+     - sixteen, on consecutive blocks of 4, 3, 5, 9, 6, 11, 35, 27, 31, 21,
+       7, 33, 10, 13, 17 and 8 slots
+     - 14 x (S - 1), for S slots
+     - even, in runs of four
+   * -
      - 4
      - two, on slots 0 to 119 and 120 to 239
      - 95% of 14 x 119
@@ -150,6 +167,19 @@ a period, so the bench fails a plan whose slots could not carry those two
 words as well by the provisioning rule. The first load keeps ``rx_valid`` high
 on 25.6% of the cycles of every port, and the second on 76% to 82%.
 
+Port 0 of the second load runs at the provisioning rule itself. Each channel
+carries the most bytes that its slots are given for, the 240 slots are cut into
+blocks of 16 sizes, and the framer offers each channel's words in runs of four.
+A channel starts a run once four words are owed, so it never runs ahead of its
+rate, and no two runs of one channel follow each other directly. Its credit is
+capped at four runs. Port 0 keeps ``rx_valid`` high on 77% of its cycles
+against 81% at the full rate of all sixteen channels, because each channel
+starts without credit and offers whole runs only. The channel on 3 slots (28
+bytes a period) starts its first run after about 4.6 periods. Port 0 has only
+nine channel numbers that no earlier word of the run used, so each of the other
+seven gets frames as long as the words that it has offered so far, and its
+first word in the load still starts a frame. Port 1 reads port 0 slot for slot.
+
 No loss window is open during a load. Every word must arrive whole and in
 order, every egress channel must have delivered the last word offered six
 periods after the framers stop, and ``RX_OVERFLOW`` of every port of the load
@@ -167,18 +197,42 @@ the run, core resets included. A failure prints the old and new value of each
 field.
 
 The ``core_reset`` run asserts ``rst_core_n`` three times while words are
-delivered. The first assertion falls on a falling edge of ``ring_clk``, while
-ports 6 and 7 carry the crossed plan, and ring commands follow around its
-release. For the other two, port 0 runs flat out into a channel of 48 slots
-that egress 4 receives, and ports 1, 2 and 3 send an ODU2 each to egress 5, 6
-and 7. Every cell of egress 4 then carries 14 bytes, and 48 cells are 21 whole
-words, so egress 4 delivers in the same cycles every period. The run records
-one period of ``tx4_valid``. It then asserts the reset between the third and
-the second edge ahead of a word of egress 4 in the next period, 0.15 and 0.65
-of a core cycle after the edge. The reset reaches the port logic through two
-register stages, so the logic acts on it at the edge at which that word would
-leave. The run fails as a bench fault when fewer than four egress ports
-delivered in the recorded period.
+delivered, and then pulses it twice (see "Short core resets"). The first
+assertion falls on a falling edge of ``ring_clk``, while ports 6 and 7 carry
+the crossed plan, and ring commands follow around its release. For the other
+two, port 0 runs flat out into a channel of 48 slots that egress 4 receives,
+and ports 1, 2 and 3 send an ODU2 each to egress 5, 6 and 7. Every cell of
+egress 4 then carries 14 bytes, and 48 cells are 21 whole words, so egress 4
+delivers in the same cycles every period. The run records one period of
+``tx4_valid``. It then asserts the reset between the third and the second edge
+ahead of a word of egress 4 in the next period, 0.15 and 0.65 of a core cycle
+after the edge. The reset reaches the port logic through two register stages,
+so the logic acts on it at the edge at which that word would leave. The run
+fails as a bench fault when fewer than four egress ports delivered in the
+recorded period.
+
+Short core resets
+-----------------
+
+The ``core_reset`` run ends with two pulses of ``rst_core_n`` that are shorter
+than an ``rx_clk`` cycle, below the minimum of four ``ring_clk`` cycles that
+the interface asks for, while every port sends an ODU1 to another egress port.
+The first pulse lasts 1.5 ns and starts 0.1 ns after a core edge. It spans one
+core edge, so the core side is in reset for three core cycles, which the
+ingress side's synchronizer always sees. The second lasts 0.6 ns and falls
+between two core edges, so the core side is in reset for two core cycles
+(1.88 ns), from the second edge after the fall to the fourth after the rise.
+The run places it so that no ``rx_clk`` edge falls within 0.02 ns of those two
+cycles, and the ingress side's synchronizer then cannot see the core reset.
+
+After each pulse the run writes the calendars again, switches every port on
+and restarts the framers. Once the loss windows of the restart close,
+``RX_OVERFLOW`` of every port must read the same two periods later, words of
+every ingress port must be delivered in those two periods, and at the end
+every word offered since must have arrived. A FIFO whose read side waits after
+a core reset for a stop of the write side that the ingress side never makes
+reads empty from then on. With such a FIFO the run fails after the 0.6 ns
+pulse on every port and passes the 1.5 ns one.
 
 Power-up sequence
 -----------------
@@ -198,9 +252,10 @@ first cycle in which it takes commands. The core side leaves reset inside the
 ring cycle of the release, so this is also the first cycle after the ring
 reset ends, and the read must be carried out. At its end the run applies the
 sequence again with six reads of nodes 0, 1 and 2 still in the chain, as
-power-up contents would be, the last two reaching nodes 0 and 1 in the first
-cycle after the reset. None of them may be answered, no other word may leave
-``ring_out``, and a read of node 7 in its first cycle must be carried out.
+power-up contents would be, timed so that nodes that passed words on in reset
+would hand the last two to nodes 0 and 1 in the first cycle after the reset.
+None of them may be answered, no other word may leave ``ring_out``, and a read
+of node 7 in its first cycle must be carried out.
 
 ``make reset-x`` runs the sequence in a four-state simulation in Icarus
 (``tests/cases/reset_x``), from unknown state with every port off and no
@@ -214,6 +269,29 @@ on each of three bad inputs:
 - ``tx_valid`` without its reset (``tests/cases/faults/reset_x_unreset_valid.patch``)
 - one ring word offered after the reset (``+ring_word``)
 - ``ring_in_valid`` unknown for one cycle after the reset (``+unknown_ring_in``)
+
+Ring reset
+----------
+
+A node drops every ring word that reaches it while its own ring reset lasts.
+The ``ring_reset`` run asserts ``rst_ring_n`` in mid-traffic with a read of
+``STATUS`` in progress at the top node, which is lost, and sends five words
+during the reset, to nodes 3, 5, 8 and 0 and to node 12, which is none. The
+ring master fails on any answer to them. It retires each after 16 ring cycles,
+and an answer that comes later fails on its tag.
+
+Every node leaves the ring reset at the same edge, so a command put on
+``ring_in`` in the first cycle after the reset ends reaches its node and must
+be carried out, and one put on one edge earlier is dropped at node 7. Only one
+word enters the ring in a cycle, so the run resets the ring three times, each
+released a quarter into a ring cycle, with such a pair for node 7, the top node
+and node 0 in turn. Reads of the standby entries that the pairs of nodes 7 and
+0 write show that only the second write of each was carried out. The run then
+drops 17 calendar reads of node 0 at steps of 0.75 ns into their handshake
+(CH-16), each followed by a read put on ``ring_in`` in the first cycle after
+the reset, which must return its own value. The core reset of the
+``core_reset`` run times its pairs at the nodes instead, since the ring keeps
+running through it, and the nodes refuse the command one edge early.
 
 Mutant checks
 -------------
@@ -327,7 +405,8 @@ Known weaknesses
 - The byte hold coverage above comes from a probe that is not part of the
   bench. The bench itself checks only the words that it receives.
 - The placement loads run for eight periods each, with one random draw of
-  slots, and the second load covers ports 4 to 7 only.
+  slots, and the second load leaves ports 2 and 3 idle. In that load the
+  channels of port 0 on the smallest blocks offer only one or two runs.
 - The core reset phases are aimed at the words of egress 4 only. A word of
   another port that completes in the cycle in which the reset acts is caught
   only when it happens to.

@@ -1399,6 +1399,7 @@ package oduxc_model;
   class framer_control;
     bit running;
     bit random_order;
+    int run_words;
     longint duty;
     longint rate[CHANNEL_IDS];
     bit active[CHANNEL_IDS];
@@ -1412,6 +1413,7 @@ package oduxc_model;
     function new();
       running = 0;
       random_order = 0;
+      run_words = 1;
       duty = 0;
       for (int c = 0; c < CHANNEL_IDS; c++) begin
         rate[c] = 0;

@@ -21,6 +21,9 @@ module oduxc_framer #(
   longint credit[CHANNEL_IDS];
   longint duty_credit;
   int bad_seq;
+  int run_chan;
+  int run_left;
+  bit run_ended;
 
   initial begin
     rx_valid = 1'b0;
@@ -29,6 +32,9 @@ module oduxc_framer #(
     rx_data = '0;
     duty_credit = 0;
     bad_seq = 0;
+    run_chan = 0;
+    run_left = 0;
+    run_ended = 0;
     for (int c = 0; c < CHANNEL_IDS; c++) begin
       credit[c] = 0;
     end
@@ -40,6 +46,7 @@ module oduxc_framer #(
     int pick;
     int owed;
     longint best;
+    longint credit_cap;
     control = framers[PORT];
     rx_valid <= 1'b0;
     if (control != null && control.running) begin
@@ -56,20 +63,24 @@ module oduxc_framer #(
         duty_credit = ONE_WORD;
       end
 
-      // Channel credits, capped at two words. The most owed channel goes next, or in random
-      // order any channel owed a word, each with the same chance.
+      // Channel credits, capped at two words, or at four runs when the framer offers words in
+      // runs. The most owed channel goes next, or in random order any channel owed a run, each
+      // with the same chance. A channel whose run has just ended waits a cycle, so that no run is
+      // longer than its length.
       pick = -1;
       best = 0;
       owed = 0;
+      credit_cap = control.run_words > 1 ? 4 * control.run_words * ONE_WORD : 2 * ONE_WORD;
       for (int c = 0; c < CHANNEL_IDS; c++) begin
         if (!control.active[c]) begin
+          credit[c] = 0;
           continue;
         end
         credit[c] += control.rate[c];
-        if (credit[c] > 2 * ONE_WORD) begin
-          credit[c] = 2 * ONE_WORD;
+        if (credit[c] > credit_cap) begin
+          credit[c] = credit_cap;
         end
-        if (credit[c] < ONE_WORD) begin
+        if (credit[c] < control.run_words * ONE_WORD || (run_ended && c == run_chan)) begin
           continue;
         end
         owed++;
@@ -83,7 +94,12 @@ module oduxc_framer #(
         end
       end
 
-      // forced word, out-of-range channel, or the most owed channel
+      // end a run whose channel was cleared
+      if (run_left > 0 && !control.active[run_chan]) begin
+        run_left = 0;
+      end
+
+      // forced word, out-of-range channel, the rest of a run, or the most owed channel
       if (control.forced.size() > 0) begin
         pick = control.forced.pop_front();
         credit[pick] -= ONE_WORD;
@@ -97,9 +113,19 @@ module oduxc_framer #(
         rx_chan <= 6'(control.bad_channel);
         rx_data <= payload::word_data(PORT, control.bad_channel, bad_seq, 1);
         bad_seq++;
+      end else if (allowed && run_left > 0) begin
+        run_left--;
+        run_ended = run_left == 0;
+        credit[run_chan] -= ONE_WORD;
+        offer(run_chan);
       end else if (allowed && pick >= 0) begin
+        run_chan = pick;
+        run_left = control.run_words - 1;
+        run_ended = run_left == 0 && control.run_words > 1;
         credit[pick] -= ONE_WORD;
         offer(pick);
+      end else begin
+        run_ended = 0;
       end
     end
   end

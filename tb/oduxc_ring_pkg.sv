@@ -118,6 +118,9 @@ package oduxc_ring_pkg;
             fail($sformatf("ring %s to no node came back as kind %0d", command.name(), response));
           end
         end
+        EXPECT_LOST: begin
+          fail($sformatf("ring %s came back as kind %0d, expected no answer", command.name(), response));
+        end
         default: ;
       endcase
       if (response == KIND_DONE && command.kind == KIND_READ && command.check_data
@@ -200,7 +203,7 @@ package oduxc_ring_pkg;
         receive(out_data);
       end
 
-      // every access has a bound
+      // time out accesses past their bound, failing all but those that a reset dropped
       foreach (in_flight[tag]) begin
         if (cycle - in_flight[tag].issued_cycle - 1 > in_flight[tag].bound + 1) begin
           expired.push_back(tag);
@@ -209,7 +212,9 @@ package oduxc_ring_pkg;
       foreach (expired[i]) begin
         ring_command command;
         command = in_flight[expired[i]];
-        fail($sformatf("ring %s has no answer after %0d ring cycles", command.name(), command.bound));
+        if (command.outcome != EXPECT_LOST) begin
+          fail($sformatf("ring %s has no answer after %0d ring cycles", command.name(), command.bound));
+        end
         in_flight.delete(expired[i]);
         lost_tag[expired[i]] = 1;
         busy[queue_of(command.node)]--;

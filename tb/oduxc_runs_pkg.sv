@@ -13,6 +13,11 @@ package oduxc_runs_pkg;
   // ring cycles from ring_in to ring_out of an access that meets no other
   localparam int RING_ACCESS_BOUND = 16;
 
+  // words that a port holds ahead of a channel that has no slot
+  localparam int RESIDUE_WORDS = 3;
+  localparam int STORE_WORDS = 64;
+  localparam int FIFO_WORDS = 8;
+
   // a channel whose Cm the bench predicts, and the words it is offered each period
   class schedule_channel;
     int port;
@@ -580,6 +585,17 @@ package oduxc_runs_pkg;
       return plan;
     endfunction
 
+    // An ODU1 on every port, each to another egress port, so that every port carries traffic on few
+    // calendar entries
+    function slice_plan short_reset_plan();
+      slice_plan plan;
+      plan = new();
+      for (int q = 0; q < PORTS; q++) begin
+        void'(plan.add_odu(q, (3 * q + 1) % CHANNELS, ODU1, 0, 2, 2, (q + 3) % PORTS, (5 * q + 2) % CHANNELS));
+      end
+      return plan;
+    endfunction
+
     // Every channel number on every port in both directions: ingress port q sends channels 2j and 2j+1
     // to egress (q + j + 1) mod 8 as egress channels 2q and 2q+1, with mixed rates and frame lengths
     function slice_plan spread_plan();
@@ -810,8 +826,10 @@ package oduxc_runs_pkg;
       end
 
       // Run port 3 flat out into channel 9, which has no slot, until the overflow count passes
-      // 2^14. The residue, the ingress buffer and the FIFO hold 19 words, and one or two more may
-      // be in flight between them, so every other word must be counted.
+      // 2^14. The store hands the channel a word only while its residue has room for the words in
+      // the read and hand-over stages as well, so once the channel stalls those stages are empty,
+      // and the port holds exactly the residue's words, the store's and the FIFO's. Every later
+      // word must be counted.
       overflow_from = framers[3].offered;
       framers[3].set_channel(9, 1.0);
       framers[3].set_duty(1.0);
@@ -823,13 +841,14 @@ package oduxc_runs_pkg;
       framers[3].clear_channels();
       core_cycles(64);
       overflow_words = int'(framers[3].offered - overflow_from);
-      expect_counter_range(3, ADDR_RX_OVERFLOW, overflow_words - 21, overflow_words - 19, "RX_OVERFLOW of a channel without slots");
+      expect_counter(3, ADDR_RX_OVERFLOW, overflow_words - RESIDUE_WORDS - STORE_WORDS - FIFO_WORDS, "RX_OVERFLOW of a channel without slots");
       read_off_calendars();
 
       // The power-up sequence again with reads of nodes 0, 1 and 2 still in the chain, as words
-      // of random power-up contents would be, the last two reaching nodes 0 and 1 in the first
-      // cycle after the reset ends. No node may carry them out, and no word may leave ring_out
-      // after the reset but the answer to the next command.
+      // of random power-up contents would be, timed so that nodes that passed words on in reset
+      // would hand the last two to nodes 0 and 1 in the first cycle after the reset ends. No node
+      // may carry them out, and no word may leave ring_out after the reset but the answer to the
+      // next command.
       ring_cycles(2);
       @(negedge bus.ring_clk);
       stale_nodes = '{2, 1, 0, 2, 0, 1};
@@ -1487,8 +1506,8 @@ package oduxc_runs_pkg;
       check_port_counters(8'hff);
 
       // ingress slots that are not evenly spread, at rates that must lose no word
-      run_placement(block_placement_plan(), "three blocks of 80 slots", 8'hff, 8'h00);
-      run_placement(mixed_placement_plan(), "random slots and blocks", 8'hf0, 8'h30);
+      run_placement(block_placement_plan(), "three blocks of 80 slots", 8'hff, 8'h00, 8'h00);
+      run_placement(mixed_placement_plan(), "random slots and blocks", 8'hf3, 8'h30, 8'h01);
     endtask
 
     // gbps of a channel that carries the given bytes a period
@@ -1532,6 +1551,46 @@ package oduxc_runs_pkg;
       end
     endfunction
 
+    // One channel on each block of consecutive slots, the blocks in slot order, at 14 x (S - 1)
+    // bytes a period, the most that the provisioning rule allows on S slots. Its partner port reads
+    // it slot for slot as an egress channel of the same number. The port has too few channel numbers
+    // that no earlier word used, so a channel that earlier words used gets frames as long as the
+    // words that it has offered, and its next word then starts a frame.
+    function void add_ceiling_blocks(slice_plan plan, int port, int sizes[$]);
+      int first;
+      first = 0;
+      foreach (sizes[k]) begin
+        int slots[$];
+        int chan;
+        int offered;
+        int frame_length;
+        real gbps;
+        for (int s = first; s < first + sizes[k]; s++) begin
+          slots.push_back(s);
+        end
+        first += sizes[k];
+
+        // pick the lowest channel that no word used, else the highest that the plan leaves free
+        chan = -1;
+        for (int c = CHANNELS - 1; c >= 0; c--) begin
+          if (plan.find(port, c) == null && (chan < 0 || board.sources[port][c].offered() == 0)) begin
+            chan = c;
+          end
+        end
+        if (chan < 0) begin
+          fail($sformatf("bench: port %0d has no channel left for block %0d", port, k));
+          return;
+        end
+        gbps = bytes_gbps(CELL_PAYLOAD * (sizes[k] - 1));
+        offered = board.sources[port][chan].offered();
+        frame_length = offered > 0 ? offered : frame_length_for(gbps);
+        void'(fixed_channel(plan, port, chan, gbps, frame_length, slots, port ^ 1, chan, slots));
+      end
+      if (first != CELL_SLOTS) begin
+        fail($sformatf("bench: the blocks of port %0d cover %0d slots", port, first));
+      end
+    endfunction
+
     // three channels a port on slots 0 to 79, 80 to 159 and 160 to 239, at 332 bytes a period each
     function slice_plan block_placement_plan();
       slice_plan plan;
@@ -1549,7 +1608,8 @@ package oduxc_runs_pkg;
     // Port 4 carries two channels on slots 0 to 119 and 120 to 239 at 95% of 14 x 119 bytes a
     // period, and port 5 six channels on blocks of 40 slots at 90% of 14 x 39. Port 6 carries three
     // channels of 80 slots drawn at random at 95% of 14 x 79, and port 7 four channels on blocks
-    // of 60 slots at 90% of 14 x 59.
+    // of 60 slots at 90% of 14 x 59. Port 0 carries sixteen channels on blocks of 3 to 35 slots
+    // at 14 x (S - 1).
     function slice_plan mixed_placement_plan();
       slice_plan plan;
       int owner[CELL_SLOTS];
@@ -1575,12 +1635,14 @@ package oduxc_runs_pkg;
         owner[s] = s / 60;
       end
       add_placed(plan, 7, owner, 4, 0.90 * CELL_PAYLOAD * 59);
+      add_ceiling_blocks(plan, 0, '{4, 3, 5, 9, 6, 11, 35, 27, 31, 21, 7, 33, 10, 13, 17, 8});
       return plan;
     endfunction
 
     // Run one placement plan with no loss window, so that every word must arrive in order, and
-    // RX_OVERFLOW must not move. Ports in random_order offer their words in random order.
-    task run_placement(slice_plan plan, string name, logic [7:0] ports, logic [7:0] random_order);
+    // RX_OVERFLOW must not move. Ports in random_order offer their words in random order, and
+    // ports in runs_of_four each channel's words in runs of four.
+    task run_placement(slice_plan plan, string name, logic [7:0] ports, logic [7:0] random_order, logic [7:0] runs_of_four);
       int overflow_start[PORTS];
       longint offered_start[PORTS];
       longint cycles_start[PORTS];
@@ -1589,6 +1651,7 @@ package oduxc_runs_pkg;
       for (int p = 0; p < PORTS; p++) begin
         framers[p].clear_channels();
         framers[p].random_order = random_order[p];
+        framers[p].run_words = runs_of_four[p] ? 4 : 1;
       end
       if (!plan.build() || !plan.check_routes(ports)) begin
         return;
@@ -1625,9 +1688,9 @@ package oduxc_runs_pkg;
             channels++;
           end
         end
-        note($sformatf("placement %s, port %0d: %0d channels, rx_valid on %0.1f%% of cycles, %0s order", name, p, channels,
-                       100.0 * real'(framers[p].offered - offered_start[p]) / real'(framers[p].cycles - cycles_start[p]),
-                       random_order[p] ? "random" : "even"));
+        note($sformatf("placement %s, port %0d: %0d channels, rx_valid on %0.1f%% of cycles, %0s order in runs of %0d", name, p,
+                       channels, 100.0 * real'(framers[p].offered - offered_start[p]) / real'(framers[p].cycles - cycles_start[p]),
+                       random_order[p] ? "random" : "even", framers[p].run_words));
       end
       drain(6);
       for (int p = 0; p < PORTS; p++) begin
@@ -1635,6 +1698,7 @@ package oduxc_runs_pkg;
           expect_counter(p, ADDR_RX_OVERFLOW, overflow_start[p], $sformatf("RX_OVERFLOW over placement %s", name));
         end
         framers[p].random_order = 0;
+        framers[p].run_words = 1;
       end
     endtask
 
@@ -1677,8 +1741,24 @@ package oduxc_runs_pkg;
       edge_ns = $realtime;
     endtask
 
-    // Nodes 7, 8 and 0 each get one command one edge before the first cycle after a reset ends,
-    // and one in that first cycle
+    // Make one node's boundary pair, a command one edge early with the outcome that the reset
+    // gives it and a command in the first cycle
+    function void boundary_pair(int node, outcome_kind early_outcome, output ring_command early, output ring_command first);
+      if (node == TOP_NODE) begin
+        early = make(KIND_READ, TOP_NODE, ADDR_STATUS, 32'h5a5a_0008);
+        first = make(KIND_READ, TOP_NODE, ADDR_PORT_ENABLE, '0);
+      end else begin
+        early = make(KIND_WRITE, node, ADDR_RX_CAL_STANDBY + 16'd6, 32'h42);
+        first = make(KIND_WRITE, node, ADDR_RX_CAL_STANDBY + 16'd7, 32'h41);
+      end
+      early.expect_outcome(early_outcome);
+      early.check_unchanged = 1;
+      boundary_early.push_back(early);
+      boundary_first.push_back(first);
+    endfunction
+
+    // Nodes 7, 8 and 0 each get one command one edge before the first cycle after a core reset
+    // ends, and one in that first cycle, both timed at the node
     function void plan_boundary(longint first_cycle, outcome_kind early_outcome);
       int nodes[3];
       nodes = '{7, TOP_NODE, 0};
@@ -1687,32 +1767,42 @@ package oduxc_runs_pkg;
       foreach (nodes[i]) begin
         ring_command early;
         ring_command first;
-        if (nodes[i] == TOP_NODE) begin
-          early = make(KIND_READ, TOP_NODE, ADDR_STATUS, 32'h5a5a_0008);
-          first = make(KIND_READ, TOP_NODE, ADDR_PORT_ENABLE, '0);
-        end else begin
-          early = make(KIND_WRITE, nodes[i], ADDR_RX_CAL_STANDBY + 16'd6, 32'h42);
-          first = make(KIND_WRITE, nodes[i], ADDR_RX_CAL_STANDBY + 16'd7, 32'h41);
-        end
-        early.expect_outcome(early_outcome);
-        early.check_unchanged = 1;
+        boundary_pair(nodes[i], early_outcome, early, first);
         schedule_at_node(early, first_cycle - 1);
         schedule_at_node(first, first_cycle);
-        boundary_early.push_back(early);
-        boundary_first.push_back(first);
       end
     endfunction
 
-    // the early commands were refused or passed, the first ones carried out
+    // The node gets one command on ring_in one edge before the first cycle after a ring reset ends,
+    // which node 7 drops, and one in that first cycle. Only one word enters the ring a cycle, so
+    // each node needs a reset of its own.
+    function void plan_ring_boundary(int node, longint first_cycle);
+      ring_command early;
+      ring_command first;
+      boundary_pair(node, EXPECT_LOST, early, first);
+      early.bound = RING_ACCESS_BOUND;
+      ring.schedule(early, first_cycle - 1);
+      ring.schedule(first, first_cycle);
+    endfunction
+
+    // describe how a command ended
+    function string answer_text(ring_command command);
+      if (ring.lost_tag[command.tag]) begin
+        return "had no answer";
+      end
+      return $sformatf("answered %0d", command.response);
+    endfunction
+
+    // the early commands were refused or dropped, the first ones carried out
     task check_boundary(string reset_name);
       foreach (boundary_first[i]) begin
         ring.wait_done(boundary_early[i]);
         ring.wait_done(boundary_first[i]);
       end
       foreach (boundary_first[i]) begin
-        note($sformatf("%s: %s one edge early answered %0d, %s in the first cycle answered %0d", reset_name,
-                       boundary_early[i].name(), boundary_early[i].response, boundary_first[i].name(),
-                       boundary_first[i].response));
+        note($sformatf("%s: %s one edge early %s, %s in the first cycle %s", reset_name,
+                       boundary_early[i].name(), answer_text(boundary_early[i]), boundary_first[i].name(),
+                       answer_text(boundary_first[i])));
       end
       check(7, ADDR_RX_CAL_STANDBY + 16'd6);
       check(7, ADDR_RX_CAL_STANDBY + 16'd7);
@@ -1845,6 +1935,123 @@ package oduxc_runs_pkg;
         fail($sformatf("STATUS reads 0x%0h after rst_core_n, expected page A and not armed", data));
       end
       check(TOP_NODE, ADDR_PORT_ENABLE);
+      short_core_resets();
+    endtask
+
+    // count the words delivered from the channels of one ingress port
+    function longint words_from(int port);
+      longint total;
+      total = 0;
+      for (int e = 0; e < PORTS; e++) begin
+        for (int c = 0; c < CHANNEL_IDS; c++) begin
+          /*verilator unroll_disable*/
+          if (board.egress[e][c].source_port == port) begin
+            total += board.egress[e][c].words;
+          end
+        end
+      end
+      return total;
+    endfunction
+
+    // Wait for a core edge E such that a pulse that falls after E and rises before the next edge
+    // holds the core side in reset from edge E + 2 to edge E + 4, as the interface gives it, with
+    // no rx_clk edge in between
+    task wait_short_reset_phase();
+      real rx_edge_ns;
+      real gap_ns;
+      real phase;
+      int waited;
+      @(posedge bus.rx_clk[0]);
+      rx_edge_ns = $realtime;
+      gap_ns = bus.rx_period_ns[0] - 2.0 * bus.core_period_ns;
+      waited = 0;
+      do begin
+        @(posedge bus.core_clk);
+        phase = $realtime + 2.0 * bus.core_period_ns - rx_edge_ns;
+        phase -= bus.rx_period_ns[0] * $floor(phase / bus.rx_period_ns[0]);
+        waited++;
+      end while ((phase < 0.02 || phase > gap_ns - 0.02) && waited < 4000);
+      if (waited >= 4000) begin
+        fail("bench: no core edge leaves the short core reset between two rx_clk edges");
+      end
+    endtask
+
+    // rst_core_n pulses shorter than an rx_clk cycle in mid-traffic, with every port carrying
+    // traffic: 1.5 ns from just after a core edge, and 0.6 ns between two core edges, aimed so
+    // that the core side's two cycles of reset fall between two rx_clk edges. Both lie below the
+    // interface's minimum reset of four ring cycles, so the run checks only that every port's
+    // ingress carries traffic again. A FIFO read side that waited for a write-side stop which the
+    // ingress side never saw would stay empty, and every word would then overflow.
+    task short_core_resets();
+      slice_plan plan;
+      real lengths[2];
+      int overflow_start[PORTS];
+      longint words_start[PORTS];
+
+      plan = short_reset_plan();
+      if (!plan.build() || !plan.check_routes(8'hff)) begin
+        return;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        framers[p].clear_channels();
+      end
+
+      // write the new map rows on a fast ring, since the top node takes one word at a time
+      bus.ring_period_ns = 1.25;
+      load_standby(plan.cfg);
+      bus.ring_period_ns = 2.0;
+      arm_and_swap();
+      set_ports(8'hff);
+      periods(1.5);
+      start_traffic(plan, 8'hff);
+      settle(8'hff);
+      lengths = '{1.5, 0.6};
+      foreach (lengths[k]) begin
+        // pulse rst_core_n, the second time between rx_clk edges
+        if (k == 0) begin
+          @(posedge bus.core_clk);
+        end else begin
+          wait_short_reset_phase();
+        end
+        #0.1;
+        bus.rst_core_n = 1'b0;
+        #(lengths[k]);
+        bus.rst_core_n = 1'b1;
+        stop_traffic();
+        registers.core_reset();
+        board.core_reset($realtime + cycles_ns(24));
+        for (int p = 0; p < PORTS; p++) begin
+          board.source_disturbed(p);
+        end
+        note($sformatf("rst_core_n pulsed low for %0.1f ns with every port carrying traffic", lengths[k]));
+        core_cycles(16);
+        ring_cycles(4);
+
+        // write the calendars again, which the reset cleared
+        load_standby(plan.cfg);
+        arm_and_swap();
+        set_ports(8'hff);
+        periods(1.5);
+        start_traffic(plan, 8'hff);
+        settle(8'hff);
+        for (int p = 0; p < PORTS; p++) begin
+          read_counter(p, ADDR_RX_OVERFLOW, overflow_start[p]);
+          words_start[p] = words_from(p);
+        end
+        periods(2);
+        for (int p = 0; p < PORTS; p++) begin
+          longint delivered;
+          expect_counter(p, ADDR_RX_OVERFLOW, overflow_start[p], $sformatf("RX_OVERFLOW after the %0.1f ns core reset", lengths[k]));
+          delivered = words_from(p) - words_start[p];
+          if (delivered == 0) begin
+            fail($sformatf("no word of ingress port %0d was delivered after the %0.1f ns core reset", p, lengths[k]));
+          end else begin
+            note($sformatf("ingress port %0d: %0d words delivered after the %0.1f ns core reset", p, delivered, lengths[k]));
+          end
+        end
+      end
+      drain(6);
+      check_port_counters(8'hff);
     endtask
 
     // Record for one period in which cycles egress 4 delivers, then assert rst_core_n so that the
@@ -1909,9 +2116,9 @@ package oduxc_runs_pkg;
     endtask
 
     // CH-16: rst_ring_n while a read of partition 0's active ingress calendar waits for its page, and a
-    // read of the same node in the first cycle after the reset. The read spends only a few core cycles
-    // on the core side, so the assertion steps through its first ring cycles by less than a core cycle.
-    // A late answer to a dropped read fails on its lost tag.
+    // read of the same node put on ring_in in the first cycle after the reset. The read spends only a
+    // few core cycles on the core side, so the assertion steps through its first ring cycles by less
+    // than a core cycle. A late answer to a dropped read fails on its lost tag.
     task drop_calendar_reads();
       ring_command dropped;
       ring_command next;
@@ -1946,9 +2153,9 @@ package oduxc_runs_pkg;
         end
         next.bound = 16;
 
-        // release a quarter into ring cycle base, so that the node takes commands from base + 3
+        // release a quarter into ring cycle base, so that the reset ends at the edge of base + 2
         base = ring.cycle + 8;
-        schedule_at_node(next, base + 3);
+        ring.schedule(next, base + 2);
         ring_edge_of(base, edge_ns);
         #(bus.ring_period_ns / 4.0);
         bus.rst_ring_n = 1'b1;
@@ -1961,14 +2168,29 @@ package oduxc_runs_pkg;
       note($sformatf("%0d calendar reads of node 0 dropped by rst_ring_n", steps));
     endtask
 
+    // Release rst_ring_n a quarter into ring cycle base, so that the reset ends at the edge of
+    // base + 2, with the boundary pair of one node on ring_in in cycles base + 1 and base + 2
+    task release_ring_reset(int node);
+      longint base;
+      real edge_ns;
+      base = ring.cycle + 12;
+      plan_ring_boundary(node, base + 2);
+      ring_edge_of(base, edge_ns);
+      #(bus.ring_period_ns / 4.0);
+      bus.rst_ring_n = 1'b1;
+      ring.paused = 0;
+      note($sformatf("rst_ring_n released, boundary commands for node %0d", node));
+      ring.wait_done(boundary_early[boundary_early.size() - 1]);
+      ring.wait_done(boundary_first[boundary_first.size() - 1]);
+    endtask
+
     // rst_ring_n alone in mid-traffic, and ring commands at the end of the reset
     task test_ring_reset();
       slice_plan plan;
       channel_plan marked;
       ring_command lost;
-      ring_command passing[$];
-      longint base;
-      real edge_ns;
+      ring_command dropped[$];
+      int later_nodes[2];
 
       bus.ring_period_ns = 2.0;
       reset_slice();
@@ -2000,28 +2222,35 @@ package oduxc_runs_pkg;
       ring.paused = 1;
       ring.ring_reset();
 
-      // in reset every node passes words through its register, so they come back after nine cycles
-      passing.push_back(make(KIND_READ, 3, ADDR_CHANNELS, 32'h5a5a_0003));
-      passing.push_back(make(KIND_WRITE, 5, ADDR_RX_CAL_STANDBY + 16'd8, 32'h44));
-      passing.push_back(make(KIND_READ, TOP_NODE, ADDR_PORT_ENABLE, 32'h5a5a_0008));
-      passing.push_back(make(KIND_WRITE, 0, ADDR_RX_CAL_STANDBY + 16'd8, 32'h45));
-      foreach (passing[i]) begin
-        passing[i].expect_outcome(EXPECT_PASS);
-        ring.schedule(passing[i], ring.cycle + 2 + i);
+      // send words during the reset, which every node drops
+      dropped.push_back(make(KIND_READ, 3, ADDR_CHANNELS, 32'h5a5a_0003));
+      dropped.push_back(make(KIND_WRITE, 5, ADDR_RX_CAL_STANDBY + 16'd8, 32'h44));
+      dropped.push_back(make(KIND_READ, TOP_NODE, ADDR_PORT_ENABLE, 32'h5a5a_0008));
+      dropped.push_back(make(KIND_WRITE, 0, ADDR_RX_CAL_STANDBY + 16'd8, 32'h45));
+      dropped.push_back(make(KIND_READ, 12, ADDR_STATUS, 32'h5a5a_000c));
+      foreach (dropped[i]) begin
+        dropped[i].expect_outcome(EXPECT_LOST);
+        dropped[i].bound = RING_ACCESS_BOUND;
+        ring.schedule(dropped[i], ring.cycle + 2 + i);
       end
-      foreach (passing[i]) begin
-        ring.wait_done(passing[i]);
+      foreach (dropped[i]) begin
+        ring.wait_done(dropped[i]);
       end
+      note($sformatf("%0d ring words sent during rst_ring_n had no answer", dropped.size()));
       ring_cycles(2);
 
-      // Release a quarter into ring cycle base, so that the reset ends at the edge of base + 2
-      base = ring.cycle + 12;
-      plan_boundary(base + 3, EXPECT_PASS);
-      ring_edge_of(base, edge_ns);
-      #(bus.ring_period_ns / 4.0);
-      bus.rst_ring_n = 1'b1;
-      note("rst_ring_n released");
-      ring.paused = 0;
+      // reset the ring once for each boundary node
+      boundary_early.delete();
+      boundary_first.delete();
+      release_ring_reset(7);
+      later_nodes = '{TOP_NODE, 0};
+      foreach (later_nodes[i]) begin
+        @(negedge bus.ring_clk);
+        bus.rst_ring_n = 1'b0;
+        ring.paused = 1;
+        ring.ring_reset();
+        release_ring_reset(later_nodes[i]);
+      end
       check_boundary("rst_ring_n");
       check(5, ADDR_RX_CAL_STANDBY + 16'd8);
       check(0, ADDR_RX_CAL_STANDBY + 16'd8);
