@@ -149,10 +149,11 @@ Case                                                      Cm for the next period
 ========================================================= ======================================
 first period after the port comes on, or after a reset    ``14*S``
 no word accepted in one of the last two intervals         ``14*S``
-a word of the channel waited for room since the last set  ``14*S``
-otherwise                                                 bytes accepted into the channel since
-                                                          the last set, plus bytes waiting,
-                                                          plus 32
+a word of the channel waited in the store with its        ``14*S``
+residue full since the last set
+otherwise                                                 bytes accepted into the channel's
+                                                          residue since the last set, plus
+                                                          bytes waiting in it, plus 32
 ========================================================= ======================================
 
 An interval runs from one set of the channel's ``Cm`` to the next. The first

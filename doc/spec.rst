@@ -97,9 +97,9 @@ Sigma-delta schedule
 
 Each channel has a byte count ``Cm`` for every period and ``S`` slots in the
 active ingress calendar. During the last 64 slots of a period the partition
-sets ``Cm`` for the next period to the bytes accepted into the residue in the
-256 cycles before, plus the bytes then waiting, plus a margin of one word (32
-bytes), limited to ``14*S``. The margin makes a channel drain slightly faster
+sets ``Cm`` for the next period to the bytes accepted into the residue since
+the channel's last set, plus the bytes then waiting in the residue (not those
+in the store), plus a margin of one word (32 bytes), limited to ``14*S``. The margin makes a channel drain slightly faster
 than it fills, so a burst from the framer finds room in its residue. A channel
 whose words had to wait in the store while its residue was full gets the full ``14*S``
 instead, and so does a channel with no history: after a clear or a reset, and
