@@ -3,7 +3,7 @@
 module port_ingress_buffer #(
   parameter int CHANNELS = 32,
   parameter int CHAN_BITS = $clog2(CHANNELS),
-  parameter int WORDS = 48,
+  parameter int WORDS = 64,
   parameter int INDEX_BITS = $clog2(WORDS),
   parameter int COUNT_BITS = $clog2(WORDS + 1)
 ) (
@@ -26,40 +26,65 @@ module port_ingress_buffer #(
   logic [WORDS-1:0][256:0]             entry;
   logic [WORDS-1:0][INDEX_BITS-1:0]    link;
   logic [WORDS-1:0]                    used;
+  logic [COUNT_BITS-1:0]               free_count;
   logic [CHANNELS-1:0][INDEX_BITS-1:0] first;
   logic [CHANNELS-1:0][INDEX_BITS-1:0] last;
   logic [CHANNELS-1:0][COUNT_BITS-1:0] queued;
 
   // Take words from the CDC FIFO, draining it while the port is off
+  // A word is taken only when an entry will be free for it in the next
+  // cycle, where it is stored into the entry chosen one cycle ahead.
   logic                  word_bad;
+  logic                  room;
   logic                  push;
+  logic                  push_sof;
   logic [CHAN_BITS-1:0]  push_chan;
-  logic                  push_first;
-  logic [CHANNELS-1:0]   pushed;
-  logic [INDEX_BITS-1:0] free_index;
-  logic                  free_found;
+  logic [255:0]          push_data;
+  logic [INDEX_BITS-1:0] alloc;
 
   assign word_bad = fifo_word[261:256] >= 6'(CHANNELS);
-  assign push_chan = fifo_word[256 +: CHAN_BITS];
-  assign fifo_pop = !fifo_empty && (clear || free_found);
-  assign push = fifo_pop && !clear && !word_bad;
-  assign push_first = (queued[push_chan] == '0);
+  assign room = (free_count > COUNT_BITS'(push));
+  assign fifo_pop = !fifo_empty && (clear || room);
 
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      pushed[c] = push && (push_chan == CHAN_BITS'(c));
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      push <= 1'b0;
+    end else begin
+      push <= fifo_pop && !word_bad;
     end
   end
 
-  // Find the lowest free entry
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      push_sof <= fifo_word[262];
+      push_chan <= fifo_word[256 +: CHAN_BITS];
+      push_data <= fifo_word[255:0];
+    end
+  end
+
+  // Choose the entry for the next push, the lowest one free after this cycle
+  logic [WORDS-1:0]      taken;
+  logic                  next_found;
+  logic [INDEX_BITS-1:0] next_alloc;
+
   always_comb begin
-    free_index = '0;
-    free_found = 1'b0;
-    for (int i = WORDS - 1; i >= 0; i--) begin
-      if (!used[i]) begin
-        free_index = INDEX_BITS'(i);
-        free_found = 1'b1;
-      end
+    taken = used;
+    if (push) begin
+      taken[alloc] = 1'b1;
+    end
+  end
+
+  port_lowest_one #(
+    .WIDTH (WORDS)
+  ) u_free (
+    .bits  (~taken),
+    .found (next_found),
+    .index (next_alloc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (next_found) begin
+      alloc <= next_alloc;
     end
   end
 
@@ -78,37 +103,44 @@ module port_ingress_buffer #(
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
+      waiting[c] = (queued[c] != '0);
       in_read[c] = read_valid && (read_chan == CHAN_BITS'(c));
       in_head[c] = head_valid && (head_chan == CHAN_BITS'(c));
       eligible[c] = waiting[c] && !in_read[c] && (in_head[c] ? (residue_count[c] <= 2'd1) : (residue_count[c] != 2'd3));
     end
   end
 
-  always_comb begin
-    choose = '0;
-    choose_any = 1'b0;
-    choose_chan = '0;
-    for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (eligible[c]) begin
-        choose = '0;
-        choose[c] = 1'b1;
-        choose_any = 1'b1;
-        choose_chan = CHAN_BITS'(c);
-      end
-    end
-  end
+  port_lowest_one #(
+    .WIDTH (CHANNELS)
+  ) u_choose (
+    .bits  (eligible),
+    .found (choose_any),
+    .index (choose_chan)
+  );
 
   always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      waiting[c] = (queued[c] != '0);
+    choose = '0;
+    if (choose_any) begin
+      choose[choose_chan] = 1'b1;
     end
   end
 
   // Store the pushed word and link it behind its channel's last word
+  logic                push_first;
+  logic [CHANNELS-1:0] pushed;
+
+  assign push_first = (queued[push_chan] == '0);
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      pushed[c] = push && (push_chan == CHAN_BITS'(c));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < WORDS; i++) begin
-      if (push && free_index == INDEX_BITS'(i)) begin
-        entry[i] <= {fifo_word[262], fifo_word[255:0]};
+      if (push && alloc == INDEX_BITS'(i)) begin
+        entry[i] <= {push_sof, push_data};
       end
     end
   end
@@ -116,7 +148,7 @@ module port_ingress_buffer #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < WORDS; i++) begin
       if (push && !push_first && last[push_chan] == INDEX_BITS'(i)) begin
-        link[i] <= free_index;
+        link[i] <= alloc;
       end
     end
   end
@@ -124,7 +156,7 @@ module port_ingress_buffer #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (pushed[c]) begin
-        last[c] <= free_index;
+        last[c] <= alloc;
       end
     end
   end
@@ -162,7 +194,7 @@ module port_ingress_buffer #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (pushed[c] && push_first) begin
-        first[c] <= free_index;
+        first[c] <= alloc;
       end else if (in_read[c] && waiting[c]) begin
         first[c] <= link[read_index];
       end
@@ -174,11 +206,21 @@ module port_ingress_buffer #(
     for (int i = 0; i < WORDS; i++) begin
       if (clear) begin
         used[i] <= 1'b0;
-      end else if (push && free_index == INDEX_BITS'(i)) begin
+      end else if (push && alloc == INDEX_BITS'(i)) begin
         used[i] <= 1'b1;
       end else if (read_valid && read_index == INDEX_BITS'(i)) begin
         used[i] <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      free_count <= COUNT_BITS'(WORDS);
+    end else if (push && !read_valid) begin
+      free_count <= free_count - COUNT_BITS'(1);
+    end else if (read_valid && !push) begin
+      free_count <= free_count + COUNT_BITS'(1);
     end
   end
 
