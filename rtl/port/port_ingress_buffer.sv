@@ -63,29 +63,27 @@ module port_ingress_buffer #(
   end
 
   // Choose the entry for the next push, the lowest one free after this cycle
+  // The entry is kept both as an index and as a one-hot select, so that the
+  // write enables of the entries come straight from registers.
+  logic [WORDS-1:0]      alloc_select;
   logic [WORDS-1:0]      taken;
-  logic                  next_found;
   logic [INDEX_BITS-1:0] next_alloc;
+  logic [WORDS-1:0]      next_select;
 
-  always_comb begin
-    taken = used;
-    if (push) begin
-      taken[alloc] = 1'b1;
-    end
-  end
+  assign taken = used | (push ? alloc_select : '0);
 
   port_lowest_one #(
     .WIDTH (WORDS)
   ) u_free (
-    .bits  (~taken),
-    .found (next_found),
-    .index (next_alloc)
+    .bits   (~taken),
+    .found  (),
+    .index  (next_alloc),
+    .onehot (next_select)
   );
 
   always_ff @(posedge clk) begin
-    if (next_found) begin
-      alloc <= next_alloc;
-    end
+    alloc <= next_alloc;
+    alloc_select <= next_select;
   end
 
   // Choose a channel whose residue will have room for one more word
@@ -113,17 +111,11 @@ module port_ingress_buffer #(
   port_lowest_one #(
     .WIDTH (CHANNELS)
   ) u_choose (
-    .bits  (eligible),
-    .found (choose_any),
-    .index (choose_chan)
+    .bits   (eligible),
+    .found  (choose_any),
+    .index  (choose_chan),
+    .onehot (choose)
   );
-
-  always_comb begin
-    choose = '0;
-    if (choose_any) begin
-      choose[choose_chan] = 1'b1;
-    end
-  end
 
   // Store the pushed word and link it behind its channel's last word
   logic                push_first;
@@ -139,7 +131,7 @@ module port_ingress_buffer #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WORDS; i++) begin
-      if (push && alloc == INDEX_BITS'(i)) begin
+      if (push && alloc_select[i]) begin
         entry[i] <= {push_sof, push_data};
       end
     end
@@ -206,7 +198,7 @@ module port_ingress_buffer #(
     for (int i = 0; i < WORDS; i++) begin
       if (clear) begin
         used[i] <= 1'b0;
-      end else if (push && alloc == INDEX_BITS'(i)) begin
+      end else if (push && alloc_select[i]) begin
         used[i] <= 1'b1;
       end else if (read_valid && read_index == INDEX_BITS'(i)) begin
         used[i] <= 1'b0;

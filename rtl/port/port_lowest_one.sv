@@ -6,7 +6,8 @@ module port_lowest_one #(
 ) (
   input  logic [WIDTH-1:0]      bits,
   output logic                  found,
-  output logic [INDEX_BITS-1:0] index
+  output logic [INDEX_BITS-1:0] index,
+  output logic [WIDTH-1:0]      onehot
 );
 
   localparam int LEVELS = (INDEX_BITS < 1) ? 1 : INDEX_BITS;
@@ -45,5 +46,16 @@ module port_lowest_one #(
 
   assign found = node_found[LEVELS][0];
   assign index = INDEX_BITS'(node_index[LEVELS][0]);
+
+  // Keep the lowest set bit alone, behind a prefix OR of the bits below it
+  logic [LEVELS:0][LEAVES-1:0] below;
+
+  assign below[0] = {leaf[LEAVES-2:0], 1'b0};
+
+  for (genvar k = 0; k < LEVELS; k++) begin : g_prefix
+    assign below[k+1] = below[k] | (below[k] << (1 << k));
+  end
+
+  assign onehot = WIDTH'(leaf & ~below[LEVELS]);
 
 endmodule
