@@ -1,0 +1,76 @@
+Tenth pass: ingress store, power-up ring, tx hold and reset crossings
+=====================================================================
+
+This pass mends four faults of the RTL that were found at the top's ports
+and in the sign-off configuration, and starts the partition's layout again
+from synthesis on the mended RTL. Commits 8b4885a to the last of the pass.
+Session of 2026-12-24, 15 cores, 47 GB. The build folder was empty at the
+start of the session, so every stage ran from synthesis.
+
+The four faults and their mends
+-------------------------------
+
+=== ============================================= =========================================== ==========================================
+No. Fault                                         Mend                                        Test, and its result before the mend
+=== ============================================= =========================================== ==========================================
+1   Channels on contiguous blocks of slots lose   A store of 64 words with a linked list for  ``dr9_ceiling``, placement loads A and B:
+    ingress words: the one head register held     each channel replaces the single-head       97 words lost on every port in load A,
+    every channel behind a full residue           buffer (``port_ingress_buffer``)            537 to 658 more in load B
+2   After the documented power-up a ring node     Nodes drop ring words while their ring      ``dr1_gates`` (two reads carried out that
+    carries out a word left in the chain          reset lasts (``ring_node``)                 nobody sent); the four-state reset
+                                                                                              simulation (``ring_out_valid`` unknown)
+3   tx fields change in the first cycle of a      The egress word register loads only         ``core_reset``: tx4 and tx6 fields
+    clear, with ``tx<p>_valid`` low               outside a clear (``port_reassembly``)       changed with valid low
+4   Resets reach another domain's logic through   Each domain takes another's reset only as   sign-off crossings with per-domain reset
+    asynchronous resets                           data through its own synchronizer (FIFO,    entries: 80 unlisted crossings into
+                                                  rx input, ring node)                        core_clk and rx_clk
+=== ============================================= =========================================== ==========================================
+
+Each test was run on the RTL before the mend (commit 3032ed7, or a scratch
+copy of it) and fails there; all twelve bench runs pass on the mended RTL.
+For item 4 the crossings check ran on the partition's scan netlist of both
+RTL versions (a copy of the sign-off configuration with ``files.odb`` set
+to ``scan.odb``, since the check reads a database and no final database
+existed). Its lines on the RTL before the mend::
+
+    FAIL  crossings    6 of 8 items passed, 103 s
+            fail unlisted/func: 80 crossings with no [[crossing]] entry: rst_core_q (core_clk)
+            to u_rx_input.u_core_reset_sync.meta (rx_clk), rst_ring_n (asynchronous) to
+            u_ring_node.u_ring_active_sync.meta (core_clk), rst_rx_n (asynchronous) to
+            u_cdc_fifo.u_wr_running_sync.q (core_clk).
+
+and on the mended RTL ``PASS  crossings    8 of 8 items passed``.
+
+The store's review
+------------------
+
+The store was reviewed before layout as a change of the plan, by a model of
+the ingress written for the review (not kept in the project). It found that
+48 words were too few for unequal blocks with words in runs of four (58
+words needed) and for a calendar change that moves a channel's block later
+(61 to 64), that a core reset shorter than an rx_clk cycle could leave the
+FIFO's read side waiting for good, and that a ring reset clearing the
+request toggle at its last edge could make the top node repeat its last
+access. The store now holds 64 words, the core side holds the ingress
+side's copy of the core reset until the FIFO's write side has stopped, and
+the ring node's core side holds a ring reset two more core cycles. The
+findings are CH-19, CH-22 and CH-23 in the design review table. The rise of
+a channel's rate and a channel whose last slot is removed are stated as
+limits in the interface specification, not mended.
+
+Placement of the first store
+----------------------------
+
+The first placement of the 64-word store (commit 5d719ac, 143,838 cells,
+27,609 um2 after placement) missed core_clk setup at the store's gate
+enables: -113.8 ps at placement with ideal clocks, and -905 ps in the tree
+stage's repair with the gates' clock latency. The worst path ran from the
+store's ``used`` map through a 32-cell chain of AO21 cells, which synthesis
+made of the loop that finds the lowest free entry, into the write decode
+and the gate enables of the entries. The tree stage was stopped. The store
+now takes each word into a push stage with an entry chosen one cycle ahead,
+and tree encoders (``port_lowest_one``) find the free entry and the channel
+to serve.
+
+Stage times before that: synthesis 1.5 minutes, scan 0.4, floorplan 0.2,
+grid 2.6, placement 32.9 (8 threads).

@@ -22,76 +22,61 @@ integration in [doc/integration.rst](doc/integration.rst), verification in
 
 ## Status
 
-Nothing is signed off. This is the ninth pass
-([runs/ninth-pass.rst](runs/ninth-pass.rst)), built by the flow of commit
-e7b2374: the partition's change stage now writes its routed database
-before any extraction, which had dropped the router's patch wires, and a
-new swap stage mends the last setup misses by SLVT swap and the clock pin
-slew by threshold swap, with no wire changed. On the partition's new final
-database the sign-off run passes routing, drc, lvs and setup and hold in
-every mode and corner in substance: those four report FAIL only because
-the run read the pending rows for them, now removed, before they passed.
-electrical (2 slew pins at SS, 16 at FF) and clocks (one clock pin at
-75.2 ps against 60 at TT) stay open; power (42.48 mW) and ir pass, and the
-run rewrote the partition's rows of runs/signoff.csv. The top was not built again this pass:
-its figures are the eighth pass's global route
-([runs/eighth-pass.rst](runs/eighth-pass.rst)) and the fourth pass's routed,
-final and sign-off runs ([runs/fourth-full-pass.rst](runs/fourth-full-pass.rst)).
+Nothing is signed off. This is the tenth pass
+([runs/tenth-pass.rst](runs/tenth-pass.rst)), which changes the RTL for
+four faults and starts the layout again from synthesis:
 
-RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). One change
-since, with a failing test as its reason: commit 307e16d arms the bank
-pair's read-and-write check at the first reset (CH-12).
+- The ingress loses no word when a port's channels sit on contiguous blocks
+  of slots: a 64-word store with a list for each channel replaces the
+  single-head buffer, so no word waits behind another channel's full
+  residue. The interface specification states the condition under which no
+  word is lost.
+- Ring nodes drop ring words while their ring reset lasts, so no word from
+  power-up is carried out or leaves the slice.
+- The tx fields hold their last word's values through a core reset.
+- Each clock domain takes another domain's reset only as data through its
+  own synchronizer, and the sign-off crossings check's reset entries name
+  only their own domain's synchronizers.
+
+The twelve bench runs pass on the mended RTL at both levels, and each new
+test fails on the RTL before its mend. The layout figures below are the
+ninth pass's (partition) and earlier passes' (top), all on the RTL before
+these mends, and the tenth pass's layout had not reached routing when this
+record was written: see the run record for the stage it reached. The store
+makes the partition larger (377.136 x 127.440 um against 328.752 x 106.380
+um), so the top's outline grows past its goal of 424,400 um2.
+
+RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). Changes
+since, each with a failing test as its reason: commit 307e16d arms the bank
+pair's read-and-write check at the first reset (CH-12), and the tenth
+pass's mends (CH-17 to CH-23 in the design review table).
 
 Closed so far:
 
-- The bench passes all its runs at both levels, coverage is 99% of lines
-  and branches at both levels (now in CI), and the top's mutant survivor
-  (an egress byte held across an odd number of cycles) is killed; the five
-  mutants left change no output or can't be seen, with the reasons in
-  doc/verification.rst.
+- The bench passes all its runs at both levels, including the tenth pass's
+  placement loads, power-up ring and reset checks; coverage is at least 90%
+  of lines and branches at both levels (CI).
 - A ring read of an off port's active calendar page takes at most 14 ring
   cycles against the specification's 16 (`dr1_gates`).
-- The partition's tree has every local gate at one level, as a leaf at its
-  registers (CH-9): on its eighth-pass final database core_clk insertion
-  405.5 ps and skew 74.0 ps at SS, 245.1 and 52.1 ps at FF (skew 413.0 ps
-  in the fifth pass); gated share 89.1%; its gate enables meet hold.
-- The partition routes to convergence with one M2 short left (6,526
-  violations in the fifth pass's capped route). Its full sign-off run with
-  `--record` (runs/signoff.csv) passes every check but slack, clocks and
-  electrical, which stay open: routing, drc, lvs, rtl, mutants, gatesim,
-  power (44.96 mW) and ir (0.35%) among them.
-- The partition's sign-off timing: setup -105.1 ps at SS (484 endpoints;
-  -435.9 ps in the fifth pass), hold -7.2 ps at FF (11 endpoints; -209.5 ps),
-  no shift-mode setup miss, no pulse-width miss.
-- The partition's scan chains shift on its final netlist (19 of 19).
-- The size check passes at 118,470 cells against the corrected plan of
-  200,000; its pending row is gone.
-- The top's hold repair needs 8,571 buffers at global route (30,017 in the
-  fifth pass), with hold met on the routed estimate and no overflow.
-- The top's grid is derived in the specification and checked on the placed
-  top that the flow built with it: 1.62% on VDD and 1.76% on VSS (6.57% and
-  5.85% with the fifth pass's grid), by `scripts/grid_drop.tcl`.
-- Hand-off views are built by `make views`, and doc/integration.rst is
-  written.
+- The four-state reset simulation applies the documented power-up and
+  passes, and its self-test catches three planted faults.
+- The crossings check passes on the partition's scan netlist with the
+  narrowed reset entries, and fails on the RTL before the mends.
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
-- Partition sign-off (ninth pass): electrical and clocks open as above.
-  rx_clk skew 105.5 ps at SS against 80 (eighth pass's clock report; the
-  report was not run on the ninth pass's database).
-- Clocks: insertion through a
-  partition about 870 ps on the top's tree stage estimate against 595,
-  hierarchy skew and tap spread (23.5 ps on the estimate against 20). The
-  trunk takes 471.4 ps from the south pin to a partition pin on its
-  estimate (budget 340 ps).
-- Top: rx input hold takes 8,272 hold buffers in the west channel at the
-  eighth pass's global route (6,576 in the sixth)
-  (CH-13), the 128-bit buses are not yet routed over the stacks, and the
-  top's detailed route, final stage, sign-off, flat timing, clock reports on
-  its final database and scan shift are the fourth pass's.
+- The partition's and the top's layout on the mended RTL: not routed, not
+  signed off. The ninth pass's partition sign-off (on the RTL before the
+  mends) had setup and hold met in every mode and corner, with electrical
+  (2 slew pins at SS) and clocks (one clock pin at TT) open.
+- Clocks: insertion through a partition about 870 ps on the top's tree
+  stage estimate against 595, hierarchy skew and tap spread (sixth pass).
+- Top: rx input hold buffers in the west channel (CH-13), the 128-bit buses
+  over the stacks, and the top's detailed route, final stage and sign-off
+  (fourth pass's figures).
+- The top's outline goal, which the larger partition exceeds.
 - `make signoff` from a clean checkout, `signoff run --release` and the
-  1.0 tag: not done. A full run of both levels takes about six hours after
-  the top's route, which has not ended.
+  1.0 tag: not done.
 
 ## Tap arrivals and enables
 
@@ -113,7 +98,7 @@ sixth pass's top figures from commit 6635075.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Throughput a port | 127.5 Gb/s | 127.5 Gb/s (client data 102.8 Gb/s) | bench `workload`, sign-off bench check |
+| Throughput a port | 127.5 Gb/s | 127.5 Gb/s (client data 102.8 Gb/s); no word lost with a port's channels on contiguous blocks, unequal blocks or random slots near their full rate (tenth pass) | bench `workload` and `dr9_ceiling`, sign-off bench check |
 | Read side, map read to egress input register | 5 cycles | 5 cycles | bench, every run |
 | Setup at SS, partition | met at sign-off | met, worst +6.2 ps in func (ninth pass, commit e7b2374) | sign-off run, runs/ninth-pass.rst |
 | Hold at FF, partition | met at sign-off | met in every mode and corner, worst +1.0 ps (ninth pass) | sign-off run, runs/ninth-pass.rst |
@@ -127,9 +112,9 @@ sixth pass's top figures from commit 6635075.
 | Skew inside a partition | at most 80 ps | core_clk 74.0 ps at SS, 52.1 ps at FF; rx_clk 105.5 ps at SS, 87.4 ps at FF (eighth pass, final database) | clock report, runs/eighth-pass.rst |
 | Skew across the hierarchy | at most 100 ps | 538.5 ps at SS on the top's global route estimate composed with the partition's tree stage (sixth pass) | clock report, runs/sixth-full-pass.rst |
 | Gate enables | met in both modes | partition 28 below zero at SS in func (-7.6 ps), hold met (eighth pass); top 19 met on the sixth pass's global route estimate | clock reports, runs/eighth-pass.rst |
-| Partition starting utilization | 58% | 58.0% (19,967 um2 in a 34,436 um2 core), 66% final (eighth pass) | runs/eighth-pass.rst |
-| Top die area | at most 424,400 um2 | 424,370 um2 (348.192 x 1,218.780 um, eighth pass) | top floorplan log, runs/eighth-pass.rst |
-| Partition cells | 200,000 planned | 118,470 synthesised (sign-off size check) | sign-off run, sixth pass |
+| Partition starting utilization | 58% | 57.9% (27,478 um2 in a 375.41 x 126.36 um core, tenth pass's floorplan); 66% final on the RTL before the store (eighth pass) | floorplan log, runs/tenth-pass.rst |
+| Top die area | at most 424,400 um2 | 424,370 um2 on the RTL before the store (eighth pass); the tenth pass's partition makes the top about 397 x 1,392 um, some 553,000 um2 (estimate from the outline formula of the specification) | runs/eighth-pass.rst, runs/tenth-pass.rst |
+| Partition cells | 200,000 planned | 143,745 synthesised (tenth pass, synthesis statistics; the sign-off size check was not run) | runs/tenth-pass.rst |
 | Static IR drop | 2% top, 1% partition | top 1.62% VDD, 1.76% VSS with the revised grid on the sixth pass's placed top (estimate); partition 0.35% (sign-off ir, sixth pass) | scripts/grid_drop.tcl, runs/sixth-full-pass.rst |
 | Scan chains | every chain shifts | the partition's 19 on its sixth-pass final netlist; the top's 155 on the fourth pass's | scan shift runs |
 
