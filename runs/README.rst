@@ -47,6 +47,9 @@ seventh-pass, change stage trial     oduxc_port   detailed route  -147.0    -4.8
 eighth-pass                          oduxc        global route    -305.5    -7.46     -50.7  0          n/a     not counted
 eighth-pass                          oduxc_port   final           -59.9     -0.51     +0.9   0          22,548  22,633 um2, 66%
 ninth-pass                           oduxc_port   final           +6.2      0         +1.0   0          0       22,633 um2, 66%
+tenth-pass, first store              oduxc_port   placement       -191.4    -1,178    +4.9   n/a        n/a     143,838 cells, 27,609
+tenth-pass                           oduxc_port   clock tree      -22.3     -1.40     +0.7   n/a        n/a     162,318 cells, 30,527
+tenth-pass                           oduxc_port   global route    -4.0      n/a       +10.0  0          n/a     165,628 cells
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -112,6 +115,9 @@ Records:
   failures (extraction dropped the router's patch wires) and its fix, the
   swap stage to SLVT, and the partition's sign-off run on its new final
   database.
+- tenth-pass.rst: the ingress store, power-up ring, tx hold and reset
+  crossing mends and their tests, the store's review, and the partition
+  from synthesis to global route on the mended RTL.
 - eighth-pass.rst: the partition tree trial in the chain, the change stage
   with threshold swap in the chain, the partition's final database, clock
   report and sign-off run, and the top again to global route.

@@ -74,3 +74,56 @@ to serve.
 
 Stage times before that: synthesis 1.5 minutes, scan 0.4, floorplan 0.2,
 grid 2.6, placement 32.9 (8 threads).
+
+Placement and tree of the pipelined store
+-----------------------------------------
+
+With the push stage and the tree encoders (commit after 5d719ac), ``make
+cts-port`` on 8 threads: synthesis 143,745 cells and 23,839 um2 (1.0
+minute); the scan netlist's cells take 27,478 um2, which the floorplan puts
+in a core of 375.41 x 126.36 um, a die of 377.136 x 127.440 um (57.9%
+starting utilization). The 16 core_clk chains hold 2,962 or 2,963 flops, so
+``flow/stitch.tcl`` allows 3,200 a chain (it stopped the first placement at
+2,000).
+
+============================ ========== ========== ========== ==================
+Stage                        WNS (ps)   TNS (ns)   Hold (ps)  Cells, area (um2)
+============================ ========== ========== ========== ==================
+placement, first store       -191.4     -1,178     +4.9       143,838, 27,609
+placement, pipelined store   -42.2      -1.97      +4.0       143,821, 27,642
+tree                         -22.3      -1.40      +0.7       162,318, 30,527
+============================ ========== ========== ========== ==================
+
+Placement 33.7 minutes and tree 35.8 minutes (8 threads), against about 12
+and 7 in the eighth pass. At placement the worst paths are the segmenter's
+window read behind ``s4_chan`` (the partition is 48 um wider), and none of
+the store's. The tree stage pads 1,548 and then 1,025 leaf drivers, with a
+core_clk median register insertion of 401.0 ps at SS (the eighth pass:
+405.5 ps) and an rx_clk median of 377.6 ps.
+
+Global route and the top's outline
+----------------------------------
+
+``make groute-port`` (18.5 minutes, 8 threads): no overflow on any layer
+(M2 63.7%, M3 47.3%, M4 54.5%, M5 6.1% of resources used), 1,756,290 um of
+wire over 158,468 nets. The stage's setup repair ended at -4.0 ps with 4
+endpoints below zero (from -217.0 ps on the first global-route estimate,
+the segmenter's window read the worst), and its hold repair at +10.0 ps,
+165,628 cells in all (the stage's own log).
+
+The top's floorplan on the partition's early views of this tree stage
+(``make floorplan-top``): die 396.576 x 1,387.260 um, aspect 3.50, 550,154
+um2 against the goal of 424,400 um2 (the eighth pass's 424,370 um2 on the
+RTL before the store). The growth is the partition's: at the 58% starting
+utilization its core grew with the store's 16,800 flops and their read
+multiplexer.
+
+What was not run
+----------------
+
+- The partition's detailed route, change, swap and final stages, its clock
+  report and scan shift, and its sign-off run: the route takes about 90
+  minutes at this size, more than the session had left after global route.
+- The top beyond its floorplan: placement, tree, global route, detailed
+  route and sign-off.
+- Flat timing, ``make views``, a clean-checkout ``make signoff``.

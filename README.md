@@ -41,8 +41,9 @@ four faults and starts the layout again from synthesis:
 The twelve bench runs pass on the mended RTL at both levels, and each new
 test fails on the RTL before its mend. The layout figures below are the
 ninth pass's (partition) and earlier passes' (top), all on the RTL before
-these mends, and the tenth pass's layout had not reached routing when this
-record was written: see the run record for the stage it reached. The store
+these mends, and the tenth pass's partition reached global route (no overflow, setup
+-4.0 ps and hold +10.0 ps after the stage's repairs) and the top its
+floorplan. The store
 makes the partition larger (377.136 x 127.440 um against 328.752 x 106.380
 um), so the top's outline grows past its goal of 424,400 um2.
 
@@ -113,7 +114,7 @@ sixth pass's top figures from commit 6635075.
 | Skew across the hierarchy | at most 100 ps | 538.5 ps at SS on the top's global route estimate composed with the partition's tree stage (sixth pass) | clock report, runs/sixth-full-pass.rst |
 | Gate enables | met in both modes | partition 28 below zero at SS in func (-7.6 ps), hold met (eighth pass); top 19 met on the sixth pass's global route estimate | clock reports, runs/eighth-pass.rst |
 | Partition starting utilization | 58% | 57.9% (27,478 um2 in a 375.41 x 126.36 um core, tenth pass's floorplan); 66% final on the RTL before the store (eighth pass) | floorplan log, runs/tenth-pass.rst |
-| Top die area | at most 424,400 um2 | 424,370 um2 on the RTL before the store (eighth pass); the tenth pass's partition makes the top about 397 x 1,392 um, some 553,000 um2 (estimate from the outline formula of the specification) | runs/eighth-pass.rst, runs/tenth-pass.rst |
+| Top die area | at most 424,400 um2 | 424,370 um2 on the RTL before the store (eighth pass); the tenth pass's top floorplan on the larger partition is 396.576 x 1,387.260 um, 550,154 um2 | runs/eighth-pass.rst, runs/tenth-pass.rst |
 | Partition cells | 200,000 planned | 143,745 synthesised (tenth pass, synthesis statistics; the sign-off size check was not run) | runs/tenth-pass.rst |
 | Static IR drop | 2% top, 1% partition | top 1.62% VDD, 1.76% VSS with the revised grid on the sixth pass's placed top (estimate); partition 0.35% (sign-off ir, sixth pass) | scripts/grid_drop.tcl, runs/sixth-full-pass.rst |
 | Scan chains | every chain shifts | the partition's 19 on its sixth-pass final netlist; the top's 155 on the fourth pass's | scan shift runs |
