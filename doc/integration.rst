@@ -232,7 +232,9 @@ owns chains 152 to 154.
 154                top          ``ring_clk``
 ================== ============ ===================
 
-To shift, hold ``scan_en`` at 1 and run every clock at 100 MHz. ``scan_en``
+A partition's core_clk chains hold up to 2,963 flops each, so loading one
+takes about 30 us at 100 MHz. To shift, hold ``scan_en`` at 1 and run every
+clock at 100 MHz. ``scan_en``
 opens every clock gate of the slice through the gate's test enable, so every
 register of a chain takes every edge. ``scripts/scan_shift.sh`` shifted a
 pattern through all 155 chains of the fourth pass's final netlists

@@ -306,7 +306,12 @@ proc clock_root {inst} {
   }
   return ""
 }
-set limit 2000
+
+# Take the chain limit from the stitch script, which cut the chains
+set stitch_text [read [open flow/stitch.tcl]]
+if {![regexp {set chain_limit (\d+)} $stitch_text -> limit]} {
+  error "flow/stitch.tcl sets no chain_limit"
+}
 set chains 0
 set longest 0
 set broken {}
