@@ -187,6 +187,44 @@ must read the same before and after it. Every map row of a load changes, and
 the top node writes one word at a time, so the standby pages of these loads
 are written with ``ring_clk`` at 1.25 ns.
 
+Ingress store entries
+---------------------
+
+The store puts each word into its lowest free entry, which a tree encoder
+finds both as an index for the channel lists and as a one-hot select for the
+write. In most runs the store holds only a few words, so the lowest free entry
+stays among the first few. A probe in a scratch copy of the RTL recorded the
+entries that took words in each run. Only three ports filled their store: port
+3 of ``dr1_gates``, with words of a channel without slots, which never leave,
+and port 3 of ``contention`` and port 0 of ``core_reset``, whose channels run
+flat out. No other port of any run used an entry above 36, and no port of the
+workload one above 7.
+
+The ``changes`` run therefore ends its second block setting with an overload.
+Every channel of every port is offered at four times its rate for four
+periods, with ``rx_valid`` still high on at most 87% of the cycles. A port
+then carries 80 words a period and is offered about 105, so its FIFO stays
+full and its store holds 64 words. Each word that a channel takes frees one
+entry while the other 63 are in use, and the next word goes into that entry,
+so the encoder is driven to every entry in turn. The channels return to their
+rates for two periods before the loss window closes. ``RX_OVERFLOW`` of every
+port must rise during the overload, or the run fails as a bench fault. Every
+word must still arrive whole and in order, and the words lost on the full FIFO
+are checked against ``RX_OVERFLOW`` as in every run. With the overload, every
+entry of every port took words at least twice in the run.
+
+Mutant 15 of the top holds ``high_found`` of node 1 on level 2 of port 6's
+free-entry encoder at 0, so entries 6 and 7 look taken one level up. The draw
+that left it alive was made on the RTL of commit b0a8572, in which the index
+also selected the entry to write. There the mutant changed an output only with
+entries 0 to 5 and 8 to 63 in use and 6 or 7 free, which no run reached. With
+the overload, ``changes`` fails on that RTL with ``egress 6 channel 15
+delivered a word of port 6 channel 12, but is fed by port 6 channel 15``. On
+the current RTL the one-hot select still writes the right entry, but the index
+points elsewhere whenever 6 or 7 is the lowest free entry. The draw in the
+table below, made on the current RTL, catches the mutant with ``dr9_ceiling``,
+and the mutant applied by hand fails ``changes`` at the overload as well.
+
 Tx fields during a core reset
 -----------------------------
 
@@ -303,24 +341,28 @@ Both levels pass their bars on the bench of this section:
 ========== ================ ===================== ==================================
 Level      All modules      Control logic         Survivors
 ========== ================ ===================== ==================================
-top        30 of 30         18 of 20              97, 102
-partition  28 of 30, one    19 of 20, one         8, 26, 91
+top        30 of 30         17 of 20              94, 97, 106
+partition  29 of 30, one    19 of 20, one         9, 92
            replaced         replaced
 ========== ================ ===================== ==================================
 
 The two mutants that the command replaced in the partition's draw change no
-output by construction. Mutant 19 inverts a data bit of a memory write port in
+output by construction. Mutant 25 inverts a data bit of a memory write port in
 Yosys's reading of the segmenter's frame-start flags, a net that no logic
-reads. Mutant 100 loads the registers of the segmenter's last stage in every
+reads. Mutant 101 loads the registers of the segmenter's last stage in every
 cycle instead of only with ``s4_valid``, and those registers are read only
 with ``s5_valid``. That enable lets synthesis put the registers behind a clock
 gate, so it serves power.
 
+At the top the command does not try its survivors for differences that no
+output uses, because the design is too large for that analysis. The reasons
+given below for the top's survivors come from the RTL.
+
 Mutants that change no output
 -----------------------------
 
-Four mutants of the two draws change no output of their level under the inputs
-that the interface allows. Mutant 97 of the top and mutant 91 of the partition
+Five mutants of the two draws change no output of their level under the inputs
+that the interface allows. Mutant 97 of the top and mutant 92 of the partition
 are the same change, drawn at both levels.
 
 .. list-table::
@@ -329,7 +371,7 @@ are the same change, drawn at both levels.
    * - Mutant
      - Change
      - Why the logic is there, or the weakness
-   * - Top 97 and partition 91
+   * - Top 97 and partition 92
      - ``clear`` no longer clears ``e1_word_valid`` in ``port_reassembly``
      - The clear is a second guard beside the ``!clear`` term of
        ``e1_valid``, which already blocks a word in every cycle of the clear.
@@ -339,20 +381,41 @@ are the same change, drawn at both levels.
        ``rd_valid_q`` is reset with the core, so no input that the interface
        allows shows the change. The guard adds nothing to the function. It is
        redundant logic, and no test can catch the mutant.
-   * - Top 102
+   * - Top 94
+     - A ring reset no longer clears ``req_toggle`` in partition 4's ring
+       node
+     - The clear starts both sides of the handshake from 0 after a ring
+       reset. The core side copies ``req_sync`` into ``ack_toggle`` in every
+       cycle of its drop, which lasts from a few core cycles into the ring
+       reset until two core cycles after it, and ``ack_sync`` follows
+       ``ack_toggle`` from the edge at which ``ring_active`` rises. Both
+       sides therefore agree on whatever value the toggle keeps, and the node
+       takes the first command after the reset as before. The access state is
+       still reset, so no response comes for an access that the reset lost. A
+       command that reaches the node at the first edge of the reset moves the
+       toggle under the mutant, but the core side sees the new toggle no
+       earlier than its drop and raises no request. The mutant changes only
+       the toggle's value, which no output shows, and no test can catch it.
+       ``make reset-x`` passes with it too.
+   * - Top 106
      - ``ack_sync`` stuck at 0 in the pending term of partition 7's ring node,
        so the term reads ``req_toggle``
      - The term keeps the tap of a partition open until the ring side has
        seen the core side's acknowledge. While an access runs,
-       ``state != IDLE`` covers the same cycles. After a ring reset the reset
-       term holds the flag for at least two ring cycles, about 17 core
-       cycles, which is long enough for the core side to realign its toggle
-       at the nominal clocks. The mutant only keeps partition 7's gate open
-       after an odd number of its accesses. That costs power and changes no
-       output of the top, and the bench cannot see a clock gate. The term
-       guards the handshake if ``core_clk`` runs much slower against
-       ``ring_clk`` than specified.
-   * - Partition 8
+       ``state != IDLE`` covers the same cycles. In a ring reset of at least
+       four ring cycles the core side copies the cleared toggle long before
+       the reset ends, so ``ack_sync`` never differs from it. Only a shorter
+       reset lets the mutant lower the flag early, while ``ack_sync`` still
+       shows the acknowledge from before the reset. Even then the core side
+       copies the cleared toggle within three core cycles of the clear, a
+       ring cycle before the mutant's gate closes. Otherwise the mutant keeps
+       partition 7's gate open after an odd number of its accesses. That
+       costs power and changes no output of the top, and the bench cannot see
+       a clock gate. The term guards the handshake if ``core_clk`` runs much
+       slower against ``ring_clk`` than specified. The gate of a port that is
+       off could then close before its core side copies the cleared toggle,
+       and the node would refuse every later command.
+   * - Partition 9
      - ``reg_req || in_progress`` stuck at 1 in the acknowledge of the
        partition's ring node
      - The guard takes an acknowledge only for the access in progress.
@@ -363,11 +426,12 @@ are the same change, drawn at both levels.
        a calendar read that a ring reset dropped (CH-16). The guard is
        redundant, and no test can catch the mutant.
 
-Mutant 26 of the partition changes an output. It writes ``0x10`` instead of
-zero into the payload bytes of a cell beyond its count on ``wr_data``. The
+A mutant of an earlier partition draw changed an output that the bench cannot
+see. It wrote ``0x10`` instead of zero into the payload bytes of a cell beyond
+its count on ``wr_data``. The
 interface defines the spare header bits as zero but leaves those payload bytes
 free, and the egress side ignores them. The bench sees ``wr_data`` only through
-the banks and the egress ports, so it cannot catch the mutant. Even if the
+the banks and the egress ports, so it could not catch the mutant. Even if the
 interface specification required those bytes to be zero, the bench could not
 check them, since it reaches no signal inside the slice. An assertion in the
 RTL at the bank pair's write register could.
@@ -399,7 +463,7 @@ Known weaknesses
   that the top does not pass on (the payload bytes of ``wr_data`` beyond a
   cell's count, ``ring_pending``) are not checked at the partition level.
 - No run checks clock gate activity. A gate held open for too long changes
-  power only, as mutant 102 of the top shows.
+  power only, as mutant 106 of the top shows.
 - The ring access bound is measured only with ``ring_clk`` at 125 MHz and
   ``core_clk`` at its nominal period.
 - The byte hold coverage above comes from a probe that is not part of the

@@ -2715,6 +2715,45 @@ package oduxc_runs_pkg;
       return plan;
     endfunction
 
+    // set every framer channel of the plan to a multiple of its rate
+    task scale_rates(slice_plan plan, real factor);
+      foreach (plan.channels[i]) begin
+        channel_plan channel;
+        channel = plan.channels[i];
+        framers[channel.in_port].set_channel(channel.in_chan, factor * channel.gbps * bus.rx_period_ns[channel.in_port] / 256.0);
+      end
+    endtask
+
+    // Offer every channel at four times its rate, well above what its slots carry, so that every
+    // port's store stays full. Each entry that a read frees is then refilled while all the others
+    // are in use, which steers the free-entry encoder to every position in turn.
+    task overload_stores(slice_plan plan);
+      int overflow_before[PORTS];
+      int overflow_after;
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_RX_OVERFLOW, overflow_before[p]);
+        board.open_loss(p, $realtime, 1);
+      end
+      scale_rates(plan, 4.0);
+      note("every channel offered at four times its rate");
+      periods(4);
+      scale_rates(plan, 1.0);
+      note("every channel back at its rate");
+      periods(2);
+      for (int p = 0; p < PORTS; p++) begin
+        board.close_loss(p, $realtime);
+      end
+
+      // a port whose FIFO never overflowed never had a full store
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_RX_OVERFLOW, overflow_after);
+        if (overflow_after == overflow_before[p]) begin
+          fail($sformatf("bench: the store of port %0d never filled", p));
+        end
+      end
+      note("RX_OVERFLOW rose on every port, so every store was full");
+    endtask
+
     task run_block_setting(bit odd);
       slice_plan plan;
       plan = block_plan(odd);
@@ -2728,6 +2767,9 @@ package oduxc_runs_pkg;
       start_traffic(plan, 8'hff);
       settle(8'hff);
       periods(10);
+      if (odd) begin
+        overload_stores(plan);
+      end
       drain(6);
       check_port_counters(8'hff);
       set_ports(8'h00);
