@@ -117,7 +117,11 @@ Records:
   database.
 - tenth-pass.rst: the ingress store, power-up ring, tx hold and reset
   crossing mends and their tests, the store's review, and the partition
-  from synthesis to global route on the mended RTL.
+  from synthesis to global route on the mended RTL, then its detailed
+  route, change, swap and final stages, why the route lost 156 ps on the
+  global route estimate (long detoured wires), the repeater trial, a
+  partial sign-off run on the final database, and the top's placement and
+  tree.
 - eighth-pass.rst: the partition tree trial in the chain, the change stage
   with threshold swap in the chain, the partition's final database, clock
   report and sign-off run, and the top again to global route.

@@ -122,12 +122,121 @@ RTL before the store). The growth is the partition's: at the 58% starting
 utilization its core grew with the store's 16,800 flops and their read
 multiplexer.
 
+Detailed route, change, swap and final stages
+---------------------------------------------
+
+In the next session (2026-12-24, same flow and RTL), ``make final-port``
+from the saved global route database, 8 threads for route and change, 4
+for swap and final:
+
+- Route: 88.6 minutes, peak 30.6 GB, no violation after 26 iterations,
+  1,419,195 um of wire (M2 278,855, M3 555,944, M4 516,880, M5 67,515),
+  every net routed.
+- Change stage (``flow/eco.tcl``): 131.5 minutes, its new detailed route
+  102 minutes at a peak of 35.7 GB, no violation at its end. On the routed
+  database's extracted parasitics, before the change: setup -159.9 ps at
+  SS (TNS -17.2 ns), hold -17.8 ps at FF, and 324 pins over the 320 ps
+  slew limit, the worst 745.8 ps. The threshold swap took 4,545 cells to
+  LVT (-144.5 ps), ``repair_design`` put 346 buffers on 319 nets, sizing
+  and pin swaps left -32.2 ps on the resizer's estimate, and 1,179 hold
+  buffers took hold to +10.0 ps; 1,771 cells were new or resized. After
+  the new route and the second swap: setup -112.3 ps (TNS -0.72 ns), hold
+  +2.97 ps, 9 pins over the slew limit.
+- Swap stage (9.9 minutes): 27 clock drivers for clock pin slew at TT, 422
+  cells for setup and 5 drivers for slew; setup -29.7 ps at SS on one
+  endpoint (TNS -29.7 ps), hold +2.97 ps, 7 pins over the slew limit (the
+  worst 474.5 ps), 390 SLVT cells (0.11%).
+- Final stage (8.4 minutes): 364,934 instances with fillers, 31,282 um2 of
+  cells, 66% of the core; the same slacks on its own extraction.
+
+=========================== ========== ========== ========== ===========
+Stage (SS setup, FF hold)   WNS (ps)   TNS (ns)   Hold (ps)  Slew pins
+=========================== ========== ========== ========== ===========
+global route (estimate)     -4.0       --         +10.0      --
+route                       -159.9     -17.16     -17.8      324
+change, after new route     -112.3     -0.72      +2.97      9
+swap, final                 -29.7      -0.03      +2.97      7
+=========================== ========== ========== ========== ===========
+
+Why the route lost 156 ps on the global route estimate
+-------------------------------------------------------
+
+The routed misses are long wires, not logic. On the change stage's
+database the worst path, from ``u_segmenter.s4_offset[1]`` to
+``u_segmenter.s5_lanes[112]`` (the segmenter's window read, the worst at
+placement too), spends 248 ps in one BUFx16f (``place4735``) driving one
+load 108.7 um away (half-perimeter): the extracted net holds 41.8 fF and
+9.1 kOhm, about 240 um of M2 to M4 by the platform's layer values, so the
+router took more than twice the straight length. The same net's load has
+the worst slew, 474.5 ps. On the routed database before the change, a
+BUFx12f drove 48 loads over 52 fF and 14.8 kOhm, 523.8 ps to the farthest.
+The partition is 377 um wide and 127 um tall, and only M2 and M4 are
+horizontal among its signal layers (M2 63.7%, M4 54.5% used at global
+route, M5 6.1%); which layers and detours these nets took was not read
+from the wires. The global route estimate of -4.0 ps gave no sign of
+them, and the placement stage sets no wire length limit for the partition
+(the top has 100 um): on the change stage's database 471 signal nets span
+more than 100 um (half-perimeter), 4 more than 150. The
+fourth pass's top paths had the same cause over about 1 ns of detoured
+wire.
+
+Trial: repeaters on the routed database
+---------------------------------------
+
+``flow/fix.tcl`` takes the swap stage's database, puts one BUFx12f
+repeater halfway between the driver and the far loads of each net with a
+load over the slew limit, places only the new cells, takes the wires of
+only the changed nets, routes them again and ends with a threshold-swap
+round. It is not yet in the chain (``FINAL_FROM`` stays ``swap``); its
+trial run in a scratch folder is recorded below.
+
+Sign-off checks on the final database
+-------------------------------------
+
+``signoff run signoff/oduxc_port.toml -j 8 --only ...`` (``--out
+build/signoff/port_partial``, so a partial run and no sign-off), started
+at 16:27 on the final database, beside the repeater trial and the top's
+global route. The checks that had ended when the session landed, with
+their elapsed seconds:
+
+- Pass: lock (0), size (47), structure (61), equiv (174), crossings (296:
+  the mended netlist with the narrowed reset entries), placement (359), rtl
+  (566), lvs (586), drc (1,065).
+- N/A: antenna (the kit has no antenna rules).
+- Not ended when the session landed: grid, routing, corners, parasitics,
+  slack, clocks, electrical, sdc, constrained, exceptions.
+
+The function checks (bench, coverage, mutants, gatesim), power and ir
+were left out of this run: with gatesim and power a whole run took 11,817
+s in the ninth pass, more than the session had left.
+
+The partition's final database, cells coloured by unit
+(``scripts/layout_picture.py``, 600 pixels): the ingress store (light
+orange) takes most of the upper half, the segmenter (blue) the lower left,
+the reassembly (red) the right, the calendars (greens) the lower right:
+
+.. image:: oduxc_port_final.png
+
+The top's placement and tree
+----------------------------
+
+On the partition's early views (``make place-top``, ``make cts-top``):
+grid 6.4 minutes, placement 12.0 and tree 5.6 minutes (8 threads);
+106,987 cells and 421,869 um2 with the macros, 77% of the core. Setup at
+SS -365.1 ps after placement and -532.8 ps after the tree (TNS -103.2 ns),
+hold +2.59 ps. The tree stage's report lists slews of up to 8.06 ns: the
+pending synchronizers of the taps (``gen_pending.u_pending_sync``, whose
+asynchronous pins take ``rst_core_n``) and the cells ahead of them, and the worst setup paths
+are from ``rst_core_n`` to those synchronizers (-417.0 ps); this was read
+from the stage's report only, and its cause not traced. Global route was
+started and had not ended when the session landed.
+
 What was not run
 ----------------
 
-- The partition's detailed route, change, swap and final stages, its clock
-  report and scan shift, and its sign-off run: the route takes about 90
-  minutes at this size, more than the session had left after global route.
-- The top beyond its floorplan: placement, tree, global route, detailed
-  route and sign-off.
+- A whole sign-off run of the partition, its function checks, power and
+  ir on the final database, its clock report, scan shift and abstract.
+- The repeater stage in the chain, and the final stage and sign-off on
+  its result.
+- The top beyond global route: views, detailed route and sign-off.
 - Flat timing, ``make views``, a clean-checkout ``make signoff``.

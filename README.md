@@ -24,7 +24,7 @@ integration in [doc/integration.rst](doc/integration.rst), verification in
 
 Nothing is signed off. This is the tenth pass
 ([runs/tenth-pass.rst](runs/tenth-pass.rst)), which changes the RTL for
-four faults and starts the layout again from synthesis:
+four faults and lays the partition out again from synthesis:
 
 - The ingress loses no word when a port's channels sit on contiguous blocks
   of slots: a 64-word store with a list for each channel replaces the
@@ -39,13 +39,16 @@ four faults and starts the layout again from synthesis:
   only their own domain's synchronizers.
 
 The twelve bench runs pass on the mended RTL at both levels, and each new
-test fails on the RTL before its mend. The layout figures below are the
-ninth pass's (partition) and earlier passes' (top), all on the RTL before
-these mends, and the tenth pass's partition reached global route (no overflow, setup
--4.0 ps and hold +10.0 ps after the stage's repairs) and the top its
-floorplan. The store
-makes the partition larger (377.136 x 127.440 um against 328.752 x 106.380
-um), so the top's outline grows past its goal of 424,400 um2.
+test fails on the RTL before its mend. The partition on the mended RTL is
+routed to its final database and GDS (flow of commit 0cd5ca5): setup
+misses by 29.7 ps at SS on one endpoint and hold is met (+2.97 ps at FF)
+on the final stage's extraction, with 7 pins over the slew limit, each at
+the end of a long detoured wire. The top is at global route on the
+partition's early views, with setup far from met (-532.8 ps after its
+tree). The store makes the partition larger (377.136 x 127.440 um against
+328.752 x 106.380 um), so the top's outline grows past its goal of 424,400
+um2. Layout figures of the top in the table below are still those of
+earlier passes, on the RTL before the mends.
 
 RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). Changes
 since, each with a failing test as its reason: commit 307e16d arms the bank
@@ -61,20 +64,24 @@ Closed so far:
   cycles against the specification's 16 (`dr1_gates`).
 - The four-state reset simulation applies the documented power-up and
   passes, and its self-test catches three planted faults.
-- The crossings check passes on the partition's scan netlist with the
+- The crossings check passes on the partition's final netlist with the
   narrowed reset entries, and fails on the RTL before the mends.
+- On the partition's final database, in a partial sign-off run (`--only`,
+  so no sign-off): drc, lvs, equiv, rtl, structure, placement and size pass.
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
-- The partition's and the top's layout on the mended RTL: not routed, not
-  signed off. The ninth pass's partition sign-off (on the RTL before the
-  mends) had setup and hold met in every mode and corner, with electrical
-  (2 slew pins at SS) and clocks (one clock pin at TT) open.
+- Partition: setup -29.7 ps at SS on one endpoint and 7 pins over the slew
+  limit, on long detoured wires; a repeater stage on the routed database
+  (`flow/fix.tcl`) is on trial and not in the chain. Its whole sign-off
+  run (function checks, timing, routing, power, ir) was not completed.
 - Clocks: insertion through a partition about 870 ps on the top's tree
   stage estimate against 595, hierarchy skew and tap spread (sixth pass).
-- Top: rx input hold buffers in the west channel (CH-13), the 128-bit buses
-  over the stacks, and the top's detailed route, final stage and sign-off
-  (fourth pass's figures).
+- Top: -532.8 ps of setup after its tree on the larger die, with slews of
+  up to 8 ns on the taps' pending synchronizers' reset; rx input hold
+  buffers in the west channel (CH-13), the 128-bit buses over the stacks,
+  and the top's detailed route, final stage and sign-off (fourth pass's
+  figures).
 - The top's outline goal, which the larger partition exceeds.
 - `make signoff` from a clean checkout, `signoff run --release` and the
   1.0 tag: not done.
@@ -92,7 +99,8 @@ for every tap, corner and mode is in
 
 ## Targets and results
 
-Figures name their pass; the ninth pass's partition figures come from the
+Figures name their pass; the tenth pass's come from the flow of commit
+0cd5ca5 (the RTL of commit ddf0b28), the ninth pass's partition figures from the
 flow of commit e7b2374, the eighth pass's from commit 3806270 and its
 change stage of the commit after it, the
 sixth pass's top figures from commit 6635075.
@@ -101,19 +109,19 @@ sixth pass's top figures from commit 6635075.
 |---|---|---|---|
 | Throughput a port | 127.5 Gb/s | 127.5 Gb/s (client data 102.8 Gb/s); no word lost with a port's channels on contiguous blocks, unequal blocks or random slots near their full rate (tenth pass) | bench `workload` and `dr9_ceiling`, sign-off bench check |
 | Read side, map read to egress input register | 5 cycles | 5 cycles | bench, every run |
-| Setup at SS, partition | met at sign-off | met, worst +6.2 ps in func (ninth pass, commit e7b2374) | sign-off run, runs/ninth-pass.rst |
-| Hold at FF, partition | met at sign-off | met in every mode and corner, worst +1.0 ps (ninth pass) | sign-off run, runs/ninth-pass.rst |
+| Setup at SS, partition | met at sign-off | -29.7 ps on one endpoint on the final stage's extraction (tenth pass, flow of commit 0cd5ca5); the sign-off slack check did not end in the session; met at sign-off, +6.2 ps, on the RTL before the mends (ninth pass) | final stage report, runs/tenth-pass.rst |
+| Hold at FF, partition | met at sign-off | +2.97 ps on the final stage's extraction (tenth pass); met at sign-off, +1.0 ps, on the RTL before the mends (ninth pass) | final stage report, runs/tenth-pass.rst |
 | Setup at SS, top | met at sign-off | global route estimate -131.5 ps (sixth pass); -444.2 ps at sign-off (fourth pass) | runs/sixth-full-pass.rst, runs/fourth-full-pass.rst |
 | Hold at FF, top | met at sign-off | met on the global route estimate (sixth pass); -52.6 ps at sign-off (fourth pass) | runs/sixth-full-pass.rst, runs/fourth-full-pass.rst |
 | Ports: rx input, tx output, ring | 900 ps, 470 ps, 4 ns | as in the SDCs, from the mean clock arrival | constraints/ |
 | core_clk flops behind a gate | at least 80% | 89.1% inside the partition on its final database, 100% across the hierarchy (eighth pass) | clock reports, runs/eighth-pass.rst |
-| SLVT share | at most 28% | partition 0.09% (241 cells, ninth pass's swap stage); top 0% | swap stage report, runs/ninth-pass.rst |
+| SLVT share | at most 28% | partition 0.11% (390 cells, tenth pass's swap stage); top 0% | swap stage report, runs/tenth-pass.rst |
 | Tap spread | at most 20 ps | 23.5 ps on the top's tree stage estimate (sixth pass); 45.9 ps routed (fourth pass) | top tree stage log, runs/fourth-full-pass.rst |
 | Insertion, core_clk | at most 595 ps | partition 400.3 ps at SS on its final database; trunk 471.4 ps to a partition pin on the estimate (sixth pass) | clock report, trunk report, runs/sixth-full-pass.rst |
 | Skew inside a partition | at most 80 ps | core_clk 74.0 ps at SS, 52.1 ps at FF; rx_clk 105.5 ps at SS, 87.4 ps at FF (eighth pass, final database) | clock report, runs/eighth-pass.rst |
 | Skew across the hierarchy | at most 100 ps | 538.5 ps at SS on the top's global route estimate composed with the partition's tree stage (sixth pass) | clock report, runs/sixth-full-pass.rst |
 | Gate enables | met in both modes | partition 28 below zero at SS in func (-7.6 ps), hold met (eighth pass); top 19 met on the sixth pass's global route estimate | clock reports, runs/eighth-pass.rst |
-| Partition starting utilization | 58% | 57.9% (27,478 um2 in a 375.41 x 126.36 um core, tenth pass's floorplan); 66% final on the RTL before the store (eighth pass) | floorplan log, runs/tenth-pass.rst |
+| Partition starting utilization | 58% | 57.9% (27,478 um2 in a 375.41 x 126.36 um core, tenth pass's floorplan); 66% final (31,282 um2, tenth pass's final stage) | floorplan log, final stage report, runs/tenth-pass.rst |
 | Top die area | at most 424,400 um2 | 424,370 um2 on the RTL before the store (eighth pass); the tenth pass's top floorplan on the larger partition is 396.576 x 1,387.260 um, 550,154 um2 | runs/eighth-pass.rst, runs/tenth-pass.rst |
 | Partition cells | 200,000 planned | 143,745 synthesised (tenth pass, synthesis statistics; the sign-off size check was not run) | runs/tenth-pass.rst |
 | Static IR drop | 2% top, 1% partition | top 1.62% VDD, 1.76% VSS with the revised grid on the sixth pass's placed top (estimate); partition 0.35% (sign-off ir, sixth pass) | scripts/grid_drop.tcl, runs/sixth-full-pass.rst |
