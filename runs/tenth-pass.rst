@@ -187,8 +187,20 @@ Trial: repeaters on the routed database
 repeater halfway between the driver and the far loads of each net with a
 load over the slew limit, places only the new cells, takes the wires of
 only the changed nets, routes them again and ends with a threshold-swap
-round. It is not yet in the chain (``FINAL_FROM`` stays ``swap``); its
-trial run in a scratch folder is recorded below.
+round. It is not yet in the chain (``FINAL_FROM`` stays ``swap``).
+
+Its trial, in a scratch folder on the swap stage's database (4 threads,
+beside the partial sign-off run and the top's global route), put 6
+repeaters on 6 nets (``net4735`` among them) and routed 12 nets again; it
+left ``clkbuf_0_rx_clk/A``, whose net the rx_clk port drives. The first
+run stopped at filler placement, which had no SLVT fillers for the swap
+stage's SLVT cells; the stage now fills with every threshold that the
+session reads. In the second run, detailed routing reported DRT-1231 (no
+access point) on ``u_segmenter.g_lane[13].g_word[0].store[78]/SE``, a pin
+of a net that the stage did not change, and was still in its iteration 0
+when the session landed, so its result is not known. The sign-off
+command's notes on closing give the remedy, to take off the wires of
+those nets too, which the stage does not do yet.
 
 Sign-off checks on the final database
 -------------------------------------
@@ -201,10 +213,16 @@ their elapsed seconds:
 
 - Pass: lock (0), size (47), structure (61), equiv (174), crossings (296:
   the mended netlist with the narrowed reset entries), placement (359), rtl
-  (566), lvs (586), drc (1,065).
+  (566), lvs (586), drc (1,065), grid (2,008), parasitics (2,656), corners
+  (2,662).
+- Fail: slack (2,662), 35 of 36 items: setup in func mode at SS, -29.7 ps
+  on one of 107,348 endpoints, ``u_segmenter.s4_offset[2]`` to
+  ``u_segmenter.s5_lanes[112]``, the path through the detoured wire above.
+  Hold, recovery, removal, gating and pulse width pass in every mode and
+  corner, and setup in every other mode and corner.
 - N/A: antenna (the kit has no antenna rules).
-- Not ended when the session landed: grid, routing, corners, parasitics,
-  slack, clocks, electrical, sdc, constrained, exceptions.
+- Not ended when the session landed: routing, clocks, electrical, sdc,
+  constrained, exceptions.
 
 The function checks (bench, coverage, mutants, gatesim), power and ir
 were left out of this run: with gatesim and power a whole run took 11,817

@@ -67,13 +67,17 @@ Closed so far:
 - The crossings check passes on the partition's final netlist with the
   narrowed reset entries, and fails on the RTL before the mends.
 - On the partition's final database, in a partial sign-off run (`--only`,
-  so no sign-off): drc, lvs, equiv, rtl, structure, placement and size pass.
+  so no sign-off): drc, lvs, grid, parasitics, corners, equiv, rtl,
+  structure, placement and size pass; the slack check fails only setup in
+  func mode at SS (-29.7 ps, one endpoint), with hold met in every mode and
+  corner.
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
 - Partition: setup -29.7 ps at SS on one endpoint and 7 pins over the slew
   limit, on long detoured wires; a repeater stage on the routed database
-  (`flow/fix.tcl`) is on trial and not in the chain. Its whole sign-off
+  (`flow/fix.tcl`) is on trial, not in the chain, and its first trial had
+  not ended. Its whole sign-off
   run (function checks, timing, routing, power, ir) was not completed.
 - Clocks: insertion through a partition about 870 ps on the top's tree
   stage estimate against 595, hierarchy skew and tap spread (sixth pass).
