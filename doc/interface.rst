@@ -85,14 +85,16 @@ different channels may be offered in any order.
 
 Words wait in the port for their channel's slots, up to 72 words in all (64 in
 a store shared by the port's channels and 8 in the FIFO, of which the write
-side can fill about 6 before it sees the read side's pointer). While the
-store has a free entry, a word never waits behind a word of another channel.
-The port loses no word, whatever the placement of each channel's slots, while
-every channel's words are offered at an even rate over the period, in runs of
-at most four words of one channel, and while no channel's bytes in a period
-exceed those of the period before by more than 1,024 (32 words). A framer that
-bunches a channel's words further can fill the port while the channel waits
-for its slots, and the words it then offers are counted in ``RX_OVERFLOW``.
+side can fill about 6 before it sees the read side's pointer). While the store
+has a free entry, a word never waits behind a word of another channel. The port
+loses no word, whatever the placement of each channel's slots, while each
+channel's words are offered at an even rate over the period and at most four
+words ahead of it, and while no channel's bytes in a period exceed those of the
+period before by more than 1,024 (32 words). A channel that accepted no word in
+one of its last two intervals may start at any rate that its slots carry. A
+framer that bunches a channel's words further can fill the port while the
+channel waits for its slots, and the words it then offers are counted in
+``RX_OVERFLOW``.
 
 A channel's ``Cm`` follows its bytes of the period before (see "Cells and
 banks"), so the words of a rise in its rate wait in the store until the next
@@ -111,7 +113,8 @@ that its egress slots are mapped from, in order, as 32-byte words. An egress
 channel starts delivering at the first frame start that it receives after the
 port is switched on, after a reset, or after an alignment error, and its first
 word then has ``tx<p>_sof`` high. A later frame start that does not fall on
-byte 0 of a word is an alignment error: the bytes gathered so far are dropped,
+byte 0 of a word is an alignment error: the bytes received since the last
+word, up to 44 with those of the frame start's own cell, are dropped,
 ``TX_ALIGN_ERRORS`` counts it, and delivery restarts at that frame start.
 Words of different channels leave in any order.
 
