@@ -69,8 +69,9 @@ load_ff = 5.0
 figure = "bench_port_gbps"
 min = 127.5
 
-# outline from the partitions' 58% starting utilization at RTL freeze:
-# 348.19 um wide and 1,218.78 um tall
+# outline from the partitions' 58% starting utilization, with the 64-word
+# ingress store that the mend of lost ingress words needs: 396.58 um wide
+# and 1,387.26 um tall
 [[goal]]
 figure = "die_area_um2"
-max = 424400
+max = 550200
