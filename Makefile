@@ -48,6 +48,12 @@ ROUTE_ITERATIONS_TOP := 64
 ECO_ITERATIONS := 64
 # Both final stages start from the swap stage's database, which is the
 # change stage's with its last setup misses mended by SLVT (flow/swap.tcl).
+# The repeater stage (fix-port, flow/fix.tcl) puts a repeater on each net
+# whose long wire still breaks the slew limit, routes those nets again and
+# ends with a threshold swap round; it is not in the chain yet, because its
+# detailed route on the tenth pass's database stopped in each of four
+# attempts with DRT-1231 on a pin of an unchanged net
+# (runs/tenth-pass-closure.rst). FINAL_FROM := fix puts it in.
 FINAL_FROM := swap
 THREADS_ECO := $(THREADS_BIG)
 
@@ -74,6 +80,7 @@ port_groute := $(call hash,flow/groute.tcl,$(port_cts))
 port_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
 port_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(port_route) $(ECO_ITERATIONS) $(ECO_VTS))
 port_swap := $(call hash,flow/swap.tcl flow/vt_swap.tcl,$(port_eco) $(ECO_VTS))
+port_fix := $(call hash,flow/fix.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(port_swap) $(ECO_ITERATIONS) $(ECO_VTS))
 port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_$(FINAL_FROM)) $(ECO_VTS))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
 port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final $(ECO_VTS))
@@ -81,14 +88,15 @@ port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final $(ECO_VTS))
 top_synth := $(call hash,$(RTL_TOP) flow/synth.tcl flow/platform.tcl,$(SYNTH_VTS) $(SYNTH_DELAY_PS))
 top_scan := $(call hash,flow/scan.tcl flow/platform.tcl flow/netlist.tcl,$(top_synth) $(port_early))
 top_floorplan := $(call hash,flow/floorplan.tcl flow/$(TOP)/floorplan.tcl,$(top_scan) $(TOP_ASPECT))
-top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl,$(top_floorplan))
+top_pdn := $(call hash,flow/pdn.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/taps.tcl,$(top_floorplan))
 top_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl flow/netlist.tcl flow/checks.tcl constraints/$(TOP).func.sdc,$(top_pdn) $(PLACE_VTS) $(PLACE_DENSITY_TOP))
-top_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py flow/$(TOP)/cts.tcl flow/$(TOP)/pad_registers.tcl flow/$(TOP)/pad_enables.tcl,$(top_place))
+top_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py flow/$(TOP)/cts.tcl flow/$(TOP)/taps.tcl flow/$(TOP)/pad_registers.tcl flow/$(TOP)/pad_enables.tcl,$(top_place))
 top_groute := $(call hash,flow/groute.tcl,$(top_cts))
 top_views := $(call hash,flow/$(TOP)/port_views.tcl,$(top_groute) $(port_abstract))
 top_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(top_views) $(ROUTE_ITERATIONS_TOP))
 top_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(top_route) $(ECO_ITERATIONS) $(ECO_VTS))
 top_swap := $(call hash,flow/swap.tcl flow/vt_swap.tcl,$(top_eco) $(ECO_VTS))
+top_fix := $(call hash,flow/fix.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(top_swap) $(ECO_ITERATIONS) $(ECO_VTS))
 top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_$(FINAL_FROM)) $(port_abstract))
 
 # Environment of every stage
@@ -114,7 +122,7 @@ openroad_stage = $(call stage_env,$(1),$(PLACE_VTS),$(3)) $(4) $(OPENROAD) -thre
 openroad_late_stage = $(call stage_env,$(1),$(ECO_VTS),$(3)) $(4) $(OPENROAD) -threads $(3) flow/$(2).tcl
 
 .PHONY: place synth-port scan-port floorplan-port pdn-port place-port abstract-port early-port \
-	cts-port groute-port route-port eco-port swap-port final-port cts-top groute-top views-top route-top eco-top swap-top final-top \
+	cts-port groute-port route-port eco-port swap-port fix-port final-port cts-top groute-top views-top route-top eco-top swap-top fix-top final-top \
 	synth-top scan-top floorplan-top pdn-top place-top ci-flow clean-port clean-top
 
 place: place-port place-top
@@ -148,6 +156,7 @@ groute-port: $(BUILD)/$(PORT)/stamps/groute.$(port_groute)
 route-port: $(BUILD)/$(PORT)/stamps/route.$(port_route)
 eco-port: $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
 swap-port: $(BUILD)/$(PORT)/stamps/swap.$(port_swap)
+fix-port: $(BUILD)/$(PORT)/stamps/fix.$(port_fix)
 final-port: $(BUILD)/$(PORT)/stamps/final.$(port_final)
 
 $(BUILD)/$(PORT)/stamps/cts.$(port_cts): | $(BUILD)/$(PORT)/stamps/place.$(port_place)
@@ -164,6 +173,11 @@ $(BUILD)/$(PORT)/stamps/eco.$(port_eco): | $(BUILD)/$(PORT)/stamps/route.$(port_
 
 $(BUILD)/$(PORT)/stamps/swap.$(port_swap): | $(BUILD)/$(PORT)/stamps/eco.$(port_eco)
 	$(call run_stage,$(PORT),swap,$(THREADS_SMALL),{ $(call openroad_late_stage,$(PORT),swap,$(THREADS_SMALL),FLOW_CORNER=tt FLOW_SWAP_PART=clock) && $(call openroad_late_stage,$(PORT),swap,$(THREADS_SMALL),FLOW_SWAP_PART=setup); })
+
+# The repeater stage's detailed route needs up to the change stage's
+# memory, so it too runs with the machine to itself.
+$(BUILD)/$(PORT)/stamps/fix.$(port_fix): | $(BUILD)/$(PORT)/stamps/swap.$(port_swap)
+	$(call run_stage,$(PORT),fix,$(THREADS_ECO),$(call openroad_late_stage,$(PORT),fix,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
 $(BUILD)/$(PORT)/stamps/final.$(port_final): | $(BUILD)/$(PORT)/stamps/$(FINAL_FROM).$(port_$(FINAL_FROM))
 	$(call run_stage,$(PORT),final,$(THREADS_SMALL),{ $(call openroad_late_stage,$(PORT),final,$(THREADS_SMALL),FLOW_FINAL_FROM=$(FINAL_FROM)) && flow/gds.sh $(PORT) $(BUILD)/$(PORT); })
@@ -205,6 +219,7 @@ views-top: $(BUILD)/$(TOP)/stamps/views.$(top_views)
 route-top: $(BUILD)/$(TOP)/stamps/route.$(top_route)
 eco-top: $(BUILD)/$(TOP)/stamps/eco.$(top_eco)
 swap-top: $(BUILD)/$(TOP)/stamps/swap.$(top_swap)
+fix-top: $(BUILD)/$(TOP)/stamps/fix.$(top_fix)
 final-top: $(BUILD)/$(TOP)/stamps/final.$(top_final)
 
 $(BUILD)/$(TOP)/stamps/cts.$(top_cts): | $(BUILD)/$(TOP)/stamps/place.$(top_place)
@@ -228,6 +243,9 @@ $(BUILD)/$(TOP)/stamps/eco.$(top_eco): | $(BUILD)/$(TOP)/stamps/route.$(top_rout
 
 $(BUILD)/$(TOP)/stamps/swap.$(top_swap): | $(BUILD)/$(TOP)/stamps/eco.$(top_eco)
 	$(call run_stage,$(TOP),swap,$(THREADS_SMALL),{ $(call openroad_late_stage,$(TOP),swap,$(THREADS_SMALL),FLOW_CORNER=tt FLOW_SWAP_PART=clock) && $(call openroad_late_stage,$(TOP),swap,$(THREADS_SMALL),FLOW_SWAP_PART=setup); })
+
+$(BUILD)/$(TOP)/stamps/fix.$(top_fix): | $(BUILD)/$(TOP)/stamps/swap.$(top_swap)
+	$(call run_stage,$(TOP),fix,$(THREADS_ECO),$(call openroad_late_stage,$(TOP),fix,$(THREADS_ECO),FLOW_ECO_ITERATIONS=$(ECO_ITERATIONS)))
 
 $(BUILD)/$(TOP)/stamps/final.$(top_final): | $(BUILD)/$(TOP)/stamps/$(FINAL_FROM).$(top_$(FINAL_FROM)) $(BUILD)/$(PORT)/stamps/abstract.$(port_abstract)
 	$(call run_stage,$(TOP),final,$(THREADS_SMALL),{ $(call openroad_late_stage,$(TOP),final,$(THREADS_SMALL),FLOW_FINAL_FROM=$(FINAL_FROM)) && flow/gds.sh $(TOP) $(BUILD)/$(TOP) $(BUILD)/$(PORT)/final.gds; })

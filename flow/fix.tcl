@@ -11,14 +11,28 @@
 # routed again around them; a threshold-swap round on the new parasitics
 # ends the stage.
 #
+# A clock root buffer that an input port drives over a long wire (the
+# partition's clkbuf_0_rx_clk, 110 um from the rx_clk port, which the
+# timing constraints drive with a BUFx2) takes a repeater at the port.
+#
 # The round follows the sign-off command's notes on closing (ECOs): start
 # incremental global routing, edit, place with the old cells locked,
 # destroy the changed nets' wires, end the incremental route, route in
-# detail, fill.
+# detail, fill. Only the fillers around each new cell are taken out, so
+# that every other cell keeps the neighbours that its pins were accessed
+# with in the routed database. The nets of the cells that abut a new cell
+# are routed again as well, and a net whose pin the detailed router finds
+# without an access point (DRT-1231) loses its wires and the route runs
+# again, as the same notes advise.
 #
-# Not yet a stage of the Makefile. Run as: FLOW_LEVEL=oduxc_port
-# FLOW_OUT=<folder with swap.odb and eco_rerouted.spef> FLOW_VTS='R L SL'
-# FLOW_THREADS=4 FLOW_ECO_ITERATIONS=64 openroad -exit flow/fix.tcl
+# Stage 'fix' of the Makefile (make fix-port), between the swap and final
+# stages; FINAL_FROM := fix puts it into the chain. On the tenth pass's
+# database its detailed route stopped with DRT-1231 in each of four
+# attempts, each time on another pin of an unchanged net, and the fifth
+# was stopped by hand (runs/tenth-pass-closure.rst). Run alone as:
+# FLOW_LEVEL=oduxc_port FLOW_OUT=<folder with swap.odb and
+# eco_rerouted.spef> FLOW_VTS='R L SL' FLOW_THREADS=4
+# FLOW_ECO_ITERATIONS=64 openroad -exit flow/fix.tcl
 
 read_db $::env(FLOW_OUT)/swap.odb
 source flow/platform.tcl
@@ -53,7 +67,6 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) 1
 }
 
-remove_fillers
 global_route -start_incremental
 
 # One repeater a net, for the loads over the limit
@@ -64,6 +77,8 @@ set dirty {}
 set skipped {}
 set count 0
 set loads_of {}
+set port_loads_of {}
+set targets {}
 foreach name $violators {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -73,7 +88,12 @@ foreach name $violators {
   set net [get_nets -quiet -of_objects $pin]
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $drivers] == 0} {
-    lappend skipped "$name (driven by a port, net [get_full_name $net])"
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" && [llength [$db_net getBTerms]] == 1} {
+      dict lappend port_loads_of [get_full_name $net] $name
+    } else {
+      lappend skipped "$name (driven by a port, net [get_full_name $net])"
+    }
     continue
   }
   set db_net [sta::sta_to_db_net $net]
@@ -113,6 +133,7 @@ dict for {net_name load_names} $loads_of {
   }
   set mx [expr {($dx + $lx) / 2000.0}]
   set my [expr {($dy + $ly) / 2000.0}]
+  lappend targets [expr {round($mx * 1000)}] [expr {round($my * 1000)}]
   set db_net [sta::sta_to_db_net $net]
   dict set dirty [$db_net getName] $db_net
   insert_buffer -buffer_cell $buffer -net $net_name -load_pins $far \
@@ -120,9 +141,64 @@ dict for {net_name load_names} $loads_of {
   puts "FIX: fix_rep_$count on $net_name, [llength $far] of [llength [get_pins -of_objects $net -filter {direction == input}]] loads, at ($mx, $my) um, driver at ([expr {$dx / 1000.0}], [expr {$dy / 1000.0}])"
   incr count
 }
+# A repeater at the port, for the port's far loads only
+set clock_buffer BUFx12f_ASAP7_75t_L
+set port_count 0
+set port_repeaters {}
+dict for {net_name load_names} $port_loads_of {
+  set db_net [sta::sta_to_db_net [get_nets $net_name]]
+  set port_box [[lindex [[lindex [$db_net getBTerms] 0] getBPins] 0] getBBox]
+  # The target is the port's nearest load, such as its input buffer, inside
+  # the core
+  set px [$port_box xMax]
+  set py [$port_box yMin]
+  set best {}
+  foreach iterm [$db_net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [$box xMax] [$box yMin]]
+    }
+  }
+  lassign $best distance tx ty
+  set mx [expr {$tx / 1000.0}]
+  set my [expr {$ty / 1000.0}]
+  lappend targets $tx $ty
+  dict set dirty [$db_net getName] $db_net
+  insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins [get_pins $load_names] \
+    -location [list $mx $my] -buffer_name fix_port_rep_$port_count -net_name fix_port_net_$port_count
+  # With one load pin the command names the new buffer and net itself
+  set new_net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $load_names 0]]]]
+  $new_net setSigType CLOCK
+  set new_buffer [[$new_net getFirstOutput] getInst]
+  lappend port_repeaters $new_buffer
+  puts "FIX: [$new_buffer getName] on $net_name for [join $load_names], at ($mx, $my) um, driving [$new_net getName]"
+  incr port_count
+}
 foreach item $skipped {
   puts "FIX: left $item"
 }
+
+# Take out the fillers around each new cell's target only
+proc fix_clear_fillers {block targets window_x window_y} {
+  set removed 0
+  foreach {tx ty} $targets {
+    foreach inst [$block getInsts] {
+      if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] >= $tx - $window_x && [$box xMin] <= $tx + $window_x &&
+          [$box yMax] >= $ty - $window_y && [$box yMin] <= $ty + $window_y} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+set removed_fillers [fix_clear_fillers $block $targets 6000 810]
+puts "FIX: [expr {[llength $targets] / 2}] targets, $removed_fillers fillers taken out around them"
 
 # Place only the new cells
 set moved {}
@@ -133,7 +209,22 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
-detailed_placement
+# A cell that finds no room takes out the fillers of a wider window
+# around it, up to twice
+set round 1
+while {[catch {detailed_placement} message]} {
+  if {$round > 2} {
+    error "FIX: detailed placement failed: $message"
+  }
+  set wider {}
+  foreach inst $moved {
+    set box [$inst getBBox]
+    lappend wider [$box xMin] [$box yMin]
+  }
+  set extra [fix_clear_fillers $block $wider [expr {12000 * $round}] [expr {1350 * $round}]]
+  puts "FIX: placement round $round failed; $extra more fillers taken out"
+  incr round
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -148,13 +239,35 @@ foreach inst $moved {
     }
   }
 }
+# The nets of the cells beside each new cell
+set neighbours 0
+foreach inst $moved {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [regexp {^(FILLER|DECAP|TAPCELL)} [[$other getMaster] getName]]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox xMax] >= [$box xMin] - 1000 && [$obox xMin] <= [$box xMax] + 1000 &&
+        [$obox yMax] >= [$box yMin] - 270 && [$obox yMin] <= [$box yMax] + 270} {
+      incr neighbours
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          dict set dirty [$net getName] $net
+        }
+      }
+    }
+  }
+}
+puts "FIX: $neighbours cells beside the new ones"
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "FIX: $count repeaters, [dict size $dirty] nets routed again"
+puts "FIX: $count repeaters, $port_count port repeaters, [dict size $dirty] nets routed again"
 global_route -end_incremental -congestion_report_file $out/reports/fix_congestion.rpt
 
 # Fill and route the changed nets in detail
@@ -167,8 +280,53 @@ foreach vt $vts {
 }
 filler_placement $fillers
 global_connect
-detailed_route -output_drc $out/reports/fix_drc.rpt \
-  -droute_end_iter $::env(FLOW_ECO_ITERATIONS) -verbose 1
+# The router's error names no pin, so the pins without an access point are
+# read from the router's log of the attempt.
+set handled {}
+set attempt 1
+while {1} {
+  set route_log $out/logs/fix_route_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $out/reports/fix_drc.rpt \
+                       -droute_end_iter $::env(FLOW_ECO_ITERATIONS) -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 5 || ![string match *DRT-1231* $message]} {
+    error "FIX: detailed route failed: $message"
+  }
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  set found 0
+  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    if {$pin_name in $handled} {
+      continue
+    }
+    lappend handled $pin_name
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "FIX: detailed route failed on an unknown pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "FIX: detailed route failed on an unknown pin $pin_name"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "FIX: attempt $attempt stopped on $pin_name without an access point; net [$net getName] loses its wires"
+    incr found
+  }
+  if {$found == 0} {
+    error "FIX: detailed route failed with DRT-1231 on no new pin in $route_log"
+  }
+  incr attempt
+}
+puts "FIX: detailed route ended in attempt $attempt"
 write_db $out/fix_routed.odb
 
 # Parasitics in a session of their own (flow/extract.tcl), then a swap
