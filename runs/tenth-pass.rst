@@ -242,11 +242,12 @@ On the partition's early views (``make place-top``, ``make cts-top``):
 grid 6.4 minutes, placement 12.0 and tree 5.6 minutes (8 threads);
 106,987 cells and 421,869 um2 with the macros, 77% of the core. Setup at
 SS -365.1 ps after placement and -532.8 ps after the tree (TNS -103.2 ns),
-hold +2.59 ps. The tree stage's report lists slews of up to 8.06 ns: the
-pending synchronizers of the taps (``gen_pending.u_pending_sync``, whose
-asynchronous pins take ``rst_core_n``) and the cells ahead of them, and the worst setup paths
-are from ``rst_core_n`` to those synchronizers (-417.0 ps); this was read
-from the stage's report only, and its cause not traced. Global route was
+hold +2.59 ps. The tree stage's report lists slews of up to 8.06 ns, on
+the nets of the two tie cells that the global route stage splits; the
+worst setup path runs from a tap's pending synchronizer to the same tap's
+enable register through gates placed up to 500 um away, and the reset
+paths from ``rst_core_n`` to the synchronizers miss by up to 417.0 ps
+(both read in the next session, runs/tenth-pass-closure.rst). Global route was
 started and had not ended when the session landed.
 
 What was not run

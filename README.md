@@ -87,7 +87,8 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   buffers in the west channel (CH-13), the 128-bit buses over the stacks,
   and the top's detailed route, final stage and sign-off (fourth pass's
   figures).
-- The top's outline goal, which the larger partition exceeds.
+- The top's die area: within its goal on the floorplan, not yet measured by
+  a sign-off run on a final top.
 - `make signoff` from a clean checkout, `signoff run --release` and the
   1.0 tag: not done.
 
