@@ -29,7 +29,7 @@
 # stages; FINAL_FROM := fix puts it into the chain. On the tenth pass's
 # database its detailed route stopped with DRT-1231 in each of four
 # attempts, each time on another pin of an unchanged net, and the fifth
-# was stopped by hand (runs/tenth-pass-closure.rst). Run alone as:
+# was stopped (runs/tenth-pass-closure.rst). Run alone as:
 # FLOW_LEVEL=oduxc_port FLOW_OUT=<folder with swap.odb and
 # eco_rerouted.spef> FLOW_VTS='R L SL' FLOW_THREADS=4
 # FLOW_ECO_ITERATIONS=64 openroad -exit flow/fix.tcl

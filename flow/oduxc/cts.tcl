@@ -56,6 +56,8 @@ foreach iterm [$clock_net getITerms] {
   odb::dbNet_destroy $source
 }
 
+source flow/oduxc/taps.tcl
+
 # Find the taps and the registers on the free clock
 # Each tap's enable register and pending synchronizer go on a free branch of
 # their own beside the gate. The core reset synchronizer hangs on the band
@@ -65,14 +67,7 @@ set taps {}
 set free {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  set name [$inst getName]
-  if {[regexp {u_tap_(partition|pair|map|band)} $name -> kind]} {
-    set index 0
-    regexp {gen_(?:port|map)_tap\\?\[(\d)\\?\]} $name -> index
-    set tap $kind$index
-  } else {
-    set tap band0
-  }
+  set tap [tap_name [$inst getName]]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     dict set taps $tap $inst
   } else {
@@ -83,44 +78,9 @@ if {[dict size $taps] != 19} {
   error "expected 19 taps on core_clk, found [dict size $taps]"
 }
 
-# Find the blocks that set the tap points
-set banks {}
-set pages {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  if {[regexp {gen_pair\\?\[(\d)\\?\].*gen_bank\\?\[(\d)\\?\]} $name -> pair bank]} {
-    dict set banks $pair $bank [$inst getBBox]
-  } elseif {[regexp {gen_page\\?\[(\d)\\?\]} $name -> page]} {
-    dict set pages $page [$inst getBBox]
-  }
-}
-
-# Put each tap point in its channel
-# A partition's tap stands in its pin channel, 2 um off the partition's
-# clock pin. A pair's tap stands in the channel between its two banks, and
-# the map and band taps in the map pages' channel.
-set points {}
-for {set port 0} {$port < 8} {incr port} {
-  set partition [$block findInst u_port$port]
-  lassign [[$partition findITerm core_clk] getAvgXY] found x y
-  set box [$partition getBBox]
-  set side [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? -1 : 1}]
-  dict set points partition$port [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $side * 2.0}]]
-  set west [dict get $banks $port 0]
-  set east [dict get $banks $port 1]
-  dict set points pair$port [list [expr {([$west xMax] + [$east xMin]) / 2.0 / $dbu}] \
-    [expr {([$west yMin] + [$west yMax]) / 2.0 / $dbu}]]
-}
-set west [dict get $pages 0]
-set east [dict get $pages 1]
-set centre_x [expr {([$west xMax] + [$east xMin]) / 2.0 / $dbu}]
-set centre_y [expr {([$west yMin] + [$west yMax]) / 2.0 / $dbu}]
-dict set points map0 [list $centre_x [expr {$centre_y - 24.0}]]
-dict set points map1 [list $centre_x [expr {$centre_y + 24.0}]]
-dict set points band0 [list $centre_x [expr {$centre_y - 36.0}]]
+# Tap points (flow/oduxc/taps.tcl), where the place stage put each tap's
+# cells before global placement
+lassign [tap_points $block $dbu] points centre_x centre_y
 
 # Move each gate, with the rest of its tap's cells, to its tap point
 # A tap gate drives the root of its region's tree, where ICGx1 left the
@@ -130,13 +90,15 @@ dict set points band0 [list $centre_x [expr {$centre_y - 36.0}]]
 set tap_gate [$db findMaster ICGx5_ASAP7_75t_L]
 dict for {tap inst} $taps {
   lassign [dict get $points $tap] x y
+  # The place stage held the tap's cells fixed: free them first
+  $inst setPlacementStatus PLACED
   $inst swapMaster $tap_gate
   $inst setLocation [um [expr {$x - 0.5}]] [um $y]
-  $inst setPlacementStatus PLACED
   set prefix [string range [$inst getName] 0 [string first ".u_gate." [$inst getName]]]
   set members [list $inst]
   foreach other [$block getInsts] {
     if {$other ne $inst && [string first $prefix [$other getName]] == 0} {
+      $other setPlacementStatus PLACED
       $other setLocation [um [expr {$x + 1.5}]] [um $y]
       lappend members $other
     }

@@ -47,3 +47,14 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells oduxc_port
 add_pdn_stripe -grid partition -layer M6 -width 0.544 -spacing 0.096 -pitch 10.8 -offset [expr {fmod($partition_centre - 0.592, 10.8)}]
 add_pdn_connect -grid partition -layers {M5 M6}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Fix each tap's cells at its tap point before placement
+# Each tap's gate, enable register and pending synchronizer stand at the tap
+# point (flow/oduxc/taps.tcl), fixed while the rest is placed, so that the
+# logic feeding them is placed towards them. Placed elsewhere and moved
+# there by the tree stage, a tap's enable logic stayed behind, up to 1 mm
+# away (-532.8 ps after the tree in the tenth pass). The tree stage sets
+# them free again.
+source flow/oduxc/taps.tcl
+set dbu [$block getDbUnitsPerMicron]
+puts "Tap cells fixed at their tap points: [seed_taps $block $dbu [lindex [tap_points $block $dbu] 0] FIRM]"
