@@ -50,6 +50,8 @@ ninth-pass                           oduxc_port   final           +6.2      0   
 tenth-pass, first store              oduxc_port   placement       -191.4    -1,178    +4.9   n/a        n/a     143,838 cells, 27,609
 tenth-pass                           oduxc_port   clock tree      -22.3     -1.40     +0.7   n/a        n/a     162,318 cells, 30,527
 tenth-pass                           oduxc_port   global route    -4.0      n/a       +10.0  0          n/a     165,628 cells
+tenth-pass                           oduxc_port   final           -29.7     -0.03     +2.97  0          n/a     31,282 um2, 66%
+tenth-pass, closure, taps fixed      oduxc        clock tree      -843.1    -99.3     +3.91  n/a        n/a     421,609 um2 with macros
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -122,6 +124,11 @@ Records:
   global route estimate (long detoured wires), the repeater trial, a
   partial sign-off run on the final database, and the top's placement and
   tree.
+- tenth-pass-closure.rst: the repeater stage's four attempts, each stopped
+  by DRT-1231 on an unchanged pin; the whole sign-off run on the tenth
+  pass's final database; the partition's scan shift and abstract; the
+  top's taps fixed before placement, and its global route's congestion on
+  double-width clock nets.
 - eighth-pass.rst: the partition tree trial in the chain, the change stage
   with threshold swap in the chain, the partition's final database, clock
   report and sign-off run, and the top again to global route.

@@ -63,7 +63,40 @@ the whole sign-off run below.
 The whole sign-off run of the partition
 ---------------------------------------
 
-RESULT PENDING
+``make signoff-port SIGNOFF_FLAGS=--record`` (8 jobs) on the tenth pass's
+final database (``FINAL_FROM = swap``), started at 22:59, beside the top's
+stages, the scan shift runs and the partition's abstract. The checks that
+had ended when this record was written, with their elapsed seconds:
+
+- Pass: lock (0), size (43), structure (75), design (93), equiv (147),
+  bench (176), coverage (223), rtl (1,130), grid (1,195), lvs (1,269),
+  placement (1,472), parasitics (10,005), corners (10,017).
+- Open, under their pending rows: electrical (9,998 s), 7 of 13 items: the
+  slew items, 7 pins over 320 ps at SS, 5 at TT and 6 at FF in func mode
+  and the same pins in shift mode, the worst 474.5 ps at ``_161843_/B``;
+  slack (10,017 s), 35 of 36 items: setup in func mode at SS, -29.7 ps on
+  1 of 107,348 endpoints (``u_segmenter.s4_offset[2]`` to
+  ``u_segmenter.s5_lanes[112]``). Hold, and setup in every other mode and
+  corner, are met.
+- N/A: antenna (the kit has no antenna rules), macros, rebuilt, frozen.
+- Not ended when this record was written (02:06): drc, routing, clocks,
+  crossings, sdc, constrained, exceptions, mutants, gatesim, power, ir.
+  The ninth pass's whole run took 11,817 s; this one ran slower beside the
+  other runs (slack at 10,017 s against 4,646 s).
+
+Scan shift and timing views of the partition
+--------------------------------------------
+
+On the final netlist of the tenth pass (``make scan-shift-port``, Icarus):
+19 chains in 3 clock domains, 49,986 flops on chains and 49,986 scan flops
+in the netlist, 8,856 shift cycles with a margin of 64; all 19 chains
+shift (simulated in 865 s). The self-test on a copy with three planted
+faults (a tied scan enable on chain 0, a tied scan input on chain 16, a
+flop left out of chain 17) fails each of them in Icarus and in Verilator.
+
+``make abstract-port`` (9.6 minutes, 4 threads, one session a corner)
+wrote the partition's LEF and its SS, TT and FF timing views from the
+final database, for the top's views stage.
 
 The top: tap cells fixed at their tap points before placement
 -------------------------------------------------------------
@@ -111,13 +144,13 @@ place-top cts-top``, grid 8.1, placement 10.9 and tree 7.1 minutes, 4, 8
 and 8 threads; the placement repeats to the picosecond at 8 threads):
 
 =========================== =================== ===================
-Top, SS setup, FF hold      tenth pass          taps fixed first
+Top (ps unless named)       tenth pass          taps fixed first
 =========================== =================== ===================
-placement WNS / TNS         -365.1 ps / --      -577.6 ps / -23.4 ns
-tree WNS / TNS              -532.8 ps / -103.2  -843.1 ps / -99.3 ns
-tree hold                   +2.59 ps            +3.91 ps
-worst reset path (tree)     -417.0 ps           -221.2 ps
-cells area (tree)           421,869 um2         421,609 um2
+placement WNS / TNS (ns)    -365.1 / --         -577.6 / -23.4
+tree WNS / TNS (ns)         -532.8 / -103.2     -843.1 / -99.3
+tree hold                   +2.59               +3.91
+worst reset path (tree)     -417.0              -221.2
+cell area, um2 (tree)       421,869             421,609
 =========================== =================== ===================
 
 The reset paths gained 196 ps and TNS a little, but the worst path is
@@ -137,11 +170,33 @@ the same points anyway and its reset paths are better; the top's setup
 target stays open with this as the first of its attempts on the mended
 RTL.
 
+Global route of the top (``make groute-top``, 8 threads) on this tree
+stage ran its 50 extra congestion iterations three times over, turning
+off the double-width rule on two clock nets (``clock_trunk_5_clk`` and a
+leaf net of a band tap) between rounds, and was stopped after 55 minutes
+as not converging. The tenth pass's top global route in the last session
+had not ended either.
+
+A diagnostic run in a scratch folder then routed the same tree stage
+database with the stage's layers and adjustments, 10 extra iterations a
+round and the congestion allowed (4 threads, 34 minutes). The router
+turned off the double-width rule on 7 clock nets, one a round
+(``clknet_0_clock_local_1_gated``, ``clock_pair7_gated``,
+``clknet_0_clock_local_3_gated``, ``clock_trunk_5_clk``,
+``clock_middle_clk``, ``clock_root_clk``,
+``clknet_1_1_1_clock_local_4_gated``), and then ended with no overflow on
+any layer: M2 24.2%, M3 22.4%, M4 12.6%, M5 8.2%, M6 6.4%, M7 12.9% of
+resources used, 3,004,118 um of wire over 78,674 nets. So the overflow is
+local to the trunk's and the band taps' double-width clock nets on M6 and
+M7 around the root, not in the channels, and the stage would have ended
+after about seven rounds: it was converging, slowly. Where those nets
+meet the M6 and M7 straps of the grid was not read from the layout.
+
 What was not run
 ----------------
 
 - The repeater stage to its end, and the final stage and sign-off on its
   result.
-- The partition's clock report, scan shift and abstract.
+- The partition's clock report (it needs the final top).
 - The top beyond its tree stage.
 - Flat timing, ``make views``, a clean-checkout ``make signoff``.
