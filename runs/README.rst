@@ -52,6 +52,7 @@ tenth-pass                           oduxc_port   clock tree      -22.3     -1.4
 tenth-pass                           oduxc_port   global route    -4.0      n/a       +10.0  0          n/a     165,628 cells
 tenth-pass                           oduxc_port   final           -29.7     -0.03     +2.97  0          n/a     31,282 um2, 66%
 tenth-pass, closure, taps fixed      oduxc        clock tree      -843.1    -99.3     +3.91  n/a        n/a     421,609 um2 with macros
+tenth-pass, closure, taps fixed      oduxc        global route    -635.1    -14.9     -47.1  0          n/a     not counted
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:

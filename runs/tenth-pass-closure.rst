@@ -193,11 +193,21 @@ M7 around the root, not in the channels, and the stage would have ended
 after about seven rounds: it was converging, slowly. Where those nets
 meet the M6 and M7 straps of the grid was not read from the layout.
 
+The stage then ran again (``make groute-top``, 8 threads) and ended after
+112.5 minutes with no overflow on any layer (M2 24.3%, M3 22.4%, M4 13.0%,
+M5 8.1%, M6 6.6%, M7 12.9% used). On the global route estimate, before
+the stage's repair: setup -635.1 ps at SS (TNS -77.0 ns, 1,246 endpoints),
+hold -61.9 ps. The repair resized 2,878 cells and inserted 337 buffers,
+which left 117 endpoints below zero (TNS -14.9 ns) and the worst, the
+pending flag of ``gen_port_tap[1]``, unchanged at -635.1 ps; 1,565 hold
+buffers left hold at -47.1 ps (from the stage's log; the stage's report
+holds the figures before repair only).
+
 What was not run
 ----------------
 
 - The repeater stage to its end, and the final stage and sign-off on its
   result.
 - The partition's clock report (it needs the final top).
-- The top beyond its tree stage.
+- The top beyond its global route: views, detailed route, sign-off.
 - Flat timing, ``make views``, a clean-checkout ``make signoff``.

@@ -95,8 +95,9 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   with the taps' cells fixed before placement: a tap's pending flag runs
   through gates that synthesis merged into the band's open condition, far
   from the tap, which needs the tap kept whole in synthesis; its global
-  route ends only after the router drops the double-width rule of 7 clock
-  nets (runs/tenth-pass-closure.rst). Also open: rx input hold buffers in
+  route took 112.5 minutes to end without overflow, after the router
+  dropped the double-width rule of clock nets around the root, and reads
+  -635.1 ps after its repair (runs/tenth-pass-closure.rst). Also open: rx input hold buffers in
   the west channel (CH-13), the 128-bit buses over the stacks, and the
   top's detailed route, final stage and sign-off (fourth pass's figures).
 - The top's die area: within its goal on the floorplan, not yet measured by
