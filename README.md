@@ -47,9 +47,9 @@ pins are over the slew limit, each at the end of a long detoured wire. The
 repeater stage that is to mend them (`make fix-port`) stops in its detailed
 route with DRT-1231 on pins of unchanged nets, so it is not in the chain.
 The partition's 19 scan chains shift, and its abstract is written. The top
-is at its tree stage on the partition's early views, with setup far from
-met (-843.1 ps, a tap's pending flag through gates merged into the band's
-logic). The store makes the partition larger (377.136 x 127.440 um against
+is at global route on the partition's early views, with setup far from
+met (-635.1 ps after the stage's repair, a tap's pending flag through
+gates merged into the band's logic). The store makes the partition larger (377.136 x 127.440 um against
 328.752 x 106.380 um), and the top's outline with it: 396.576 x 1,387.260
 um, 550,154 um2, within the die area goal of 550,200 um2 that the limits
 now give for this partition. Layout figures of the top in the table below
