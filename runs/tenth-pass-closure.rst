@@ -71,7 +71,8 @@ had ended when this record was written, with their elapsed seconds:
 - Pass: lock (0), size (43), structure (75), design (93), equiv (147),
   bench (176), coverage (223), rtl (1,130), grid (1,195), lvs (1,269),
   placement (1,472), parasitics (10,005), corners (10,017), drc (12,147),
-  crossings (15,059: the mended netlist with the narrowed reset entries).
+  crossings (15,059: the mended netlist with the narrowed reset entries),
+  mutants (16,062).
 - Open, under their pending rows: electrical (9,998 s), 7 of 13 items: the
   slew items, 7 pins over 320 ps at SS, 5 at TT and 6 at FF in func mode
   and the same pins in shift mode, the worst 474.5 ps at ``_161843_/B``;
@@ -80,8 +81,10 @@ had ended when this record was written, with their elapsed seconds:
   ``u_segmenter.s5_lanes[112]``). Hold, and setup in every other mode and
   corner, are met.
 - N/A: antenna (the kit has no antenna rules), macros, rebuilt, frozen.
-- Not ended when this record was written (03:11): routing, clocks, sdc,
-  constrained, exceptions, mutants, gatesim, power, ir.
+- Not ended when this record was written (03:40, 16,860 s into the run):
+  routing, clocks, sdc, constrained, exceptions, gatesim, power, ir. The
+  session's time ran out before them, so the run gives no verdict and
+  runs/signoff.csv keeps the ninth pass's rows.
   The ninth pass's whole run took 11,817 s; this one ran slower beside the
   other runs (slack at 10,017 s against 4,646 s).
 

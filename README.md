@@ -74,7 +74,7 @@ Closed so far:
 - On the partition's final database (tenth pass), the whole sign-off run
   of runs/tenth-pass-closure.rst passes lock, size, structure, design,
   equiv, bench, coverage, rtl, grid, lvs, placement, parasitics, corners,
-  drc and crossings; its slack check fails only setup in func mode at SS (-29.7 ps,
+  drc, crossings and mutants; its slack check fails only setup in func mode at SS (-29.7 ps,
   one endpoint), with hold met in every mode and corner, and its electrical
   check only the slew items of 7 pins. The checks that had not ended when
   this README was written are named there.
