@@ -627,7 +627,12 @@ registers and SRAM clock pins are padded to the partition taps' arrival plus
 the partition's insertion, so they meet the same limit. Each gate's enable
 register and ring-pending synchronizer hang on an ungated branch at the tap,
 placed beside the gate, and the enable path then has one cycle less the
-subtree's latency, on-chip variation and the gate's setup, about 680 ps.
+subtree's latency, on-chip variation and the gate's setup, about 680 ps. The
+OR that forms each enable from ``hold_open``, the tap's open condition and its
+synchronized pending flag is a kit cell (``OR3x1_ASAP7_75t_R``, or
+``OR2x2_ASAP7_75t_R`` at a pair tap) placed with them, so that synthesis can't
+merge it into the band controller's open-condition logic at the centre of the
+die.
 
 The flow builds the trunk from clock inverters (``CKINVDCx20``), one in each
 stack channel that the path crosses, because an inverter stage takes about

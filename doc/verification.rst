@@ -336,12 +336,15 @@ Mutant checks
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic at each level, and replaces a mutant that it proves to change no output.
-Both levels pass their bars on the bench of this section:
+Both levels pass their bars on the bench of this section. The top's row comes
+from a run of the mutant and coverage checks alone (``signoff run --only``) on
+the RTL whose taps instantiate their enable's OR as a kit cell, the partition's
+from its earlier runs:
 
 ========== ================ ===================== ==================================
 Level      All modules      Control logic         Survivors
 ========== ================ ===================== ==================================
-top        30 of 30         17 of 20              94, 97, 106
+top        29 of 30         17 of 20              13, 94, 97, 106
 partition  29 of 30, one    19 of 20, one         9, 92
            replaced         replaced
 ========== ================ ===================== ==================================
@@ -361,7 +364,7 @@ given below for the top's survivors come from the RTL.
 Mutants that change no output
 -----------------------------
 
-Five mutants of the two draws change no output of their level under the inputs
+Six mutants of the two draws change no output of their level under the inputs
 that the interface allows. Mutant 97 of the top and mutant 92 of the partition
 are the same change, drawn at both levels.
 
@@ -381,6 +384,23 @@ are the same change, drawn at both levels.
        ``rd_valid_q`` is reset with the core, so no input that the interface
        allows shows the change. The guard adds nothing to the function. It is
        redundant logic, and no test can catch the mutant.
+   * - Top 13
+     - ``hold_open`` inverted at the enable's OR of pair 1's tap
+     - ``hold_open`` keeps every tap open while the core reset acts, so that
+       the synchronous resets behind the gates take effect. Under the mutant,
+       pair 1's gate follows only ``pair_open`` in the reset, which the reset
+       holds low, and is open in every cycle after it. Only ``write_valid_q``
+       of the registers behind that gate has a reset. Left at its power-up
+       value, it can write one slot of a bank at the first edge after the
+       reset, with the power-up slot and data. A slot that a channel uses is
+       written again in the period before each read of it, and a slot that
+       no channel uses is never read out, so no output shows the write. The open gate costs power, which the bench cannot see. Nor
+       does a four-state simulation show the lost reset: there the gate
+       passes unknown edges while its enable register is unknown, and those
+       edges reset the registers (a probe with the mutant in every pair tap,
+       ``make reset-x``, passed). A check of the gate's enable against its
+       inputs would catch it, but the bench reaches no signal inside the
+       slice, and the mutants are drawn without the RTL's assertions.
    * - Top 94
      - A ring reset no longer clears ``req_toggle`` in partition 4's ring
        node
@@ -440,12 +460,13 @@ Coverage
 --------
 
 The sign-off command's coverage check needs only the sources and the bench, as
-the mutant check does, and passes at both levels without exclusions:
+the mutant check does, and passes at both levels without exclusions (the
+top's row from the same run as its mutant row):
 
 ========== ====================== ======================
 Level      Lines                  Branches
 ========== ====================== ======================
-top        99.5% (884 of 888)     99.0% (385 of 389)
+top        99.6% (958 of 962)     99.0% (410 of 414)
 partition  99.7% (628 of 630)     99.0% (300 of 303)
 ========== ====================== ======================
 

@@ -13,7 +13,7 @@ echo "reset_x: compiling with Icarus"
 iverilog -g2012 -o "$out/reset_x.vvp" -s oduxc_reset_x_tb \
   "$rtl_root/oduxc_pkg.sv" "$rtl_root"/common/*.sv "$rtl_root"/macro/*.sv \
   "$rtl_root"/port/*.sv "$rtl_root"/top/*.sv \
-  tests/cases/reset_x/icg_model.v tests/cases/reset_x/oduxc_reset_x_tb.sv 2>&1 | tee "$out/compile.log"
+  tests/cases/reset_x/icg_model.v tests/cases/reset_x/gate_models.v tests/cases/reset_x/oduxc_reset_x_tb.sv 2>&1 | tee "$out/compile.log"
 
 echo "reset_x: simulating"
 timeout 1800 vvp -n "$out/reset_x.vvp" ${RESET_X_PLUSARGS:-} | tee "$out/sim.log"

@@ -14,24 +14,43 @@ module oduxc_tap #(
   output logic gated_clk
 );
 
+  logic enable_d;
   logic enable_q;
-  logic pending_sync;
 
-  // Synchronize the node's pending access ahead of the gate
+  // Synchronize the node's pending access ahead of the gate, and form the
+  // enable at the tap
+  // The enable's OR is a kit cell of its own, so that synthesis keeps it
+  // beside the enable register. Flattened, synthesis merged it into the
+  // band controller's open-condition gates, whose outputs then took each
+  // pending flag from its tap to the centre of the die and back: the top
+  // level's worst setup path after global route in the tenth pass.
   if (PENDING) begin : gen_pending
+    logic pending_sync;
+
     sync_2ff u_pending_sync (
       .clk   (core_clk),
       .rst_n (rst_core_n),
       .d     (ring_pending),
       .q     (pending_sync)
     );
+
+    OR3x1_ASAP7_75t_R u_enable_or (
+      .A (hold_open),
+      .B (condition),
+      .C (pending_sync),
+      .Y (enable_d)
+    );
   end else begin : gen_no_pending
-    assign pending_sync = 1'b0;
+    OR2x2_ASAP7_75t_R u_enable_or (
+      .A (hold_open),
+      .B (condition),
+      .Y (enable_d)
+    );
   end
 
   // Register the enable on the ungated clock
   always_ff @(posedge core_clk) begin
-    enable_q <= hold_open || condition || pending_sync;
+    enable_q <= enable_d;
   end
 
   clock_gate u_gate (
