@@ -63,38 +63,41 @@ not yet run on final databases of the slice, only on small test databases.
 Outline and pins
 ----------------
 
-The die is 348.19 um wide and 1,218.78 um tall. The partitions span its
+The die is 396.576 um wide and 1,387.260 um tall. The partitions span its
 width in two stacks of four around the SRAM band, with a channel of at most
 10 um between blocks and at each edge. Every ingress pin stands on the west
 edge beside its own partition and every egress pin on the east edge, so you
-place each framer and egress processor at the height of its port.
+place each framer and egress processor at the height of its port. The figures
+of this section come from the top's floorplan on the taps' kit-cell OR (make
+floorplan-top), read from its database.
 
 ======================================== ===== ===== ======================================
 Pins                                     Edge  Layer Position
 ======================================== ===== ===== ======================================
-``core_clk``                             south M5    x = 174.1 um, the centre of the edge
-``ring_*``, ``scan_*``, ``rst_core_n``   south M5    from x = 9.9 um to 338.3 um
+``core_clk``                             south M5    x = 198.3 um, the centre of the edge
+``ring_*``, ``scan_*``                   south M5    from x = 9.9 um to 221.2 um
 ``rx<p>_*``, ``rst_rx<p>_n``             west  M4    beside partition p, as below
 ``tx<p>_*``                              east  M4    beside partition p, as below
-``rst_ring_n``                           west  M4    beside the band, y = 474.1 to 745.0 um
+``rst_core_n``                           west  M4    beside the band, y = 693.7 um
+``rst_ring_n``                           west  M4    beside the band, y = 829.1 um
 ======================================== ===== ===== ======================================
 
 ==================== ======================= ====================
 Port p               Pins between y (um)     Partition copy
 ==================== ======================= ====================
-0                    1,102.70 and 1,209.08   R0
-1                    986.60 and 1,092.98     MX
-2                    870.48 and 976.86       R0
-3                    754.38 and 860.76       MX
-4                    358.03 and 464.41       R0
-5                    241.93 and 348.31       MX
-6                    125.86 and 232.24       R0
-7                    9.76 and 116.14         MX
+0                    1,250.17 and 1,327.55   R0
+1                    1,112.99 and 1,190.94   MX
+2                    975.80 and 1,053.28     R0
+3                    838.62 and 916.57       MX
+4                    470.65 and 548.60       R0
+5                    334.04 and 411.42       MX
+6                    196.38 and 274.24       R0
+7                    59.68 and 137.15        MX
 ==================== ======================= ====================
 
-The band between them holds bank pairs 4 to 7 (y = 474.14 to 558.14 um), the
-two map pages (567.55 to 651.55 um) and bank pairs 0 to 3 (660.96 to
-744.96 um).
+The band between them holds bank pairs 4 to 7 (y = 558.38 to 642.38 um), the
+two map pages (651.79 to 735.79 um) and bank pairs 0 to 3 (745.20 to
+829.20 um).
 
 Clocks
 ------
