@@ -46,15 +46,14 @@ ROUTE_ITERATIONS_TOP := 64
 # up to 24 GB, so it runs with the machine to itself, at the detailed
 # route's thread count.
 ECO_ITERATIONS := 64
-# Both final stages start from the swap stage's database, which is the
-# change stage's with its last setup misses mended by SLVT (flow/swap.tcl).
-# The repeater stage (fix-port, flow/fix.tcl) puts a repeater on each net
-# whose long wire still breaks the slew limit, routes those nets again and
-# ends with a threshold swap round; it is not in the chain yet, because its
-# detailed route on the tenth pass's database stopped in each of four
-# attempts with DRT-1231 on a pin of an unchanged net
-# (runs/tenth-pass-closure.rst). FINAL_FROM := fix puts it in.
-FINAL_FROM := swap
+# Both final stages start from the repeater stage's database (fix-port,
+# flow/fix.tcl). It takes the swap stage's database, which is the change
+# stage's with its last setup misses mended by SLVT (flow/swap.tcl), puts a
+# repeater on each net whose long wire breaks the slew limit or comes
+# within 20 ps of it, routes the block again inside its guides and ends
+# with a threshold swap round (runs/tenth-pass-second-closure.rst).
+# FINAL_FROM := swap leaves it out.
+FINAL_FROM := fix
 THREADS_ECO := $(THREADS_BIG)
 
 # The top's stages up to global routing take early views of the partition's
@@ -281,6 +280,8 @@ SIGNOFF := signoff
 # make signoff SIGNOFF_FLAGS=--record writes the runs' figures to
 # runs/signoff.csv, which the record check compares with on later runs.
 SIGNOFF_FLAGS :=
+# Cores for a sign-off run; with the machine to itself, SIGNOFF_JOBS=14
+SIGNOFF_JOBS := 8
 CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci reset-x check-floorplan-port check-floorplan-top signoff signoff-port signoff-top \
@@ -292,10 +293,10 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 signoff: signoff-port signoff-top scan-shift-port scan-shift-top clock-reports
 
 signoff-port: final-port
-	$(SIGNOFF) run signoff/$(PORT).toml -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(PORT).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: final-top signoff-port
-	$(SIGNOFF) run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Shift a pattern through every chain, and see a broken chain fail
 scan-shift-port: final-port

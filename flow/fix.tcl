@@ -6,30 +6,22 @@
 # M2 to M4 (42 fF, 9.1 kOhm extracted), and that load's 474 ps of slew
 # also made the one setup miss (runs/tenth-pass.rst). Threshold swaps
 # can't shorten a wire. Here each such net takes a repeater halfway
-# between its driver and the far loads, only the new cells are placed,
-# only the nets whose pins changed lose their wires, and the block is
-# routed again around them; a threshold-swap round on the new parasitics
-# ends the stage.
+# between its driver and the far loads, and only the new cells are
+# placed. Then every signal wire is taken off and the block is routed
+# again inside its guides, as in the change stage (flow/eco.tcl); a
+# threshold-swap round on the new parasitics ends the stage.
 #
 # A clock root buffer that an input port drives over a long wire (the
 # partition's clkbuf_0_rx_clk, 110 um from the rx_clk port, which the
 # timing constraints drive with a BUFx2) takes a repeater at the port.
 #
 # The round follows the sign-off command's notes on closing (ECOs): start
-# incremental global routing, edit, place with the old cells locked,
-# destroy the changed nets' wires, end the incremental route, route in
-# detail, fill. Only the fillers around each new cell are taken out, so
-# that every other cell keeps the neighbours that its pins were accessed
-# with in the routed database. The nets of the cells that abut a new cell
-# are routed again as well, and a net whose pin the detailed router finds
-# without an access point (DRT-1231) loses its wires and the route runs
-# again, as the same notes advise.
+# incremental global routing, edit, place with the old cells locked, end
+# the incremental route, take the wires off, fill, route in detail. Only
+# the fillers around each new cell are taken out.
 #
 # Stage 'fix' of the Makefile (make fix-port), between the swap and final
-# stages; FINAL_FROM := fix puts it into the chain. On the tenth pass's
-# database its detailed route stopped with DRT-1231 in each of four
-# attempts, each time on another pin of an unchanged net, and the fifth
-# was stopped (runs/tenth-pass-closure.rst). Run alone as:
+# stages; FINAL_FROM := fix puts it into the chain. Run alone as:
 # FLOW_LEVEL=oduxc_port FLOW_OUT=<folder with swap.odb and
 # eco_rerouted.spef> FLOW_VTS='R L SL' FLOW_THREADS=4
 # FLOW_ECO_ITERATIONS=64 openroad -exit flow/fix.tcl
@@ -56,7 +48,16 @@ proc fix_report {label} {
   report_tns -min
   report_check_types -max_slew -max_capacitance -max_fanout
 }
+# The pins over the limit, and those within 20 ps of it
+# The whole block is routed again below, which moves wires: on the tenth
+# pass's database 7 pins were over the 320 ps limit and 23 more within
+# 20 ps of it (5 of them within 5 ps), on 12 nets in all. A net close to
+# the limit on one route can cross it on the next, so those nets take a
+# repeater too. The library's limit is 320 ps.
+set limit_violators [vt_swap_slew_violators]
+set_max_transition 300 [current_design]
 set violators [vt_swap_slew_violators]
+set_max_transition 320 [current_design]
 utl::teeFileBegin $out/reports/fix_timing.rpt
 fix_report "swap stage's database"
 utl::teeFileEnd
@@ -90,7 +91,13 @@ foreach name $violators {
   if {[llength $drivers] == 0} {
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] eq "CLOCK" && [llength [$db_net getBTerms]] == 1} {
-      dict lappend port_loads_of [get_full_name $net] $name
+      # Only a clock load over the limit itself moves behind the port's
+      # repeater, since each one there takes the repeater's delay
+      if {$name in $limit_violators} {
+        dict lappend port_loads_of [get_full_name $net] $name
+      } else {
+        lappend skipped "$name (a clock load of port net [get_full_name $net], under the limit)"
+      }
     } else {
       lappend skipped "$name (driven by a port, net [get_full_name $net])"
     }
@@ -239,38 +246,33 @@ foreach inst $moved {
     }
   }
 }
-# The nets of the cells beside each new cell
-set neighbours 0
-foreach inst $moved {
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    if {$other eq $inst || [regexp {^(FILLER|DECAP|TAPCELL)} [[$other getMaster] getName]]} {
-      continue
-    }
-    set obox [$other getBBox]
-    if {[$obox xMax] >= [$box xMin] - 1000 && [$obox xMin] <= [$box xMax] + 1000 &&
-        [$obox yMax] >= [$box yMin] - 270 && [$obox yMin] <= [$box yMax] + 270} {
-      incr neighbours
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-          dict set dirty [$net getName] $net
-        }
-      }
-    }
+puts "FIX: $count repeaters, $port_count port repeaters, [dict size $dirty] nets changed"
+global_route -end_incremental -congestion_report_file $out/reports/fix_congestion.rpt
+
+# Take off every signal wire, and route the block again inside its guides
+# With only the changed nets' wires and those of the new cells' neighbours
+# taken off, the tenth pass's detailed route stopped with DRT-1231 in each
+# of four attempts, each time on a pin of another unchanged net, although
+# pin_access alone gave every pin of the database an access point
+# (runs/tenth-pass-closure.rst). The sign-off command's notes on closing
+# (asap7, at 20,000 cells and more) give the change stage's way as the
+# cure: every wire taken off, the guides kept. As in flow/eco.tcl, the
+# wires come off after the incremental global route has ended, and the
+# unchanged nets' guides bring their wires back close to where they were.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
   }
-}
-puts "FIX: $neighbours cells beside the new ones"
-dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "FIX: $count repeaters, $port_count port repeaters, [dict size $dirty] nets routed again"
-global_route -end_incremental -congestion_report_file $out/reports/fix_congestion.rpt
+puts "FIX: $destroyed wires taken off"
 
-# Fill and route the changed nets in detail
+# Fill and route in detail
 # The swap stage's SLVT cells need fillers of their own implant too.
 set fillers {}
 foreach vt $vts {
@@ -280,53 +282,10 @@ foreach vt $vts {
 }
 filler_placement $fillers
 global_connect
-# The router's error names no pin, so the pins without an access point are
-# read from the router's log of the attempt.
-set handled {}
-set attempt 1
-while {1} {
-  set route_log $out/logs/fix_route_$attempt.log
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $out/reports/fix_drc.rpt \
-                       -droute_end_iter $::env(FLOW_ECO_ITERATIONS) -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 5 || ![string match *DRT-1231* $message]} {
-    error "FIX: detailed route failed: $message"
-  }
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  set found 0
-  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    if {$pin_name in $handled} {
-      continue
-    }
-    lappend handled $pin_name
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "FIX: detailed route failed on an unknown pin $pin_name"
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "FIX: detailed route failed on an unknown pin $pin_name"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "FIX: attempt $attempt stopped on $pin_name without an access point; net [$net getName] loses its wires"
-    incr found
-  }
-  if {$found == 0} {
-    error "FIX: detailed route failed with DRT-1231 on no new pin in $route_log"
-  }
-  incr attempt
-}
-puts "FIX: detailed route ended in attempt $attempt"
+write_db $out/fix_placed.odb
+detailed_route -output_drc $out/reports/fix_drc.rpt \
+  -droute_end_iter $::env(FLOW_ECO_ITERATIONS) -verbose 1
+check_antennas -report_file $out/reports/fix_antennas.rpt
 write_db $out/fix_routed.odb
 
 # Parasitics in a session of their own (flow/extract.tcl), then a swap
