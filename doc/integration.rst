@@ -75,10 +75,9 @@ floorplan-top), read from its database.
 Pins                                     Edge  Layer Position
 ======================================== ===== ===== ======================================
 ``core_clk``                             south M5    x = 198.3 um, the centre of the edge
-``ring_*``, ``scan_*``                   south M5    from x = 9.9 um to 221.2 um
+``ring_*``, ``scan_*``, ``rst_core_n``   south M5    from x = 9.9 um to 221.2 um
 ``rx<p>_*``, ``rst_rx<p>_n``             west  M4    beside partition p, as below
 ``tx<p>_*``                              east  M4    beside partition p, as below
-``rst_core_n``                           west  M4    beside the band, y = 693.7 um
 ``rst_ring_n``                           west  M4    beside the band, y = 829.1 um
 ======================================== ===== ===== ======================================
 

@@ -345,11 +345,10 @@ M8 and M9 carry power only.
 
 The top's ingress pins stand on the west edge beside their partitions and its
 egress pins on the east edge, on M4. ``core_clk`` enters at the centre of the
-south edge, with the ring and scan pins around it on M5. ``rst_ring_n`` and
-``rst_core_n`` enter on the west edge beside the band: the first reaches every
-partition's own synchronizers, the second the pending synchronizers of every
-tap, and from the middle of the height the farthest load of each is about
-600 um away, against 1,200 um from the south edge.
+south edge, with the ring, scan and ``rst_core_n`` pins around it on M5.
+``rst_ring_n`` enters on the west edge beside the band: it reaches every
+partition's own synchronizers, and from the middle of the height its
+farthest load is about 600 um away, against 1,200 um from the south edge.
 
 The top's grid has rails on M1 and M2 and straps on M5 to M9, and bumps of
 16 um feed it from above (``scripts/bump_sources.py`` writes them as the

@@ -265,10 +265,10 @@ if {$level eq "oduxc_port"} {
       check_pins egress_east_$port [list tx${port}_*] {expr {[pin_edge $bterm] eq "east" && [pin_y $bterm] >= $::low && [pin_y $bterm] <= $::high}}
     }
   }
-  check_pins control_south {ring_* scan_*} {expr {[pin_edge $bterm] eq "south"}}
+  check_pins control_south {ring_* scan_* rst_core_n} {expr {[pin_edge $bterm] eq "south"}}
   check_pins clock_centre {core_clk} {expr {[pin_edge $bterm] eq "south" && abs([pin_x $bterm] - $::centre) <= 1.0}}
-  # The ring and core resets enter on the west edge beside the band,
-  # between the south bank row's bottom and the north bank row's top
+  # The ring reset enters on the west edge beside the band, between the
+  # south bank row's bottom and the north bank row's top
   set band_boxes {}
   foreach inst $macros {
     if {![[$inst getMaster] isBlock] || [string match u_port* [$inst getName]]} {
@@ -278,7 +278,7 @@ if {$level eq "oduxc_port"} {
   }
   set ::band_low [microns [tcl::mathfunc::min {*}[lmap box $band_boxes {$box yMin}]]]
   set ::band_high [microns [tcl::mathfunc::max {*}[lmap box $band_boxes {$box yMax}]]]
-  check_pins resets_west {rst_ring_n rst_core_n} {expr {[pin_edge $bterm] eq "west" && [pin_y $bterm] >= $::band_low && [pin_y $bterm] <= $::band_high}}
+  check_pins ring_reset_west {rst_ring_n} {expr {[pin_edge $bterm] eq "west" && [pin_y $bterm] >= $::band_low && [pin_y $bterm] <= $::band_high}}
 }
 
 # Scan chains: trace each one from its input to its output

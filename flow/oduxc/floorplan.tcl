@@ -132,23 +132,19 @@ dict for {port inst} $partitions {
   set_io_pin_constraint -pin_names [port_names [list tx${port}_*]] -region right:$low-$high
 }
 
-# Put the ring and core resets on the west edge beside the band
-# The ring reset reaches every partition's own synchronizers, so from the
-# middle of the height its farthest load is about 600 um away. From the
-# south edge, partition 0 was 1,200 um away, and the path missed its 600 ps
-# bound by 451.7 ps on the placement estimate (runs/top-placement.rst).
-# The core reset reaches the pending synchronizers of every tap, whose
-# resets it drives before synchronization: from the south edge the tap of
-# partition 0, about 1,250 um away, took 1,133 ps on the tenth pass's tree
-# stage estimate with the taps' kit-cell OR, against its 940 ps bound.
+# Put the ring reset on the west edge beside the band
+# It reaches every partition's own synchronizers, so from the middle of the
+# height its farthest load is about 600 um away. From the south edge,
+# partition 0 was 1,200 um away, and the path missed its 600 ps bound by
+# 451.7 ps on the placement estimate (runs/top-placement.rst).
 set band_low [dict get $bottom S]
 set band_high [expr {[dict get $bottom N] + $macro_height}]
-set_io_pin_constraint -pin_names {rst_ring_n rst_core_n} -region left:$band_low-$band_high
+set_io_pin_constraint -pin_names rst_ring_n -region left:$band_low-$band_high
 
-# Put the clock, ring and scan pins on the south edge, on M5, with core_clk
-# at the centre
+# Put the clock, ring, scan and core reset on the south edge, on M5, with
+# core_clk at the centre
 set centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [port_names {ring_* scan_*}] \
+set_io_pin_constraint -pin_names [port_names {ring_* scan_* rst_core_n}] \
   -region bottom:$channel-[expr {$die_width - $channel}]
 set clock_x [expr {round(($centre - 0.012) / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.384} -force_to_die_boundary
