@@ -40,25 +40,40 @@ four faults and lays the partition out again from synthesis:
 
 The twelve bench runs pass on the mended RTL at both levels, and each new
 test fails on the RTL before its mend. The partition on the mended RTL is
-routed to its final database and GDS (flow of commit 0cd5ca5), and a whole
-sign-off run on it (runs/tenth-pass-closure.rst) passes every check but
-two, which stay open: setup misses by 29.7 ps at SS on one endpoint, and 7
-pins are over the slew limit, each at the end of a long detoured wire. The
-repeater stage that is to mend them (`make fix-port`) stops in its detailed
-route with DRT-1231 on pins of unchanged nets, so it is not in the chain.
-The partition's 19 scan chains shift, and its abstract is written. The top
-is at global route on the partition's early views, with setup far from
-met (-635.1 ps after the stage's repair, a tap's pending flag through
-gates merged into the band's logic). The store makes the partition larger (377.136 x 127.440 um against
-328.752 x 106.380 um), and the top's outline with it: 396.576 x 1,387.260
-um, 550,154 um2, within the die area goal of 550,200 um2 that the limits
-now give for this partition. Layout figures of the top in the table below
-are still those of earlier passes, on the RTL before the mends.
+routed to its final database and GDS. A whole sign-off run on the tenth
+pass's first final database (runs/tenth-pass-closure.rst) left setup 29.7 ps
+short at SS on one endpoint and 7 pins over the slew limit, each at the end
+of a long detoured wire. The repeater stage (`make fix-port`) now puts a
+repeater on each such net and on each net within 20 ps of the limit, and
+routes the whole block again inside its guides; it is in the chain
+(`FINAL_FROM = fix`), and the final stage on it reads setup +5.4 ps, hold
++3.4 ps and no pin over the slew limit at SS
+(runs/tenth-pass-second-closure.rst). A whole sign-off run on that final
+database was still running when this README was written; until it ends,
+the partition's sign-off rows below are those of the earlier run. The
+partition's 19 scan chains shift on the earlier final netlist, and its
+abstract is written from the new one.
+
+The top is at its tree stage on the partition's early views. Each tap's
+enable OR is now a kit cell beside the tap's enable register, so synthesis
+can't merge it into the band's logic at the centre of the die: the top
+reads -365.1 ps after placement (against -577.6) and -395.3 ps after its
+tree (against -843.1). The worst paths left are the core reset's reach
+from the south edge to the far taps and the partitions' write buses to
+the bank pairs. The store makes the partition larger (377.136 x 127.440 um
+against 328.752 x 106.380 um), and the top's outline with it: 396.576 x
+1,387.260 um, 550,154 um2, within the die area goal of 550,200 um2 that
+the limits now give for this partition. Layout figures of the top in the
+table below are still those of earlier passes, on the RTL before the
+mends.
 
 RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). Changes
 since, each with a failing test as its reason: commit 307e16d arms the bank
 pair's read-and-write check at the first reset (CH-12), and the tenth
-pass's mends (CH-17 to CH-23 in the design review table).
+pass's mends (CH-17 to CH-23 in the design review table). One change since
+has no failing test, since it changes no function: commit e82ff34
+instantiates each tap's enable OR as a kit cell, for the top's timing; the
+bench, coverage and mutant checks pass on it.
 
 Closed so far:
 
@@ -71,8 +86,9 @@ Closed so far:
   passes, and its self-test catches three planted faults.
 - The crossings check passes on the partition's final netlist with the
   narrowed reset entries, and fails on the RTL before the mends.
-- On the partition's final database (tenth pass), the whole sign-off run
-  of runs/tenth-pass-closure.rst passes lock, size, structure, design,
+- On the partition's first final database of the tenth pass (before the
+  repeater stage), the whole sign-off run of runs/tenth-pass-closure.rst
+  passes lock, size, structure, design,
   equiv, bench, coverage, rtl, grid, lvs, placement, parasitics, corners,
   drc, crossings and mutants; its slack check fails only setup in func mode at SS (-29.7 ps,
   one endpoint), with hold met in every mode and corner, and its electrical
@@ -83,23 +99,22 @@ Closed so far:
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
-- Partition: setup -29.7 ps at SS on one endpoint and 7 pins over the slew
-  limit, on long detoured wires. The repeater stage on the routed database
-  (`make fix-port`, `flow/fix.tcl`) stopped in each of four attempts with
-  DRT-1231 on a pin of an unchanged net, so it is not in the chain
-  (`FINAL_FROM = swap`); the cause-level mend, a wire length limit for the
-  partition at placement, needs the partition laid out again.
+- Partition: the whole sign-off run on the repeater stage's final database
+  had not ended when this README was written; the earlier run's setup
+  (-29.7 ps, one endpoint) and slew (7 pins) rows stay in the pending list
+  until it does.
 - Clocks: insertion through a partition about 870 ps on the top's tree
   stage estimate against 595, hierarchy skew and tap spread (sixth pass).
-- Top: -843.1 ps of setup after its tree on the partition's early views,
-  with the taps' cells fixed before placement: a tap's pending flag runs
-  through gates that synthesis merged into the band's open condition, far
-  from the tap, which needs the tap kept whole in synthesis; its global
-  route took 112.5 minutes to end without overflow, after the router
-  dropped the double-width rule of clock nets around the root, and reads
-  -635.1 ps after its repair (runs/tenth-pass-closure.rst). Also open: rx input hold buffers in
-  the west channel (CH-13), the 128-bit buses over the stacks, and the
-  top's detailed route, final stage and sign-off (fourth pass's figures).
+- Top: -395.3 ps of setup after its tree on the partition's early views,
+  with each tap's enable OR a kit cell (runs/tenth-pass-second-closure.rst):
+  the raw core reset to the far taps' pending synchronizers (about 1,250 um
+  from the south pin; moving the pin to the west edge pulled the band's
+  logic after it and was reverted), and the 128-bit write buses from the
+  partitions to the bank pairs. Global route on the new tree stage, with
+  no double-width rule inside the band, had not run when this README was
+  written. Also open: rx input hold buffers in the west channel (CH-13),
+  and the top's detailed route, final stage and sign-off (fourth pass's
+  figures).
 - The top's die area: within its goal on the floorplan, not yet measured by
   a sign-off run on a final top.
 - `make signoff` from a clean checkout, `signoff run --release` and the
@@ -164,7 +179,8 @@ Other targets:
 | `make place-port`, `cts-port`, `route-port`, `final-port` | the partition through each stage, to its GDS |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | the top level: up to global routing on the early views of the partition's tree stage (`make early-port`); `views-top` then moves the partition instances onto the routed partition's abstract, and detailed routing and the final stage take the routed partition's views |
 | `make eco-port`, `eco-top` | the change stage on a routed database: setup by threshold swap, one tie cell a load, slew, sizing and hold repair on extracted parasitics, every signal wire routed again |
-| `make swap-port`, `swap-top` | the swap stage: clock pin slew at TT and the last setup and slew misses by threshold swap (to SLVT), no wire changed; the final stage starts from it (`FINAL_FROM` in the Makefile) |
+| `make swap-port`, `swap-top` | the swap stage: clock pin slew at TT and the last setup and slew misses by threshold swap (to SLVT), no wire changed |
+| `make fix-port`, `fix-top` | the repeater stage: a repeater on each net over the slew limit or within 20 ps of it, every wire routed again inside its guides, and a threshold swap round; the final stage starts from it (`FINAL_FROM` in the Makefile) |
 | `make views` | the hand-off views of both levels from their final databases, each Liberty file in a session of its own corner, checked by `flow/views_check.py` |
 | `make signoff` | both levels to GDS, the sign-off command on each, the scan shift simulation and the clock reports with flat timing |
 | `make reset-x` | the four-state reset simulation in Icarus and its self-test |
