@@ -53,6 +53,10 @@ tenth-pass                           oduxc_port   global route    -4.0      n/a 
 tenth-pass                           oduxc_port   final           -29.7     -0.03     +2.97  0          n/a     31,282 um2, 66%
 tenth-pass, closure, taps fixed      oduxc        clock tree      -843.1    -99.3     +3.91  n/a        n/a     421,609 um2 with macros
 tenth-pass, closure, taps fixed      oduxc        global route    -635.1    -14.9     -47.1  0          n/a     not counted
+tenth-pass, second closure, fix      oduxc_port   final           +5.4      0         +3.36  0          0       31,285 um2, 66%
+tenth-pass, second closure, OR cell  oduxc        placement       -365.1    -21.6     n/a    n/a        n/a     418,391 um2 with macros
+tenth-pass, second closure, OR cell  oduxc        clock tree      -395.1    -117.2    +1.75  n/a        n/a     422,057 um2 with macros
+tenth-pass, second closure, OR cell  oduxc        global route    -363.5    -23.8     +9.97  0          n/a     not counted
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -130,6 +134,11 @@ Records:
   pass's final database; the partition's scan shift and abstract; the
   top's taps fixed before placement, and its global route's congestion on
   double-width clock nets.
+- tenth-pass-second-closure.rst: the repeater stage with every wire
+  routed again (setup +5.4 ps, no slew pin at SS), the partition's sign-off
+  run that the out-of-memory killer stopped and the one after it, the top's
+  taps with their enable OR as a kit cell, the reverted core reset pin, and
+  the top's global route without double-width rules in the band.
 - eighth-pass.rst: the partition tree trial in the chain, the change stage
   with threshold swap in the chain, the partition's final database, clock
   report and sign-off run, and the top again to global route.

@@ -66,6 +66,26 @@ against the tenth pass's picture:
 
 .. image:: oduxc_port_final.png
 
+The whole sign-off run of the partition
+---------------------------------------
+
+``make signoff-port SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on the
+repeater stage's final database started at 07:09. By 08:10 it had passed
+lock, size, structure, placement, design, bench, coverage, equiv, rtl,
+mutants (survivors 9 and 92, as before), drc (1,213 s, 99 of 494 windows),
+crossings (3,266 s) and grid (3,661 s). At 08:36 the kernel's
+out-of-memory killer stopped the command itself (10.4 GB): its power
+check's activity simulation was compiling four units at up to 9.1 GB each
+while the top's global route (7.2 GB) and the partition's scan shift
+self-test ran beside it. The run gave no verdict, and a second whole run
+started at 09:02 with 10 cores and the machine to itself.
+
+The partition's scan shift on the new final netlist (``make
+scan-shift-port``) passed before that: all 19 chains shift, and the
+self-test's planted faults fail in Icarus and Verilator. ``make
+abstract-port`` (8.3 minutes) wrote the LEF and the SS, TT and FF views
+from the new final database.
+
 The top: the taps' enable OR as a kit cell
 ------------------------------------------
 
@@ -124,7 +144,38 @@ The tree stage also no longer puts non-default rules where global route
 dropped them in the last session after 50 rounds each: the tree builder now
 runs with ``-apply_ndr none``, and the trunk's double width stays off nets
 that lie within the band's rows (the root net and the trunk's last stage
-to it among them).
+to it among them). The tree stage's log reads "Trunk rule on 25 nets, none
+on 22 within the band".
+
+Place, tree and global route then ran again on the reverted floorplan
+(``make groute-top``, 8 threads, niced beside the sign-off run; place 12.5,
+tree 8.2 and global route 42.8 minutes). The place stage repeated its
+-365.09 ps exactly.
+
+============================ ================= ================= =====================
+Top at SS (ps)               placement         tree stage        global route
+============================ ================= ================= =====================
+Setup WNS                    -365.1            -395.1            -363.5
+Setup TNS (ns)               -21.6             -117.2            -109.8 before repair,
+                                                                 -23.8 after
+Hold WNS                     n/a               +1.75             -108.8 before repair,
+                                                                 +9.97 after (its
+                                                                 estimate)
+Cell area with macros (um2)  418,391           422,057           not counted
+============================ ================= ================= =====================
+
+Global route ended without overflow after 11 extra rounds (M2 25.4%, M3
+24.8%, M4 16.4%, M5 12.2%, M6 8.3%, M7 11.8% used), and dropped no
+non-default rule; the last session's took 112.5 minutes. Its repair left
+512 endpoints below zero, the worst ``gen_pair[6].u_pair.write_valid_q``
+(the write bus from the partitions), and put in 961 hold buffers. The
+figures after repair are the repair's own log; the stage's report is read
+before it.
+
+The top after global route, cells coloured by unit
+(``scripts/layout_picture.py``, 400 pixels):
+
+.. image:: oduxc_groute.png
 
 Mutant survivor of the new RTL
 ------------------------------
