@@ -54,13 +54,15 @@ the partition's sign-off rows below are those of the earlier run. The
 partition's 19 scan chains shift on the earlier final netlist, and its
 abstract is written from the new one.
 
-The top is at its tree stage on the partition's early views. Each tap's
+The top is at global route on the partition's early views. Each tap's
 enable OR is now a kit cell beside the tap's enable register, so synthesis
 can't merge it into the band's logic at the centre of the die: the top
-reads -365.1 ps after placement (against -577.6) and -395.3 ps after its
-tree (against -843.1). The worst paths left are the core reset's reach
-from the south edge to the far taps and the partitions' write buses to
-the bank pairs. The store makes the partition larger (377.136 x 127.440 um
+reads -365.1 ps after placement (against -577.6) and -395.1 ps after its
+tree (against -843.1). With no double-width rule on clock nets inside the
+band, global route ends without overflow in 42.8 minutes (against 112.5),
+and reads -363.5 ps after its repair (512 endpoints, TNS -23.8 ns). The
+worst paths left are the partitions' write buses to the bank pairs and the
+core reset's reach from the south edge to the far taps. The store makes the partition larger (377.136 x 127.440 um
 against 328.752 x 106.380 um), and the top's outline with it: 396.576 x
 1,387.260 um, 550,154 um2, within the die area goal of 550,200 um2 that
 the limits now give for this partition. Layout figures of the top in the
@@ -105,15 +107,14 @@ Open, each with its reason in [signoff/pending](signoff/pending):
   until it does.
 - Clocks: insertion through a partition about 870 ps on the top's tree
   stage estimate against 595, hierarchy skew and tap spread (sixth pass).
-- Top: -395.3 ps of setup after its tree on the partition's early views,
-  with each tap's enable OR a kit cell (runs/tenth-pass-second-closure.rst):
-  the raw core reset to the far taps' pending synchronizers (about 1,250 um
-  from the south pin; moving the pin to the west edge pulled the band's
-  logic after it and was reverted), and the 128-bit write buses from the
-  partitions to the bank pairs. Global route on the new tree stage, with
-  no double-width rule inside the band, had not run when this README was
-  written. Also open: rx input hold buffers in the west channel (CH-13),
-  and the top's detailed route, final stage and sign-off (fourth pass's
+- Top: -363.5 ps of setup after global route on the partition's early
+  views, with each tap's enable OR a kit cell
+  (runs/tenth-pass-second-closure.rst): the 128-bit write buses from the
+  partitions to the bank pairs, and the raw core reset to the far taps'
+  pending synchronizers (about 1,250 um from the south pin; moving the pin
+  to the west edge pulled the band's logic after it and was reverted).
+  Also open: rx input hold buffers in the west channel (CH-13), and the
+  top's views, detailed route, final stage and sign-off (fourth pass's
   figures).
 - The top's die area: within its goal on the floorplan, not yet measured by
   a sign-off run on a final top.
