@@ -296,11 +296,34 @@ dict for {tap iterms} $free {
   lappend free_nets [$net getName]
 }
 
-# Keep the trunk's wires double width and double spacing
+# Keep the trunk's wires double width and double spacing, outside the band
+# A net that stays within the band's rows runs in the band's channels, whose
+# pins and buses crowd M2 to M5: in the tenth pass's closure, global route
+# took 50 rounds for each of the root net, the trunk's last stage to the
+# root and a band gate's tree net before it dropped their rules, 112.5
+# minutes in all. Those nets are at most about 190 um long, where single
+# width costs a few ps; the rule stays on the trunk and branches that cross
+# the stacks.
+set band_low {}
+set band_high {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set box [$inst getBBox]
+    set band_low [expr {$band_low eq "" ? [$box yMin] : min($band_low, [$box yMin])}]
+    set band_high [expr {$band_high eq "" ? [$box yMax] : max($band_high, [$box yMax])}]
+  }
+}
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
+set band_nets 0
 foreach net $trunk_nets {
+  set ys [lmap iterm [$net getITerms] {lindex [$iterm getAvgXY] 2}]
+  if {[tcl::mathfunc::min {*}$ys] >= $band_low && [tcl::mathfunc::max {*}$ys] <= $band_high} {
+    incr band_nets
+    continue
+  }
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+puts "Trunk rule on [expr {[llength $trunk_nets] - $band_nets}] nets, none on $band_nets within the band"
 detailed_placement
 global_connect
 
@@ -376,7 +399,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
+# The tree builder puts no rule of its own on the taps' tree roots, which
+# stand in the band's channels and the partitions' pin channels; the band
+# gate's tree net whose rule global route dropped in the tenth pass's
+# closure was one of them.
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -apply_ndr none \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load \
   -clk_nets [concat $gated_nets $free_nets $port_clock_nets] -repair_clock_nets
 
