@@ -192,3 +192,15 @@ four-state simulation the gated clock passes unknown edges while its
 enable register is unknown, and those edges reset the registers. A
 four-state check of the SRAM enables after reset was tried in the reset
 simulation and taken out again, since it did not catch the mutant.
+
+What was not run
+----------------
+
+- The top's views, detailed route, final stage and sign-off on this
+  global route database.
+- The top's stages after the tree stage's comments were corrected (commit
+  0bde6bf): the stage's input hash follows its script's content, so the
+  next ``make groute-top`` builds the tree and global route again; the
+  figures above come from the same code.
+- Flat timing and the clock reports of both levels, which wait for a final
+  top.
