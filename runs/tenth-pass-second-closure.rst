@@ -78,7 +78,30 @@ out-of-memory killer stopped the command itself (10.4 GB): its power
 check's activity simulation was compiling four units at up to 9.1 GB each
 while the top's global route (7.2 GB) and the partition's scan shift
 self-test ran beside it. The run gave no verdict, and a second whole run
-started at 09:02 with 10 cores and the machine to itself.
+started at 09:02 with 10 cores and the machine to itself, with 16 GB of
+swap added to the machine.
+
+The second run, on the same final database, had by 11:34 passed lock,
+size, structure, design, bench, coverage, equiv, rtl, placement, lvs
+(1,300 s), crossings (1,415 s), drc, parasitics (7,448 s), corners and
+grid. Its slack and electrical checks passed every item of their own:
+each failed only on the pending list, whose rows for them were no longer
+needed ("nothing fails under the pending row ...: remove the row"), and
+the rows are taken out. Its timing reports (``timing/MODE/CORNER``):
+
+=========== ============== ============== ==============
+Mode        SS             TT             FF
+=========== ============== ============== ==============
+func setup  +11.3 ps       +282.1 ps      +408.9 ps
+func hold   +20.6 ps       +12.2 ps       +4.2 ps
+shift setup +11.3 ps       +282.1 ps      +408.9 ps
+shift hold  +20.6 ps       +12.2 ps       +4.2 ps
+=========== ============== ============== ==============
+
+The worst slew at SS is 318.4 ps at ``_159253_/B``, 1.6 ps under the
+limit. The run's other checks (routing, clocks, sdc, constrained,
+exceptions, gatesim, power, ir, mutants) had not ended when this was
+written.
 
 The partition's scan shift on the new final netlist (``make
 scan-shift-port``) passed before that: all 19 chains shift, and the

@@ -46,13 +46,17 @@ short at SS on one endpoint and 7 pins over the slew limit, each at the end
 of a long detoured wire. The repeater stage (`make fix-port`) now puts a
 repeater on each such net and on each net within 20 ps of the limit, and
 routes the whole block again inside its guides; it is in the chain
-(`FINAL_FROM = fix`), and the final stage on it reads setup +5.4 ps, hold
-+3.4 ps and no pin over the slew limit at SS
-(runs/tenth-pass-second-closure.rst). A whole sign-off run on that final
-database was still running when this README was written; until it ends,
-the partition's sign-off rows below are those of the earlier run. The
-partition's 19 scan chains shift on the earlier final netlist, and its
-abstract is written from the new one.
+(`FINAL_FROM = fix`). A whole sign-off run on the new final database
+(runs/tenth-pass-second-closure.rst) passes slack (setup +11.3 ps at SS,
+hold +4.2 ps at FF, both modes) and electrical (worst slew 318.4 ps at SS),
+with lock, size, structure, design, bench, coverage, equiv, rtl,
+placement, lvs, crossings, drc, parasitics, corners and grid; slack and
+electrical show as failed in that run only because their pending rows were
+still listed, and the rows are now taken out. Routing, clocks, sdc,
+constrained, exceptions, gatesim, power, ir and mutants had not ended when
+this README was written, so the partition has no sign-off verdict yet. Its
+19 scan chains shift on the new final netlist, and its abstract is written
+from it.
 
 The top is at global route on the partition's early views. Each tap's
 enable OR is now a kit cell beside the tap's enable register, so synthesis
@@ -102,9 +106,10 @@ Closed so far:
 Open, each with its reason in [signoff/pending](signoff/pending):
 
 - Partition: the whole sign-off run on the repeater stage's final database
-  had not ended when this README was written; the earlier run's setup
-  (-29.7 ps, one endpoint) and slew (7 pins) rows stay in the pending list
-  until it does.
+  had not given its verdict when this README was written (routing, clocks,
+  sdc, constrained, exceptions, gatesim, power, ir and mutants still
+  running); slack and electrical pass in it, and their pending rows are
+  gone. The clocks row (clock pin slew at TT) waits for that run.
 - Clocks: insertion through a partition about 870 ps on the top's tree
   stage estimate against 595, hierarchy skew and tap spread (sixth pass).
 - Top: -363.5 ps of setup after global route on the partition's early
@@ -135,7 +140,8 @@ for every tap, corner and mode is in
 ## Targets and results
 
 Figures name their pass; the tenth pass's come from the flow of commit
-0cd5ca5 (the RTL of commit ddf0b28), the ninth pass's partition figures from the
+0cd5ca5 (the RTL of commit ddf0b28), its second closure's from the flow of
+commit 0bde6bf, the ninth pass's partition figures from the
 flow of commit e7b2374, the eighth pass's from commit 3806270 and its
 change stage of the commit after it, the
 sixth pass's top figures from commit 6635075.
@@ -144,23 +150,23 @@ sixth pass's top figures from commit 6635075.
 |---|---|---|---|
 | Throughput a port | 127.5 Gb/s | 127.5 Gb/s (client data 102.8 Gb/s); no word lost with a port's channels on contiguous blocks, unequal blocks or random slots near their full rate (tenth pass) | bench `workload` and `dr9_ceiling`, sign-off bench check |
 | Read side, map read to egress input register | 5 cycles | 5 cycles | bench, every run |
-| Setup at SS, partition | met at sign-off | -29.7 ps on 1 of 107,348 endpoints in the sign-off slack check (tenth pass's final database, flow of commit 0cd5ca5); met at sign-off, +6.2 ps, on the RTL before the mends (ninth pass) | sign-off run, runs/tenth-pass-closure.rst |
-| Hold at FF, partition | met at sign-off | met in every mode and corner in the sign-off slack check, +2.97 ps on the final stage's extraction (tenth pass); +1.0 ps at sign-off on the RTL before the mends (ninth pass) | sign-off run, runs/tenth-pass-closure.rst |
+| Setup at SS, partition | met at sign-off | met: +11.3 ps in both modes in the sign-off slack check on the repeater stage's final database (flow of commit 0bde6bf); -29.7 ps on one endpoint before that stage | sign-off run, runs/tenth-pass-second-closure.rst |
+| Hold at FF, partition | met at sign-off | met: +4.2 ps at FF in both modes in the same run | sign-off run, runs/tenth-pass-second-closure.rst |
 | Setup at SS, top | met at sign-off | global route estimate -131.5 ps (sixth pass); -444.2 ps at sign-off (fourth pass) | runs/sixth-full-pass.rst, runs/fourth-full-pass.rst |
 | Hold at FF, top | met at sign-off | met on the global route estimate (sixth pass); -52.6 ps at sign-off (fourth pass) | runs/sixth-full-pass.rst, runs/fourth-full-pass.rst |
 | Ports: rx input, tx output, ring | 900 ps, 470 ps, 4 ns | as in the SDCs, from the mean clock arrival | constraints/ |
 | core_clk flops behind a gate | at least 80% | 89.1% inside the partition on its final database, 100% across the hierarchy (eighth pass) | clock reports, runs/eighth-pass.rst |
-| SLVT share | at most 28% | partition 0.11% (390 cells, tenth pass's swap stage); top 0% | swap stage report, runs/tenth-pass.rst |
+| SLVT share | at most 28% | partition 0.11% (390 cells, tenth pass's swap stage; the repeater stage's swap round took 13 more cells to a lower threshold); top 0% | swap stage report, runs/tenth-pass.rst |
 | Tap spread | at most 20 ps | 23.5 ps on the top's tree stage estimate (sixth pass); 45.9 ps routed (fourth pass) | top tree stage log, runs/fourth-full-pass.rst |
 | Insertion, core_clk | at most 595 ps | partition 400.3 ps at SS on its final database; trunk 471.4 ps to a partition pin on the estimate (sixth pass) | clock report, trunk report, runs/sixth-full-pass.rst |
 | Skew inside a partition | at most 80 ps | core_clk 74.0 ps at SS, 52.1 ps at FF; rx_clk 105.5 ps at SS, 87.4 ps at FF (eighth pass, final database) | clock report, runs/eighth-pass.rst |
 | Skew across the hierarchy | at most 100 ps | 538.5 ps at SS on the top's global route estimate composed with the partition's tree stage (sixth pass) | clock report, runs/sixth-full-pass.rst |
 | Gate enables | met in both modes | partition 28 below zero at SS in func (-7.6 ps), hold met (eighth pass); top 19 met on the sixth pass's global route estimate | clock reports, runs/eighth-pass.rst |
-| Partition starting utilization | 58% | 57.9% (27,478 um2 in a 375.41 x 126.36 um core, tenth pass's floorplan); 66% final (31,282 um2, tenth pass's final stage) | floorplan log, final stage report, runs/tenth-pass.rst |
+| Partition starting utilization | 58% | 57.9% (27,478 um2 in a 375.41 x 126.36 um core, tenth pass's floorplan); 66% final (31,285 um2, the final stage after the repeater stage) | floorplan log, final stage report, runs/tenth-pass.rst |
 | Top die area | at most 550,200 um2 | the tenth pass's top floorplan on the partition with the 64-word store: 396.576 x 1,387.260 um, 550,154 um2; no sign-off run on a final top has measured it yet | runs/eighth-pass.rst, runs/tenth-pass.rst |
 | Partition cells | 200,000 planned | 143,745 synthesised (tenth pass, synthesis statistics; the sign-off size check was not run) | runs/tenth-pass.rst |
 | Static IR drop | 2% top, 1% partition | top 1.62% VDD, 1.76% VSS with the revised grid on the sixth pass's placed top (estimate); partition 0.35% (sign-off ir, sixth pass) | scripts/grid_drop.tcl, runs/sixth-full-pass.rst |
-| Scan chains | every chain shifts | the partition's 19 (49,986 flops) on its tenth-pass final netlist; the top's 155 on the fourth pass's | scan shift runs, runs/tenth-pass-closure.rst |
+| Scan chains | every chain shifts | the partition's 19 (49,986 flops) on its final netlist after the repeater stage; the top's 155 on the fourth pass's | scan shift runs, runs/tenth-pass-second-closure.rst |
 
 ## Building and testing
 
