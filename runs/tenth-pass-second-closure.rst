@@ -84,7 +84,7 @@ swap added to the machine.
 The second run, on the same final database, had by 11:34 passed lock,
 size, structure, design, bench, coverage, equiv, rtl, placement, lvs
 (1,300 s), crossings (1,415 s), drc, parasitics (7,448 s), corners and
-grid. Its slack and electrical checks passed every item of their own:
+grid, and by 12:11 mutants. Its slack and electrical checks passed every item of their own:
 each failed only on the pending list, whose rows for them were no longer
 needed ("nothing fails under the pending row ...: remove the row"), and
 the rows are taken out. Its timing reports (``timing/MODE/CORNER``):
@@ -100,8 +100,8 @@ shift hold  +20.6 ps       +12.2 ps       +4.2 ps
 
 The worst slew at SS is 318.4 ps at ``_159253_/B``, 1.6 ps under the
 limit. The run's other checks (routing, clocks, sdc, constrained,
-exceptions, gatesim, power, ir, mutants) had not ended when this was
-written.
+exceptions, gatesim, power, ir) had not ended at 12:11, when the session's
+time ran out, so the run gives no verdict.
 
 The partition's scan shift on the new final netlist (``make
 scan-shift-port``) passed before that: all 19 chains shift, and the

@@ -50,10 +50,10 @@ routes the whole block again inside its guides; it is in the chain
 (runs/tenth-pass-second-closure.rst) passes slack (setup +11.3 ps at SS,
 hold +4.2 ps at FF, both modes) and electrical (worst slew 318.4 ps at SS),
 with lock, size, structure, design, bench, coverage, equiv, rtl,
-placement, lvs, crossings, drc, parasitics, corners and grid; slack and
+placement, lvs, crossings, drc, parasitics, corners, grid and mutants; slack and
 electrical show as failed in that run only because their pending rows were
 still listed, and the rows are now taken out. Routing, clocks, sdc,
-constrained, exceptions, gatesim, power, ir and mutants had not ended when
+constrained, exceptions, gatesim, power and ir had not ended when
 this README was written, so the partition has no sign-off verdict yet. Its
 19 scan chains shift on the new final netlist, and its abstract is written
 from it.
@@ -107,7 +107,7 @@ Open, each with its reason in [signoff/pending](signoff/pending):
 
 - Partition: the whole sign-off run on the repeater stage's final database
   had not given its verdict when this README was written (routing, clocks,
-  sdc, constrained, exceptions, gatesim, power, ir and mutants still
+  sdc, constrained, exceptions, gatesim, power and ir still
   running); slack and electrical pass in it, and their pending rows are
   gone. The clocks row (clock pin slew at TT) waits for that run.
 - Clocks: insertion through a partition about 870 ps on the top's tree
