@@ -40,19 +40,20 @@ PLACE_DENSITY_TOP := 0.62
 ROUTE_ITERATIONS_PORT := 64
 ROUTE_ITERATIONS_TOP := 64
 # The change stage on the routed database repairs setup by threshold swap,
-# then ties, slew and hold on the extracted parasitics, and routes every
-# signal net again inside its guides, in detailed
-# iterations 0 to ECO_ITERATIONS (flow/eco.tcl). Its detailed route needs
-# up to 24 GB, so it runs with the machine to itself, at the detailed
-# route's thread count.
+# then ties, slew and hold on the extracted parasitics, puts a repeater on
+# each long net near the slew limit, and routes every signal net again
+# inside its guides, in detailed iterations 0 to ECO_ITERATIONS
+# (flow/eco.tcl). Its detailed route needs up to 36 GB, so it runs with the
+# machine to itself.
 ECO_ITERATIONS := 64
 # Both final stages start from the repeater stage's database (fix-port,
 # flow/fix.tcl). It takes the swap stage's database, which is the change
 # stage's with its last setup misses mended by SLVT (flow/swap.tcl), puts a
 # repeater on each net whose long wire breaks the slew limit or comes
 # within 20 ps of it, routes the block again inside its guides and ends
-# with a threshold swap round (runs/tenth-pass-second-closure.rst).
-# FINAL_FROM := swap leaves it out.
+# with a threshold swap round (runs/tenth-pass-second-closure.rst). Where
+# the change stage's own repeaters left no such net, it keeps the swap
+# stage's database and routes nothing. FINAL_FROM := swap leaves it out.
 FINAL_FROM := fix
 THREADS_ECO := $(THREADS_BIG)
 
@@ -77,9 +78,9 @@ port_place := $(call hash,flow/place.tcl flow/stitch.tcl flow/scan_chains.tcl fl
 port_cts := $(call hash,flow/cts.tcl flow/split_gates.tcl flow/balance_gates.tcl flow/fanout.tcl flow/restitch.tcl flow/chain_order.py,$(port_place))
 port_groute := $(call hash,flow/groute.tcl,$(port_cts))
 port_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(port_groute) $(ROUTE_ITERATIONS_PORT))
-port_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(port_route) $(ECO_ITERATIONS) $(ECO_VTS))
+port_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/repeaters.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(port_route) $(ECO_ITERATIONS) $(ECO_VTS))
 port_swap := $(call hash,flow/swap.tcl flow/vt_swap.tcl,$(port_eco) $(ECO_VTS))
-port_fix := $(call hash,flow/fix.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(port_swap) $(ECO_ITERATIONS) $(ECO_VTS))
+port_fix := $(call hash,flow/fix.tcl flow/repeaters.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(port_swap) $(ECO_ITERATIONS) $(ECO_VTS))
 port_final := $(call hash,flow/final.tcl flow/gds.sh,$(port_$(FINAL_FROM)) $(ECO_VTS))
 port_early := $(call hash,flow/abstract.tcl,$(port_cts) cts)
 port_abstract := $(call hash,flow/abstract.tcl,$(port_final) final $(ECO_VTS))
@@ -93,9 +94,9 @@ top_cts := $(call hash,flow/cts.tcl flow/fanout.tcl flow/restitch.tcl flow/chain
 top_groute := $(call hash,flow/groute.tcl,$(top_cts))
 top_views := $(call hash,flow/$(TOP)/port_views.tcl,$(top_groute) $(port_abstract))
 top_route := $(call hash,flow/route.tcl scripts/check_routed.tcl,$(top_views) $(ROUTE_ITERATIONS_TOP))
-top_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(top_route) $(ECO_ITERATIONS) $(ECO_VTS))
+top_eco := $(call hash,flow/eco.tcl flow/eco_route.tcl flow/repeaters.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(top_route) $(ECO_ITERATIONS) $(ECO_VTS))
 top_swap := $(call hash,flow/swap.tcl flow/vt_swap.tcl,$(top_eco) $(ECO_VTS))
-top_fix := $(call hash,flow/fix.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(top_swap) $(ECO_ITERATIONS) $(ECO_VTS))
+top_fix := $(call hash,flow/fix.tcl flow/repeaters.tcl flow/extract.tcl flow/vt_swap.tcl scripts/check_routed.tcl,$(top_swap) $(ECO_ITERATIONS) $(ECO_VTS))
 top_final := $(call hash,flow/final.tcl flow/gds.sh,$(top_$(FINAL_FROM)) $(port_abstract))
 
 # Environment of every stage

@@ -3,7 +3,8 @@
 # First, setup misses on the routed database's extracted parasitics are
 # repaired by threshold swap alone (flow/vt_swap.tcl), which moves no cell
 # and keeps every wire. Then tie cells get one cell a load, and slew, load
-# and hold limits are repaired; only the new and resized cells move. Every
+# and hold limits are repaired, and long nets near the slew limit take a
+# repeater; only the new and resized cells move. Every
 # signal wire is then taken off, and the block is routed again inside its
 # guides (flow/eco_route.tcl), which ends with a second threshold-swap
 # round on the new route's parasitics.
@@ -118,6 +119,27 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_utilization 90} message]} {
 }
 set_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 read_sdc $sdc
+
+# Repeaters on long routed nets whose loads are over the slew limit or
+# within 20 ps of it (flow/repeaters.tcl)
+# The resizer's slew repair above sees a routed net's detour only in its
+# extracted load, and sizing the driver up does not shorten the wire: in
+# the tenth pass's second closure, 11 such nets were left after this
+# stage, and the repeater stage then routed the whole block again for them
+# (runs/tenth-pass-second-closure.rst). The new route below follows the
+# first route's guides, so a net that detours now mostly detours again;
+# its repeater goes in here, ahead of that route, and the repeater stage
+# routes again only if the new route leaves such a net.
+source flow/repeaters.tcl
+set limit_violators [vt_swap_slew_violators]
+set_max_transition 300 [current_design]
+set slew_violators [vt_swap_slew_violators]
+set_max_transition 320 [current_design]
+set placed [slew_repeaters ECO eco $limit_violators $slew_violators]
+read_sdc $sdc
+utl::teeFileAppendBegin $out/reports/eco_timing.rpt
+puts "ECO: [dict get $placed count] repeaters and [dict get $placed port_count] port repeaters for slew"
+utl::teeFileEnd
 
 # Place only the new and resized cells
 # Cells that kept their cell and place are locked, so that their wires stay

@@ -9,7 +9,11 @@
 # between its driver and the far loads, and only the new cells are
 # placed. Then every signal wire is taken off and the block is routed
 # again inside its guides, as in the change stage (flow/eco.tcl); a
-# threshold-swap round on the new parasitics ends the stage.
+# threshold-swap round on the new parasitics ends the stage. The change
+# stage places the same repeaters ahead of its own route, from the first
+# route's parasitics, so this stage routes again only where the change
+# stage's new route left such a net; with none, it keeps the swap stage's
+# database as it is.
 #
 # A clock root buffer that an input port drives over a long wire (the
 # partition's clkbuf_0_rx_clk, 110 um from the rx_clk port, which the
@@ -70,120 +74,27 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# One repeater a net, for the loads over the limit
-# A clock net's repeater would move its branch's insertion, so clock nets
-# are listed and left to the clock stages.
-set buffer BUFx12f_ASAP7_75t_R
-set dirty {}
-set skipped {}
-set count 0
-set loads_of {}
-set port_loads_of {}
-set targets {}
-foreach name $violators {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    lappend skipped "$name (a port)"
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $drivers] == 0} {
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] eq "CLOCK" && [llength [$db_net getBTerms]] == 1} {
-      # Only a clock load over the limit itself moves behind the port's
-      # repeater, since each one there takes the repeater's delay
-      if {$name in $limit_violators} {
-        dict lappend port_loads_of [get_full_name $net] $name
-      } else {
-        lappend skipped "$name (a clock load of port net [get_full_name $net], under the limit)"
-      }
-    } else {
-      lappend skipped "$name (driven by a port, net [get_full_name $net])"
-    }
-    continue
-  }
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] eq "CLOCK" || [vt_swap_is_clock_driver [sta::sta_to_db_inst [[lindex $drivers 0] instance]]]} {
-    lappend skipped "$name (clock net [get_full_name $net])"
-    continue
-  }
-  dict lappend loads_of [get_full_name $net] $name
-}
-dict for {net_name load_names} $loads_of {
-  set net [get_nets $net_name]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  set driver_inst [sta::sta_to_db_inst [$driver instance]]
-  set dbox [$driver_inst getBBox]
-  set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
-  set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
-  # The repeater takes the violating loads and every load nearer to them
-  # than to the driver, at the midpoint between the driver and the
-  # violating loads' centre
-  set lx 0
-  set ly 0
-  foreach name $load_names {
-    set box [[sta::sta_to_db_inst [[get_pins $name] instance]] getBBox]
-    set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2}]
-    set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2}]
-  }
-  set lx [expr {$lx / [llength $load_names]}]
-  set ly [expr {$ly / [llength $load_names]}]
-  set far {}
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    set box [[sta::sta_to_db_inst [$load instance]] getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {abs($px - $lx) + abs($py - $ly) < abs($px - $dx) + abs($py - $dy)} {
-      lappend far $load
-    }
-  }
-  set mx [expr {($dx + $lx) / 2000.0}]
-  set my [expr {($dy + $ly) / 2000.0}]
-  lappend targets [expr {round($mx * 1000)}] [expr {round($my * 1000)}]
-  set db_net [sta::sta_to_db_net $net]
-  dict set dirty [$db_net getName] $db_net
-  insert_buffer -buffer_cell $buffer -net $net_name -load_pins $far \
-    -location [list $mx $my] -buffer_name fix_rep_$count -net_name fix_net_$count
-  puts "FIX: fix_rep_$count on $net_name, [llength $far] of [llength [get_pins -of_objects $net -filter {direction == input}]] loads, at ($mx, $my) um, driver at ([expr {$dx / 1000.0}], [expr {$dy / 1000.0}])"
-  incr count
-}
-# A repeater at the port, for the port's far loads only
-set clock_buffer BUFx12f_ASAP7_75t_L
-set port_count 0
-set port_repeaters {}
-dict for {net_name load_names} $port_loads_of {
-  set db_net [sta::sta_to_db_net [get_nets $net_name]]
-  set port_box [[lindex [[lindex [$db_net getBTerms] 0] getBPins] 0] getBBox]
-  # The target is the port's nearest load, such as its input buffer, inside
-  # the core
-  set px [$port_box xMax]
-  set py [$port_box yMin]
-  set best {}
-  foreach iterm [$db_net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance [$box xMax] [$box yMin]]
-    }
-  }
-  lassign $best distance tx ty
-  set mx [expr {$tx / 1000.0}]
-  set my [expr {$ty / 1000.0}]
-  lappend targets $tx $ty
-  dict set dirty [$db_net getName] $db_net
-  insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins [get_pins $load_names] \
-    -location [list $mx $my] -buffer_name fix_port_rep_$port_count -net_name fix_port_net_$port_count
-  # With one load pin the command names the new buffer and net itself
-  set new_net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $load_names 0]]]]
-  $new_net setSigType CLOCK
-  set new_buffer [[$new_net getFirstOutput] getInst]
-  lappend port_repeaters $new_buffer
-  puts "FIX: [$new_buffer getName] on $net_name for [join $load_names], at ($mx, $my) um, driving [$new_net getName]"
-  incr port_count
-}
-foreach item $skipped {
-  puts "FIX: left $item"
+# One repeater a net, for the loads over the limit (flow/repeaters.tcl)
+source flow/repeaters.tcl
+set placed [slew_repeaters FIX fix $limit_violators $violators]
+set count [dict get $placed count]
+set port_count [dict get $placed port_count]
+set targets [dict get $placed targets]
+set dirty [dict get $placed dirty]
+
+# With no repeater to place, a new route would only route the same guides
+# again: the swap stage's database, its wires and its parasitics stand as
+# they are, and the stage ends here. The change stage places its own
+# repeaters ahead of its route (flow/eco.tcl), so this is the usual case.
+if {$count == 0 && $port_count == 0} {
+  global_route -end_incremental
+  utl::teeFileAppendBegin $out/reports/fix_timing.rpt
+  puts "FIX: no net to repeat; the swap stage's database stands, with no new route"
+  utl::teeFileEnd
+  write_db $out/fix.odb
+  source scripts/check_routed.tcl
+  check_routed $block $out/reports/fix_unrouted.rpt
+  exit
 }
 
 # Take out the fillers around each new cell's target only
