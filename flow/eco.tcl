@@ -4,7 +4,9 @@
 # repaired by threshold swap alone (flow/vt_swap.tcl), which moves no cell
 # and keeps every wire. Then tie cells get one cell a load, and slew, load
 # and hold limits are repaired, and long nets near the slew limit take a
-# repeater; only the new and resized cells move. Every
+# repeater; in the partition, the rx input branch takes delay at its root
+# where its registers stand far from the rx_clk mean (flow/rx_branch.tcl).
+# Only the new and resized cells move. Every
 # signal wire is then taken off, and the block is routed again inside its
 # guides (flow/eco_route.tcl), which ends with a second threshold-swap
 # round on the new route's parasitics.
@@ -87,6 +89,16 @@ foreach inst [$block getInsts] {
 # Take out the fillers, and start incremental global routing
 remove_fillers
 global_route -start_incremental
+
+# The partition's rx port registers to the rx_clk mean (flow/rx_branch.tcl),
+# ahead of the repairs, so that hold repair sees the new arrivals
+if {[$block findNet rx_clk_input] ne "NULL"} {
+  source flow/rx_branch.tcl
+  utl::teeFileAppendBegin $out/reports/eco_timing.rpt
+  set rx_pads [rx_branch_delay $block 40 4 BUFx4_ASAP7_75t_R]
+  puts "ECO: $rx_pads delay buffers at the rx input branch's root"
+  utl::teeFileEnd
+}
 
 # One tie cell a load
 # Synthesis leaves one TIEHI and one TIELO a level, and their nets reached
