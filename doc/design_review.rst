@@ -198,6 +198,13 @@ CH-23   Review: a ring reset that clears the request       medium   The core sid
         toggle at its last edge lets the core side see the          cycles after it sees the reset end.                          bench can't order two synchronizers; the
         toggle change after the reset ends, and the top                                                                          reasoning in the specification
         node repeats its last access.
+CH-24   The sign-off clocks check on the third closure's   high     On the routed database, the change stage puts delay buffers  the sign-off clocks check on the final
+        final partition: the earliest rx port register              at the rx branch's root while each brings the port register  partition
+        arrives 124.4 ps before the rx_clk mean at SS,              farthest from the mean, at the worst corner, nearer to it    (runs/tenth-pass-third-closure.rst,
+        against 100 ps. The mean counts all 2,457 rx_clk            (``flow/rx_branch.tcl``). Open until the clocks check runs   runs/tenth-pass-fifth-closure.rst)
+        registers, and the tree stage aims the rx branch            on a final partition with it.
+        45 ps below a median taken before its last
+        padding round.
 ======= ================================================== ======== ============================================================ ==========================================
 
 Closure findings

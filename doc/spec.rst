@@ -631,10 +631,13 @@ each copy at its registers and sizes it for its load, so that no gate roots
 a tree of its own. A group of fewer than 8 registers keeps its enable as a
 multiplexer. The registers and gates within four logic levels of the rx
 inputs (buffers and inverters count as none) hang on a branch of their own
-from a buffer at the ``rx_clk`` pin, padded to at most 45 ps before the
-clock's median, so that the port registers stay inside the window of 5%
-of the ``rx_clk`` period around their mean; a register of that branch
-without a gate is moved beside the branch's gates. Every partition register also sits behind its tap's gate, so the
+from a buffer at the ``rx_clk`` pin, padded at the tree stage to at most
+45 ps before the clock's median. The port registers must stay inside the
+window of 5% of the ``rx_clk`` period (100 ps) around the mean arrival over
+all of the clock's registers, at every corner; on the routed database the
+change stage therefore puts delay buffers at the branch's root while each
+brings the port register farthest from that mean nearer to it. A register
+of that branch without a gate is moved beside the branch's gates. Every partition register also sits behind its tap's gate, so the
 whole of the partition counts as gated across the hierarchy. The top's own
 registers and SRAM clock pins are padded to the partition taps' arrival plus
 the partition's insertion, so they meet the same limit. A tap gate's chain

@@ -63,10 +63,11 @@ tenth-pass, third closure, repeaters oduxc        global route    -202.8    -8.5
 tenth-pass, third closure, tap seats oduxc        placement       -43.7     -0.09     n/a    n/a        n/a     415,576 um2 with macros
 tenth-pass, third closure, tap seats oduxc        clock tree      -340.4    -59.1     +4.49  n/a        n/a     417,148 um2 with macros
 tenth-pass, third closure, tap seats oduxc        global route    -294.4    -1.9      +10.29 0          n/a     not counted
-tenth-pass, fourth closure          oduxc_port   clock tree      -22.3     -1.40     +0.95  n/a        n/a     162,327 cells, 30,528
-tenth-pass, fourth closure          oduxc_port   global route    -71.8     -2.99     -18.4  0          n/a     not counted
-tenth-pass, fourth closure          oduxc        clock tree      -89.6     -55.4     +4.25  n/a        n/a     417,158 um2 with macros
-tenth-pass, fourth closure          oduxc        global route    -0.00     0         -52.3  0          n/a     not counted
+tenth-pass, fourth closure           oduxc_port   clock tree      -22.3     -1.40     +0.95  n/a        n/a     162,327 cells, 30,528
+tenth-pass, fourth closure           oduxc_port   global route    -71.8     -2.99     -18.4  0          n/a     not counted
+tenth-pass, fourth closure           oduxc        clock tree      -89.6     -55.4     +4.25  n/a        n/a     417,158 um2 with macros
+tenth-pass, fourth closure           oduxc        global route    -0.00     0         -52.3  0          n/a     not counted
+tenth-pass, fifth closure            oduxc_port   detailed route  n/a       n/a       n/a    0          0       not counted
 ==================================== ============ =============== ========= ========= ====== ========== ======= ==========================
 
 Records:
@@ -159,6 +160,11 @@ Records:
   on a new machine; the rx port registers' branch and the swap stage's
   clock pin slew margin in the partition, the band's gates and the band
   tap's enable at the top, to global route.
+- tenth-pass-fifth-closure.rst: both levels laid out again from synthesis
+  on a second new machine, repeating the fourth closure's stages; slew
+  repeaters ahead of the change stage's route, the rx input branch
+  delayed towards the rx_clk mean in the change stage, and the partition's
+  detailed route.
 - eighth-pass.rst: the partition tree trial in the chain, the change stage
   with threshold swap in the chain, the partition's final database, clock
   report and sign-off run, and the top again to global route.

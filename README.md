@@ -22,84 +22,27 @@ integration in [doc/integration.rst](doc/integration.rst), verification in
 
 ## Status
 
-Nothing is signed off. This is the tenth pass
-([runs/tenth-pass.rst](runs/tenth-pass.rst)), which changes the RTL for
-four faults and lays the partition out again from synthesis:
+Nothing is signed off. The RTL carries the tenth pass's mends (interface
+specification, "Ingress words", "Register ring" and "Resets"; CH-17 to
+CH-23 in the design review table): the 64-word ingress store with a list
+for each channel, ring nodes that drop ring words while their ring reset
+lasts, tx fields that hold through a core reset, and each clock domain
+taking another's reset only as data through its own synchronizer, with
+the crossings check's reset entries narrowed to match. The partition's
+RTL is that of commit ddf0b28; the top's adds commit e82ff34, which makes
+each tap's enable OR a kit cell.
 
-- The ingress loses no word when a port's channels sit on contiguous blocks
-  of slots: a 64-word store with a list for each channel replaces the
-  single-head buffer, so no word waits behind another channel's full
-  residue. The interface specification states the condition under which no
-  word is lost.
-- Ring nodes drop ring words while their ring reset lasts, so no word from
-  power-up is carried out or leaves the slice.
-- The tx fields hold their last word's values through a core reset.
-- Each clock domain takes another domain's reset only as data through its
-  own synchronizer, and the sign-off crossings check's reset entries name
-  only their own domain's synchronizers.
+No finished layout of either level exists on the build machine now, and
+no finished layout of the top carries the mends:
 
-The twelve bench runs pass on the mended RTL at both levels, and each new
-test fails on the RTL before its mend. The partition on the mended RTL is
-routed to its final database and GDS. The repeater stage (`make fix-port`)
-puts a repeater on each net over the slew limit or within 20 ps of it and
-routes the whole block again inside its guides (`FINAL_FROM = fix`). The
-whole sign-off run on that final database
-([runs/tenth-pass-third-closure.rst](runs/tenth-pass-third-closure.rst))
-says SIGNOFF FAIL: 23 checks pass, slack among them (setup +11.3 ps at SS,
-hold +4.2 ps at FF, both modes), electrical, drc, lvs, routing, crossings,
-mutants and gatesim. Clocks fails on the rx port registers' skew (124.4 ps
-at SS against 100) and on five clock pins at TT (65.2 ps against 60). Power
-and ir gave no verdict: the workload's activity simulation on the final
-netlist did not end within the check's 40 minutes while the machine was
-shared. Its 19 scan chains shift on the final netlist, and its abstract is
-written from it.
+| Level | Last finished layout | Carries the mends | Its sign-off verdict | Layout now |
+|---|---|---|---|---|
+| Partition | tenth pass, third closure: final database after the repeater stage, flow of commit 0bde6bf, RTL of commit ddf0b28 (runs/tenth-pass-third-closure.rst); gone with its machine | yes | whole run, SIGNOFF FAIL: 23 checks pass, among them equiv, crossings, bench, gatesim, slack, drc and lvs; clocks fails (rx port register skew 124.4 ps against 100 at SS, five clock pins at TT up to 65.2 ps against 60); power and ir gave no verdict | laid out again from synthesis in the fifth closure with the flow of commit c85f199 (runs/tenth-pass-fifth-closure.rst): placement, tree stage (-22.3 ps, hold +0.95 ps) and global route (-71.8 ps, hold -18.4 ps on the routed estimate) and detailed route (no violation left after 12 iterations, 189 minutes) done; the change, swap, repeater and final stages, GDS and abstract are still to run |
+| Top | fourth pass: flow of commits d5ed418 to 235daeb, RTL of commit 836e2ad (runs/fourth-full-pass.rst); gone with its machine | no: it has the ingress word loss, the power-up ring words, the reset crossings, the tx fields' change in a core reset and the counters' corruption | run without drc, SIGNOFF FAIL: lvs, routing, slack, electrical, ir and clocks among the failures | laid out again from synthesis in the fifth closure on the partition's early views, flow of commit 492d30d for its stages: global route done, no overflow, setup -0.00 ps and hold -52.3 ps on the routed estimate after the repairs; views, detailed route, final stage and GDS wait for the partition's final database |
 
-Those databases went with their machine: the fourth closure's session
-([runs/tenth-pass-fourth-closure.rst](runs/tenth-pass-fourth-closure.rst))
-began with an empty build cache and lays both levels out again from
-synthesis, with three changes for the clocks check. The partition's tree
-stage moves `u_rx_input.valid_q`, which stood on the main tree 116 ps
-after the other rx port registers' mean, onto the rx input branch beside
-its gates: the 264 rx port registers then arrive within 11.2 ps early and
-47.3 ps late of their mean at the tree stage, against 100. The swap stage
-swaps the driver of every clock pin over 53 ps at TT (was 58), since the
-sign-off extraction reads about 11% more clock pin slew than the flow's.
-The partition's sign-off run takes patience 8. The partition was at
-detailed route when this README was written; its final database and
-sign-off run are still to come.
-
-The top is at global route on the partition's early views. Each tap's
-enable OR is a kit cell beside the tap's enable register. Every net that
-passes over a partition now has a repeater in each channel that it crosses
-(`flow/oduxc/band_placement.tcl`): the partitions' 128-bit buses run
-straight over the partitions between repeaters about 137 um apart, and the
-ring, calendar, tap enables, pass-through ports and resets climb spines of
-repeaters. Each tap's cells are seeded next to their tap point. After
-placement the top reads -43.7 ps, TNS -0.09 ns (against -365.1 ps, TNS
--21.6 ns), and after global route and its repair -294.4 ps on 18
-endpoints in the third closure. In the fourth closure the band tap's
-enable register takes its delay ahead of its own clock pin, the band's
-local gates take ICGx5 LVT with their pad chains ahead of their clock
-pins, and the global route stage repairs setup once more on the routed
-estimate after its hold buffers: on the partition's new early views the
-tree stage reads -89.6 ps (against -340.4), and global route ends without
-overflow after 3 extra rounds at -0.00 ps of setup (TNS 0) and -52.3 ps of
-hold on the routed estimate after the repairs (flow of commit 492d30d,
-runs/tenth-pass-fourth-closure.rst). The bank pairs' registers still stand
-at the band's ends. The store makes the partition larger
-(377.136 x 127.440 um against 328.752 x 106.380 um), and the top's outline
-with it: 396.576 x 1,387.260 um, 550,154 um2, within the die area goal of
-550,200 um2 that the limits give for this partition. Layout figures of the
-top in the table below are still those of earlier passes, on the RTL before
-the mends.
-
-RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). Changes
-since, each with a failing test as its reason: commit 307e16d arms the bank
-pair's read-and-write check at the first reset (CH-12), and the tenth
-pass's mends (CH-17 to CH-23 in the design review table). One change since
-has no failing test, since it changes no function: commit e82ff34
-instantiates each tap's enable OR as a kit cell, for the top's timing; the
-bench, coverage and mutant checks pass on it.
+Every change to a routed database is a stage of the Makefile (the change,
+swap and repeater stages); no ECO script or metal patch stands outside
+the flow.
 
 Closed so far:
 
@@ -110,36 +53,38 @@ Closed so far:
   cycles against the specification's 16 (`dr1_gates`).
 - The four-state reset simulation applies the documented power-up and
   passes, and its self-test catches three planted faults.
-- The crossings check passes on the partition's final netlist with the
-  narrowed reset entries, and fails on the RTL before the mends.
-- On the partition's final database after the repeater stage, the whole
-  sign-off run of runs/tenth-pass-third-closure.rst passes lock, size,
-  structure, design, bench, coverage, equiv, rtl, placement, drc, mutants,
-  lvs, grid, electrical, parasitics, slack, corners, crossings,
-  exceptions, constrained, sdc, routing and gatesim.
-- The partition's 19 scan chains shift on its final netlist, and the
-  self-test's three planted faults fail in Icarus and Verilator.
+- On the partition's last finished layout (above), the whole sign-off run
+  passed lock, size, structure, design, bench, coverage, equiv, rtl,
+  placement, drc, mutants, lvs, grid, electrical, parasitics, slack,
+  corners, crossings (with the narrowed reset entries, which fail on the
+  RTL before the mends), exceptions, constrained, sdc, routing and
+  gatesim, and its 19 scan chains shifted on its final netlist. Those
+  checks are to be run again on the new layout.
 
 Open, each with its reason in [signoff/pending](signoff/pending):
 
-- Partition: the clocks check (rx port register skew 124.4 ps at SS
-  against 100, five clock pins at TT up to 65.2 ps against 60, third
-  closure), whose causes the fourth closure's tree and swap stages address;
-  power and ir, whose activity simulation gave no verdict in 40 minutes on
-  a shared machine. The partition is being laid out again (at detailed
-  route when this README was written), and its sign-off run follows.
+- Both levels' final databases, GDS and whole sign-off runs on the mended
+  RTL: the partition's new layout reached its detailed route and the top's global route in the fifth closure; the partition's chain from synthesis to its abstract took about 9 hours on this kind of machine in the fourth closure, more than a session, and two machines in a row came with an empty build cache.
+- Partition: the clocks check (third closure's figures above), whose
+  causes the change stage's rx branch step (CH-24) and the swap stage's
+  clock driver swaps from 53 ps at TT now address, not yet on a final
+  database; power and ir, which gave no verdict (patience is now 8).
 - Clocks: insertion through a partition about 870 ps on the top's tree
   stage estimate against 595, hierarchy skew and tap spread (sixth pass).
-- Top: at global route on the partition's early views, setup met and
-  hold -52.3 ps on the routed estimate (runs/tenth-pass-fourth-closure.rst);
-  the bank pairs' registers still stand at the band's ends, not in their
-  pin channels. Also open: rx input hold buffers in the west channel
-  (CH-13), and the top's views, detailed route, final stage and sign-off
-  (fourth pass's figures), which wait for the partition's final database.
+- Top: the bank pairs' registers still stand at the band's ends, not in
+  their pin channels; rx input hold buffers in the west channel (CH-13).
 - The top's die area: within its goal on the floorplan, not yet measured by
   a sign-off run on a final top.
 - `make signoff` from a clean checkout, `signoff run --release` and the
   1.0 tag: not done.
+
+RTL freeze: the RTL was frozen at commit 836e2ad (CH-5 and CH-7). Changes
+since, each with a failing test as its reason: commit 307e16d arms the bank
+pair's read-and-write check at the first reset (CH-12), and the tenth
+pass's mends (CH-17 to CH-23). One change since has no failing test, since
+it changes no function: commit e82ff34 instantiates each tap's enable OR
+as a kit cell, for the top's timing; the bench, coverage and mutant checks
+pass on it.
 
 ## Tap arrivals and enables
 
@@ -157,7 +102,7 @@ for every tap, corner and mode is in
 Figures name their pass; the tenth pass's come from the flow of commit
 0cd5ca5 (the RTL of commit ddf0b28), its second closure's from the flow of
 commit 0bde6bf, its third closure's top figures from the flow of commit
-cf0b635, its fourth closure's from the flow of commit 492d30d, the ninth pass's partition figures from the
+cf0b635, its fourth closure's from the flow of commit 492d30d (the fifth closure's stages repeat them exactly), the ninth pass's partition figures from the
 flow of commit e7b2374, the eighth pass's from commit 3806270 and its
 change stage of the commit after it, the
 sixth pass's top figures from commit 6635075.
@@ -201,9 +146,9 @@ Other targets:
 |---|---|
 | `make place-port`, `cts-port`, `route-port`, `final-port` | the partition through each stage, to its GDS |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | the top level: up to global routing on the early views of the partition's tree stage (`make early-port`); `views-top` then moves the partition instances onto the routed partition's abstract, and detailed routing and the final stage take the routed partition's views |
-| `make eco-port`, `eco-top` | the change stage on a routed database: setup by threshold swap, one tie cell a load, slew, sizing and hold repair on extracted parasitics, every signal wire routed again |
+| `make eco-port`, `eco-top` | the change stage on a routed database: setup by threshold swap, the partition's rx input branch delayed towards the rx_clk mean, one tie cell a load, slew, sizing and hold repair on extracted parasitics, a repeater on each long net over the slew limit or within 20 ps of it, every signal wire routed again |
 | `make swap-port`, `swap-top` | the swap stage: clock pin slew at TT and the last setup and slew misses by threshold swap (to SLVT), no wire changed |
-| `make fix-port`, `fix-top` | the repeater stage: a repeater on each net over the slew limit or within 20 ps of it, every wire routed again inside its guides, and a threshold swap round; the final stage starts from it (`FINAL_FROM` in the Makefile) |
+| `make fix-port`, `fix-top` | the repeater stage: where the change stage's route left a net over the slew limit or within 20 ps of it, a repeater on it, every wire routed again inside its guides, and a threshold swap round; with no such net, the swap stage's database as it is; the final stage starts from it (`FINAL_FROM` in the Makefile) |
 | `make views` | the hand-off views of both levels from their final databases, each Liberty file in a session of its own corner, checked by `flow/views_check.py` |
 | `make signoff` | both levels to GDS, the sign-off command on each, the scan shift simulation and the clock reports with flat timing |
 | `make reset-x` | the four-state reset simulation in Icarus and its self-test |
