@@ -115,6 +115,25 @@ with two or more pins has wires (``scripts/check_routed.tcl``). Wires:
 2,290,774 vias. The fourth closure's estimate of about 90 minutes for this
 stage was short by half: iterations 0 to 2 alone took 127 minutes.
 
+The rx port registers on the routed database
+--------------------------------------------
+
+A scratch session on the routed database, with its parasitics extracted
+by ``flow/extract.tcl`` and the branch procedure run with no buffer
+allowed (``rx_branch_delay`` with a limit of 0), reads the 264 rx port
+registers at 330.4 to 393.2 ps against an rx_clk mean of 451.2 ps at SS
+(-120.8 and -58.0 ps) and at 139.7 to 171.6 ps against 262.6 ps at FF
+(-122.9 and -91.0 ps): the third closure's failure (-124.4 ps at SS in
+the sign-off run) again, and the flow's extraction within a few
+picoseconds of the sign-off's there. The offset is about the same at both
+corners, so most of it is the main tree's wire delay, while a buffer at
+the branch's root gives about half as much delay at FF as at SS. With the
+first estimates of 45 and 22 ps a buffer, the change stage's step would
+stop at three buffers, near -57 ps at FF and +77 ps at SS against the
+window of 100 ps; a finer last step would balance the two corners nearer
+64 ps. The change stage itself had not reached that step when the session
+landed.
+
 What was not run
 ----------------
 
