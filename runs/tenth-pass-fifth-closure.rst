@@ -124,8 +124,9 @@ allowed (``rx_branch_delay`` with a limit of 0), reads the 264 rx port
 registers at 330.4 to 393.2 ps against an rx_clk mean of 451.2 ps at SS
 (-120.8 and -58.0 ps) and at 139.7 to 171.6 ps against 262.6 ps at FF
 (-122.9 and -91.0 ps): the third closure's failure (-124.4 ps at SS in
-the sign-off run) again, and the flow's extraction within a few
-picoseconds of the sign-off's there. The offset is about the same at both
+the sign-off run) again. That run read another layout of the same RTL
+and flow stages, so the two figures are close but not a like-for-like
+comparison of the two extractions. The offset is about the same at both
 corners, so most of it is the main tree's wire delay, while a buffer at
 the branch's root gives about half as much delay at FF as at SS. With the
 first estimates of 45 and 22 ps a buffer, the change stage's step would
